@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Every finding below
+came with a concrete failing case, and the plan was changed for each. Findings R1 to R10 are
+from the first review and S1 and S2 from a second review of the plan. The last column
+names the testbench run or the project run that covers the fix. Testbench runs are written as
+substitutions, so a renamed run is changed once at the end of this page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Firmware writes every low half of the staging window, then every high half. With one
+       hold register for the low half, all 64 entries of a tap end up with the last low half
+       written, without an error. Writing one half alone also corrupts the other.
+     - high
+     - Each staging write is a read-modify-write of the 64-bit entry in the core domain, so the
+       halves are independent and their order is free.
+     - |run_apb|: all low halves then all high halves, single-half updates, read-back before
+       commit
+   * - R2
+     - ``test_mbist`` rises 200 cycles into a capture or 100 cycles into a copy. The capture
+       completes with March patterns in its first words, or the copy finishes into erased
+       tables and switches sets, and both report success.
+     - high
+     - The synchronized rising edge of ``test_mbist`` aborts the copy and its guard, disarms
+       capture and clears both loaded bits. While it is high, staging, capture, ``COMMIT`` and
+       ``CAPTURE_CTRL`` accesses end with ``apb_pslverr``. Nothing resumes afterwards.
+     - |run_mbist|: rising edge during a copy and during a capture, then status and outputs
+   * - R3
+     - An APB write is in its access phase when ``rst_n`` falls. The core resets before the
+       request crosses, ``apb_pready`` stays low for the whole reset and the write executes in
+       the first cycle after it.
+     - medium
+     - When the core reset reaches the ``pclk`` side, an access in flight ends with
+       ``apb_pslverr`` and its request is dropped. ``rst_n`` lasts at least 30 ns, three
+       ``pclk`` periods.
+     - |run_reset_core|: ``rst_n`` in each cycle of an APB transfer, and an access in the first
+       cycle after reset
+   * - R4
+     - First commit after reset with traffic running. The output gate opens at stage 13 when
+       the switch happens at stage 4, so the nine cycles in flight, read from tables never
+       written, reach the DAC with ``out_valid`` high.
+     - medium
+     - Each set has a loaded bit, cleared by reset and by MBIST entry. The bit of the sample's
+       set is taken at stage 4 with ``tap_set`` and travels with the sample to the zero gate.
+     - |run_commit|: commit right after reset with traffic, exactly the in-flight cycles are
+       zero. Four-state reset simulation.
+   * - R5
+     - Capture is armed during a burst that stops after 300 valid cycles. It waits for 212
+       more forever, and every capture read ends with ``apb_pslverr`` until a core reset,
+       which also closes the output gate.
+     - medium
+     - ``CAPTURE_CTRL`` has an abort bit and ``CAPTURE_COUNT`` gives the number of stored
+       cycles.
+     - |run_capture|: stream stops mid-capture, abort, count and samples read back
+   * - R6
+     - A 2 x 2 partition block (2 x 140 + 12 = 292 um) does not fit the east two thirds of a
+       350 um top. With the block flush east, the keep-out lands in front of the east column's
+       pin edge, where about 97 pins would reach the partition through 5 um strips, and the
+       capture macros leave 7 um for the input path.
+     - high
+     - Top 350 x 175 um with the block at x = 58 to 350 um. The master keeps the first 36 um
+       of its pin edge free of signal pins. The capture macros stack along the west edge,
+       flipped MY, with the ``in_`` pins over them.
+     - floorplan check in CI (keep-out, pin sides, channel, orientation), placement runs of
+       both levels
+   * - R7
+     - A partition holds about 1,700 flops and the top about 1,400. Four chains at each level
+       give 425 and 350 flops, about 20% apart against the 10% limit.
+     - medium
+     - Chain counts are derived from both levels' flop counts at synthesis. The first estimate
+       gives five a partition and four at the top, 24 in all, and the 10% rule spans both
+       levels.
+     - chain-length check over both levels, scan shift simulation through every chain
+   * - R8
+     - Each table macro has 142 inputs, 852 a partition, and each needs about 63 ps of hold
+       at the fast corner. At about five buffers an input that is about 4,300 cells and
+       250 um2 a partition, missing from the cell estimate and the outline.
+     - medium
+     - Macro clocks run about 40 ps ahead of the register leaves, and hold buffers go once on
+       each distinct net ahead of its fanout. What remains is counted before the outline is
+       frozen.
+     - hold buffer count and utilization from the partition's first routed run
+   * - R9
+     - With ``TAPS = 4`` a commit needs 256 staging reads plus at least five pipeline cycles,
+       over the 256-cycle limit, and 35 macros.
+     - low
+     - ``TAPS`` is legal from 2 to 3, and elaboration stops on any other value.
+     - ``tests/taps_range.sh``: elaboration with ``TAPS = 4`` is seen to fail
+   * - R10
+     - A constant tone reads index 19 in every phase during a commit. In copy cycle 64t + 19
+       the copy writes entry 19 of tap t while all four partitions read it, about 24
+       collisions a commit. If the whole word reads as undefined at a collision, each spoils
+       one sample a partition.
+     - medium
+     - The macro model returns the stored value on unwritten bits and X on written bits at a
+       same-address collision, and only the unwritten active half is used. The specification
+       states this as an assumption, since the kit gives no collision data.
+     - |run_commit|: commit while a constant tone reads the entry being written, with the
+       X-on-collision model
+   * - S1
+     - A stuck-at fault on the read address after the window select and BIST mux, or on the
+       write address, data, mask or enables from the ``coef_`` registers, sits between the last
+       flop and a macro pin. Scan has no flop to capture it and MBIST drives the other mux leg,
+       so the fault ships.
+     - high
+     - Observation flops capture an XOR of each macro's input nets after the BIST mux and sit
+       on the scan chains. They are counted in the chain and area figures and described for
+       the test team.
+     - scan description for the test team, then the scan shift simulation and a fault check
+   * - S2
+     - The top's IR run lists only the top's own macros, and at the top each partition is an
+       abstract. The run would pass without the current of the four partitions, which is most
+       of the block's power.
+     - high
+     - Each partition instance is loaded with its own measured workload power (cells, clock
+       and its six macros), which is the sign-off tool's default for a hardened block. The top
+       run fails if a partition has no load.
+     - the top's ``ir`` check, once both levels are routed
+
+.. |run_apb| replace:: ``+test=apb``
+.. |run_mbist| replace:: ``+test=mbist``
+.. |run_reset_core| replace:: ``+test=reset_core``
+.. |run_commit| replace:: ``+test=commit``
+.. |run_capture| replace:: ``+test=capture``
