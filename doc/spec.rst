@@ -10,8 +10,7 @@ computes one output lane and is placed four times (``u_phase0`` to ``u_phase3``)
 its commit logic, the output capture memories, the APB3 registers and one MBIST controller for
 all 27 macros.
 
-The ports and registers, and what is seen at them, are specified in *Trona-DPD interface*. This
-document explains how the design meets that contract and derives its sizes and budgets. The
+The ports and registers, and what is seen at them, are specified in *Trona-DPD interface*. The
 arithmetic below is implemented bit for bit by the reference model in ``model/dpd_model.py``.
 
 Sample stream and datapath
