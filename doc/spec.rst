@@ -332,7 +332,8 @@ This is well inside the specification's 40,000 cycles. The same rising edge abor
 its guard, disarms capture, clears both loaded bits, the fail bits and ``MBIST_DONE``. While
 ``test_mbist`` is high, ``out_valid`` is low and APB accesses to staging, capture, ``COMMIT``
 and ``CAPTURE_CTRL`` get ``apb_pslverr``. Nothing resumes when it falls. The tables, staging
-and capture then hold test patterns, so both coefficient sets must be loaded again.
+and capture then hold test patterns, so both coefficient sets must be loaded again. Only a
+rising edge starts a run, so a core reset with ``test_mbist`` held high does not start another.
 
 Scan
 ----
@@ -343,21 +344,22 @@ work on ASAP7. Chains may hold at most 600 flops, every chain at both levels mus
 10% of every other, and the top may have at most 40 chains.
 
 The chain counts follow from both levels' flop counts. The first estimate is 1,700 flops in a
-partition and 1,400 at the top, plus the observation flops described below (at most 60 in a
-partition and 23 at the top):
+partition and 1,400 at the top, plus the observation flops described below (about 14 in a
+partition and 20 at the top), so 1,714 and 1,420. The spread is the longest chain over the
+shortest, less one:
 
 ======================= ============ ============ ============ ===========
 Chains (partition, top) Partition    Top          Spread       Total
 ======================= ============ ============ ============ ===========
-3, 3                    587          474          24%          15
-4, 3                    440          474          8%           19
-4, 4                    440          356          24%          20
-5, 4                    352          356          1%           24
+3, 3                    571          473          21%          15
+4, 3                    429          473          10.3%        19
+4, 4                    429          355          21%          20
+5, 4                    343          355          3.5%         24
+5, 5                    343          284          21%          28
 ======================= ============ ============ ============ ===========
 
-Four and three chains meet the 10% rule on paper, but with only 2% to spare. We take five
-chains a partition and four at the top, 24 chains in all, which leaves room for the estimates
-to move. The final counts and lengths come from synthesis. The chain numbering, lockup latches
+Only five chains a partition and four at the top meet the 10% rule, with 24 chains in all. The
+final counts and lengths come from synthesis. The chain numbering, lockup latches
 and test ports are described in *Scan and MBIST description*.
 
 Observation of the macro inputs
@@ -366,17 +368,18 @@ Observation of the macro inputs
 The logic between the last flops and each macro's inputs (the read address after the window
 select and BIST mux, and the write address, data, mask and enables after the BIST mux) has no
 flop that scan could capture it in, and MBIST drives the other mux leg. Each macro therefore
-gets observation flops that capture the XOR of its input nets after the BIST mux. One flop
-takes at most 16 nets of one port, so a 64 x 64 table gets at most 10 (read address and
-enable, write address and enable, four for data, four for mask), the staging macro 5 and each
-capture macro 9. The nets are taken once each where several macro pins share a driver, because
-an even number of copies of one net cancels in an XOR. The flops sit on the scan chains and
-are clocked through a clock gate enabled by ``test_mode``, so they do not toggle in functional
-mode. They are timed like every other flop.
+gets observation flops that capture the XOR of its input nets after the BIST mux. Each flop
+takes a group of 8 to 16 nets of one port. Every distinct net enters exactly one group, even
+where it drives pins of several macros, because an even number of copies of one net cancels
+in an XOR. The flops sit on the scan chains and are timed like every other flop.
 
-In a partition this adds about 790 XOR2 cells and 60 flops, about 125 um2, and at the top
-about 330 XOR2 cells and 23 flops, about 50 um2. Both are included in the chain figures above
-and in the area below.
+The six tables of a partition share most of their input nets: four read addresses
+(idx(n) to idx(n-3)) and the read enable, one write address, two mask halves, three write
+enables and 32 bits each of gain and cross-term write data, about 100 nets. In groups of 8
+that is about 14 flops and 90 XOR2 cells, about 16 um2. At the top, the staging macro has 74
+input nets and the two capture macros share about 140, which in groups of 16 gives about 20
+flops and 200 XOR2 cells, about 35 um2. These figures are in the chain counts above and in
+the area below.
 
 Floorplan
 ---------
@@ -384,15 +387,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's logic was first estimated at about 2,900 um2 of cells, and its six macros take
-6 x 8.36 x 28.0 = 1,405 um2. At the specification's 53% utilization (cells and macros over the
-core area, on the final database) that needs (2,900 + 1,405) / 0.53 = 8,120 um2. The
-observation logic on the macro inputs (see *Observation of the macro inputs*) adds about
-125 um2, which raises the core to (3,025 + 1,405) / 0.53 = 8,360 um2. We take a 140 um pin
-edge, long enough for the three tap pairs along the far edge (3 x 28.7 = 86 um) and for the
-pins beyond the pin-free stretch, which gives 8,360 / 140 = 60 um of depth. The working
-outline is 140 x 60 um. It is fixed at RTL freeze from the synthesized area, with whatever
-hold buffers remain counted in.
+The partition's cells are estimated at about 2,900 um2, with the observation logic, and its
+six macros take 6 x 8.36 x 28.0 = 1,405 um2. At the specification's 53% utilization (cells and
+macros over the core area, on the final database) the core needs (2,900 + 1,405) / 0.53 =
+8,120 um2. We take a 140 um pin edge, long enough for the three tap pairs along the far edge
+(3 x 28.7 = 86 um) and for the pins beyond the pin-free stretch, which gives 8,120 / 140 =
+58 um of depth. The outline is about 140 x 58 um. It is fixed at RTL freeze from the
+synthesized area, with whatever hold buffers remain counted in.
 
 All signal pins are on the pin edge (south in R0), on M5 and M3, between 36 um and 140 um from
 its west end, with ``clk`` near the middle of the edge. The partition has 447 signal pins (403
@@ -407,15 +408,15 @@ Top
 
 The four partitions form a 2 x 2 block flush with the east edge, 2 x 140 + 12 = 292 um wide,
 and a spine of top logic 40 um tall runs between the rows. The block and the spine need
-2 x 60 + 40 = 160 um of height.
+2 x 58 + 40 = 156 um of height.
 
 ========================== ===================================================================
 Item                       Placement
 ========================== ===================================================================
 Outline                    350 x 175 um (2:1), that is 292 um of block plus a 58 um west
-                           region, with 15 um of height left beside the rows and spine
+                           region, with 19 um of height left beside the rows and spine
 Partitions                 lower-left corners (58, 107.5) and (210, 107.5) in R0 for
-                           ``u_phase0`` and ``u_phase1``, (58, 7.5) and (210, 7.5) in MX for
+                           ``u_phase0`` and ``u_phase1``, (58, 9.5) and (210, 9.5) in MX for
                            ``u_phase2`` and ``u_phase3``, so every pin edge faces the spine
 Column channel             x = 198 to 210 um, plain, 12 um
 Spine                      y = 67.5 to 107.5 um, from the west region to the east pins

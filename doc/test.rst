@@ -45,7 +45,7 @@ Chains      Level              Partition ports
 
 A chain holds at most 600 flops, every chain at both levels is within 10% of every other, and
 the top has at most 40 chains. The counts are set from both levels' flop counts at synthesis,
-five in each partition and four at the top from the first estimate of about 1,760 and 1,420
+five in each partition and four at the top from the first estimate of about 1,714 and 1,420
 flops (*Trona-DPD specification*, section *Scan*). The stitching splits each level's flops
 evenly over its chains. The chain lengths are not measured yet and will be listed here from
 the netlists.
@@ -77,23 +77,25 @@ Observation flops
 
 The logic between the last flops and the memory inputs has no flop of its own, and MBIST tests
 only the BIST leg of the macro input muxes. Each memory therefore has observation flops that
-capture the XOR of its input nets after the BIST mux. One flop takes at most 16 nets of one port, and a net that drives several pins counts
-once.
+capture the XOR of its input nets after the BIST mux. Each flop takes a group of 8 to 16 nets
+of one port, and every distinct net enters exactly one group, even where it drives pins of
+several macros.
 
-=================================== =============== ===============================================
-Memory                              Flops           Groups
-=================================== =============== ===============================================
-each table (24)                     up to 10        read address and enable, write address and
-                                                    enable, data (4), mask (4)
-``u_staging``                       5               address and enables, data (4)
-``u_capture0``, ``u_capture1``      9 each          address and enables, data (8)
-=================================== =============== ===============================================
+=================================== ==================================================
+Memories                            Groups
+=================================== ==================================================
+the six tables of a partition       read addresses and enable, write address and
+                                    masks, write enables, gain and cross-term write
+                                    data, about 14 flops
+``u_staging``                       address and enables, write data, 5 flops
+``u_capture0``, ``u_capture1``      address and enables, shared write data, about 15
+                                    flops
+=================================== ==================================================
 
-That is up to 60 flops in each partition and 23 at the top, all on the chains. They are clocked
-through a clock gate enabled by ``test_mode``, so they hold still in functional mode. A stuck-at
-fault on one of those nets is detected by any pattern that drives the net to the other value,
-because it flips the parity of its group. The memories themselves are black boxes to the
-pattern tool, and their contents are undefined after a scan test.
+All of them are on the chains. A stuck-at fault on one of those nets is detected by any
+pattern that drives the net to the other value, because it flips the parity of its group. The
+memories themselves are black boxes to the pattern tool, and their contents are undefined
+after a scan test.
 
 MBIST
 -----
@@ -147,7 +149,8 @@ While ``test_mbist`` is high, ``out_valid`` is low, and APB accesses to staging,
 usual. The same rising edge aborts a copy, disarms capture and clears both loaded bits, so a
 run may be started at any time, with any traffic. ``test_mbist`` must stay high until
 ``MBIST_DONE`` is set. A run ended by ``rst_n`` leaves ``MBIST_DONE`` and the fail bits clear
-and gives no result.
+and gives no result. Only a rising edge starts a run, so after such a reset ``test_mbist`` must
+fall and rise again.
 
 Fail bits
 ~~~~~~~~~
