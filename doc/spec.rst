@@ -42,7 +42,8 @@ The amplitude index of a sample is
    a   = max(|I|, |Q|) + (min(|I|, |Q|) >> 2) + (min(|I|, |Q|) >> 3),  saturated to 32767
    idx = a[14:9]
 
-where the magnitude of -32768 is 32768, so the magnitudes need 16 bits before the sum. The output is
+where the magnitude of -32768 is 32768, so the magnitudes need 16 bits before the sum. The
+output is
 
 .. code-block:: text
 
@@ -213,8 +214,9 @@ Every sample that enters stage 4 from then on uses the new set in all four phase
 for its history taps, which is the same-sample switch. A write presented on the ``coef_``
 ports in cycle T is in the macro after edge T + 2, and a sample that enters stage 4 at edge
 T + 1 has its address registered at edge T + 3, so ``tap_set`` may flip at the edge after the
-last write is presented to the partitions. The commit takes 192 staging reads plus about six cycles of read,
-broadcast and write pipeline, about 200 cycles against the specification's limit of 256.
+last write is presented to the partitions. The commit takes 192 staging reads plus about six
+cycles of read, broadcast and write pipeline, about 200 cycles against the specification's
+limit of 256.
 
 Each set has a loaded bit, cleared by a core reset and by MBIST entry and set when a copy into
 that set completes. The loaded bit of the sample's set is taken in stage 4 with ``tap_set``
@@ -525,7 +527,7 @@ Every partition port except ``clk`` is registered on both sides. The partition's
 partition a port path has 868 - 434 - 26 = 408 ps. At the top, the 434 ps outside cover the
 top register's clock-to-Q (about 91 ps with OCV) and leave about 340 ps for wire and repeaters.
 The tap bus, broadcast and stream registers sit in the spine near the column channel, so no
-partition pin is more than about 160 um of route from its register in any of the four
+partition pin is more than about 170 um of route from its register in any of the four
 placements, and the MX rows see the same distances as the R0 rows. The same budget therefore
 holds in all four placements.
 
@@ -544,7 +546,7 @@ Number of taps
 --------------
 
 ``TAPS`` sets the number of memory taps per phase and is a package parameter, never overridden
-at instantiation. The requirements accept 2 to 4. We plan 3, which meets the planned 27 macros
+at instantiation. Two to four taps are acceptable, and we plan 3, which meets the planned 27 macros
 and the 24,000-cell partition estimate. The RTL accepts 2 and 3 and stops at elaboration on any
 other value. Four taps would need 256 staging reads plus the pipeline, over the commit limit of
 256 cycles, and 4 x 8 + 3 = 35 macros. Throughput is the same for every legal value.

@@ -118,19 +118,10 @@ read word of each table against the expected background and sets that table's st
 on a mismatch. A read presented in cycle T has set its flag by cycle T + 4. The staging and
 capture macros are driven and compared at the top.
 
-The 24 tables are tested first, in parallel, and the three top memories next, in parallel:
-
-==================================== ===========================
-Step                                 Core cycles
-==================================== ===========================
-Tables, 10 x 64                      640
-Staging and capture, 10 x 256        2,560
-Pipeline drain between elements      about 72
-Total                                about 3,300 (about 2.9 us)
-==================================== ===========================
-
-The specification's limit is 40,000 cycles. The memories' timing comes from typical-only
-Liberty with a 10% derate, so the at-speed margin is an estimate.
+The 24 tables are tested first, in parallel, and the three top memories next, in parallel. A
+run takes about 3,300 core cycles, about 2.9 us, against the specification's limit of 40,000
+cycles (*Trona-DPD specification*, section *MBIST*). The memories' timing comes from
+typical-only Liberty with a 10% derate, so the at-speed margin is an estimate.
 
 Running it at the pins
 ~~~~~~~~~~~~~~~~~~~~~~
