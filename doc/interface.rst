@@ -100,7 +100,8 @@ each other.
    * - ``test_so``
      - out
      - 24
-     - Scan outputs, same numbering. Low in functional mode.
+     - Scan outputs, same numbering. They show the last flop of each chain and carry no
+       function outside scan shift.
 
 Functional mode has ``test_se``, ``test_mode`` and ``test_mbist`` low.
 
@@ -293,8 +294,9 @@ APB timing and errors
 ---------------------
 
 The slave follows APB3. Each access is carried to the core domain by a four-phase handshake,
-so ``apb_pready`` is low for the first few access cycles (about four ``pclk`` cycles) and rises
-once the core has answered. Accesses are executed in the order they complete on APB.
+so ``apb_pready`` is low for the first few access cycles and rises once the core has answered,
+at most eight ``pclk`` cycles after the access phase starts. ``apb_irq`` follows a change of
+``IRQ_STATUS`` or ``IRQ_ENABLE`` within three ``pclk`` cycles. Accesses are executed in the order they complete on APB.
 
 An access ends with ``apb_pslverr`` and has no effect in these cases:
 
@@ -359,7 +361,10 @@ tables and to the staging and capture macros at the core clock. When it ends,
 ``MBIST_BUSY`` clears and ``MBIST_DONE`` and its interrupt are raised. It takes at most
 40,000 core cycles from the edge. A fail bit is set for each macro that read a wrong value.
 
-``test_mbist`` must stay high until ``MBIST_DONE`` is set. When it falls, nothing resumes.
+``test_mbist`` must stay high until ``MBIST_DONE`` is set. If it falls earlier, the run stops,
+``MBIST_BUSY`` clears, ``MBIST_DONE`` stays clear and the fail bits keep what was found. A core
+reset ends a run, and no new run starts until the next rising edge of ``test_mbist`` after the
+reset. When it falls, nothing resumes.
 Both coefficient sets must be loaded again before the outputs are non-zero, and the staging
 and capture contents are lost.
 
