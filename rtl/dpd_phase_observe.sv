@@ -13,53 +13,54 @@ module dpd_phase_observe
   input  logic [LANE_WIDTH-1:0] cross_write_data
 );
 
+  localparam int READ_NETS = (TAPS + 1) * INDEX_WIDTH + 1;
+  localparam int READ_GROUPS = READ_NETS / 8;
+  localparam int CONTROL_NETS = TAPS + INDEX_WIDTH + 2;
   localparam int DATA_GROUP = 8;
   localparam int DATA_GROUPS = LANE_WIDTH / DATA_GROUP;
-  localparam int GROUPS = TAPS + 1 + 2 + 2 * DATA_GROUPS;
+  localparam int GROUPS = READ_GROUPS + 1 + 2 * DATA_GROUPS;
 
-  // Every distinct net enters exactly one group. A net that entered a group twice would
-  // cancel, so the shared read addresses and write data are taken once, not per macro.
+  // Every distinct net enters exactly one group of 8 to 16. A net taken twice would cancel,
+  // so the read addresses and write data that several macros share are taken once.
+  logic [READ_NETS-1:0] read_nets;
+  logic [CONTROL_NETS-1:0] control_nets;
   logic [GROUPS-1:0] parities;
 
-  // Read addresses, with the read enable in the first group
-  dpd_phase_parity #(.WIDTH(INDEX_WIDTH + 1)) u_read_first (
-    .bits({read_enable, read_address[0]}),
-    .parity(parities[0])
-  );
+  assign read_nets = {read_enable, read_address};
+  assign control_nets = {write_enable, write_mask_high, write_mask_low, write_address};
 
-  for (genvar delay = 1; delay <= TAPS; delay++) begin : read_group
-    dpd_phase_parity #(.WIDTH(INDEX_WIDTH)) u_parity (
-      .bits(read_address[delay]),
-      .parity(parities[delay])
+  // Read port
+  for (genvar group = 0; group < READ_GROUPS; group++) begin : read_group
+    localparam int FIRST = group * READ_NETS / READ_GROUPS;
+    localparam int NEXT = (group + 1) * READ_NETS / READ_GROUPS;
+
+    dpd_phase_parity #(.WIDTH(NEXT - FIRST)) u_parity (
+      .bits(read_nets[NEXT-1:FIRST]),
+      .parity(parities[group])
     );
   end
 
-  // Write control
-  dpd_phase_parity #(.WIDTH(INDEX_WIDTH + 2)) u_write_control (
-    .bits({write_mask_high, write_mask_low, write_address}),
-    .parity(parities[TAPS+1])
-  );
-
-  dpd_phase_parity #(.WIDTH(TAPS)) u_write_enable (
-    .bits(write_enable),
-    .parity(parities[TAPS+2])
+  // Write enables, address and mask
+  dpd_phase_parity #(.WIDTH(CONTROL_NETS)) u_write_control (
+    .bits(control_nets),
+    .parity(parities[READ_GROUPS])
   );
 
   // Write data
   for (genvar group = 0; group < DATA_GROUPS; group++) begin : data_group
     dpd_phase_parity #(.WIDTH(DATA_GROUP)) u_gain (
       .bits(gain_write_data[DATA_GROUP*group +: DATA_GROUP]),
-      .parity(parities[TAPS+3+group])
+      .parity(parities[READ_GROUPS+1+group])
     );
 
     dpd_phase_parity #(.WIDTH(DATA_GROUP)) u_cross (
       .bits(cross_write_data[DATA_GROUP*group +: DATA_GROUP]),
-      .parity(parities[TAPS+3+DATA_GROUPS+group])
+      .parity(parities[READ_GROUPS+1+DATA_GROUPS+group])
     );
   end
 
   // These are the only registers in the partition that no functional output reads. They
-  // exist for scan capture, and keep stops synthesis from removing them.
+  // are there for scan capture, and keep stops synthesis from removing them.
   (* keep *) logic [GROUPS-1:0] observed;
 
   always_ff @(posedge clk) begin

@@ -34,8 +34,8 @@ module fakeregfile_64x64 (
   end
 
   // Edge bookkeeping
-  time read_time = '1;
-  time write_time = '1;
+  realtime read_time = -1.0;
+  realtime write_time = -1.0;
   logic read_enable_seen;
   logic [5:0] read_address_seen;
   logic write_enable_seen;
@@ -51,12 +51,12 @@ module fakeregfile_64x64 (
   // the stored value on the others. This is our assumption, since the kit gives no
   // collision data. Whichever port runs second at that time detects the collision.
   always @(posedge rclk) begin
-    read_time = $time;
+    read_time = $realtime;
     read_enable_seen = ren_in;
     read_address_seen = raddr_in;
     read_valid <= ren_in;
     read_word <= memory[raddr_in];
-    if (write_time == $time && write_enable_seen && write_address_seen == raddr_in) begin
+    if (write_time == $realtime && write_enable_seen && write_address_seen == raddr_in) begin
       read_collision <= write_mask_seen;
     end else begin
       read_collision <= '0;
@@ -65,18 +65,18 @@ module fakeregfile_64x64 (
 
   // Write port
   logic [63:0] write_collision;
-  time write_collision_time = '1;
+  realtime write_collision_time = -1.0;
 
   always @(posedge wclk) begin
-    write_time = $time;
+    write_time = $realtime;
     write_enable_seen = wen_in;
     write_address_seen = waddr_in;
     write_mask_seen = wmask_in;
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
-    write_collision_time <= $time;
-    if (read_time == $time && read_enable_seen && read_address_seen == waddr_in && wen_in) begin
+    write_collision_time <= $realtime;
+    if (read_time == $realtime && read_enable_seen && read_address_seen == waddr_in && wen_in) begin
       write_collision <= wmask_in;
     end else begin
       write_collision <= '0;
