@@ -1,0 +1,6 @@
+# dpd_phase timing views for the top
+set dpd_mode flow
+# write_timing_model counts an input's driving cell into every arc, the clock's too, so the
+# views are written without drivers. The top supplies its own.
+set dpd_port_drivers 0
+source constraints/dpd_phase/dpd_phase.sdc
