@@ -1,0 +1,58 @@
+# trona_dpd top, OpenROAD-flow-scripts configuration
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/trona_dpd
+export COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = trona_dpd
+export DESIGN_NICKNAME = trona_dpd
+
+# Partition views
+# PHASE_VIEWS holds dpd_phase.lef, dpd_phase_slow.lib and dpd_phase_fast.lib. The partition's
+# own views are used once they exist, the interim abstract until then.
+PHASE_REAL_VIEWS = $(PROJECT_ROOT)/build/dpd_phase/views
+PHASE_INTERIM_VIEWS = $(PROJECT_ROOT)/build/trona_dpd/interim
+export PHASE_VIEWS ?= $(if $(wildcard $(PHASE_REAL_VIEWS)/dpd_phase.lef),$(PHASE_REAL_VIEWS),$(PHASE_INTERIM_VIEWS))
+
+KIT_MACROS = fakeram_256x64 fakeram_256x128
+KIT_MACRO_LEFS = $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_MACRO_LIBS = $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(KIT_MACRO_LEFS) $(PHASE_VIEWS)/dpd_phase.lef
+export ADDITIONAL_LIBS = $(KIT_MACRO_LIBS) $(PHASE_VIEWS)/dpd_phase_slow.lib
+
+# Corners
+# The fakeram views are typical only, so the same file serves both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PHASE_VIEWS)/dpd_phase_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT_MACRO_LIBS) $(PHASE_VIEWS)/dpd_phase_fast.lib
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+# The partition is a hard macro here, known by its Liberty, so its own files stay out.
+PHASE_ONLY_RTL = $(PROJECT_ROOT)/rtl/dpd_phase%.sv $(PROJECT_ROOT)/rtl/dpd_table_ram.sv
+export VERILOG_FILES = $(filter-out $(PHASE_ONLY_RTL),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/trona_dpd/trona_dpd.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = dpd_phase
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 868
+
+# Floorplan
+export DIE_AREA = 0 0 350 175
+export CORE_AREA = 0 0.27 350 175
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepout.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl

@@ -1,0 +1,41 @@
+# trona_dpd thermal keep-out
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# 30 x 30 um centred at (227.5, 87.5): no cells and no signal routing. M8 and M9 stay open
+# for the power mesh.
+set x1 [expr {round(212.5 * $dbu)}]
+set y1 [expr {round(72.5 * $dbu)}]
+set x2 [expr {round(242.5 * $dbu)}]
+set y2 [expr {round(102.5 * $dbu)}]
+
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+}
+
+# tapcell ignores placement blockages, so the rows through the keep-out are cut here. Without
+# rows it gets no taps and no M1 and M2 rails either.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set origin_x [$box xMin]
+  set origin_y [$box yMin]
+  set orient [$row getOrient]
+  set west_sites [expr {($x1 - $origin_x) / $site_width}]
+  set east_start [expr {$origin_x + (($x2 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $site_width
+  }
+}

@@ -1,0 +1,34 @@
+# trona_dpd flow targets, run from the project root or included by its Makefile
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_CONFIG := $(TOP_ROOT)/flow/trona_dpd/config.mk
+TOP_WORK := $(TOP_ROOT)/build/trona_dpd
+TOP_RESULTS := $(TOP_WORK)/results/asap7/trona_dpd/base
+TOP_NUM_CORES ?= 6
+
+# DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets DONT_USE_CELLS
+# itself, so the whole list goes on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-views top-synth top-floorplan top-place top-report top-clean
+
+top-views: $(TOP_WORK)/interim/dpd_phase.lef
+
+$(TOP_WORK)/interim/dpd_phase.lef: $(TOP_ROOT)/flow/trona_dpd/interim_abstract.tcl
+	tclsh $< $(TOP_WORK)/interim
+
+top-synth: top-views
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-clean:
+	$(TOP_ORFS) clean_all
