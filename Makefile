@@ -1,0 +1,128 @@
+# Trona-DPD implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all ci ci-place check-cases phase-synth phase-floorplan phase-place \
+        phase-checks phase-views phase-image phase-clean FORCE
+FORCE:
+
+all: phase-place
+
+# Stage stamps
+#
+# A stage reruns when the hash of its inputs changes, never on dates alone, because a fresh
+# checkout gives every file a new date. Each .hash file is rewritten only when its content
+# differs, and the stage's .done stamp depends on it.
+define input_hash
+$(shell cat $(1) /dev/null | sha1sum | cut -d' ' -f1)-$(shell echo '$(2)' | sha1sum | cut -c1-12)
+endef
+
+define hash_rule
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@echo '$(2)' | cmp -s - $$@ || echo '$(2)' > $$@
+endef
+
+# dpd_phase
+PHASE_WORK := $(ROOT)/build/dpd_phase
+PHASE_RESULTS := $(PHASE_WORK)/results/asap7/dpd_phase/base
+PHASE_LOGS := $(PHASE_WORK)/logs/asap7/dpd_phase/base
+PHASE_STAMPS := $(PHASE_WORK)/stamps
+PHASE_CONFIG := $(ROOT)/flow/dpd_phase/config.mk
+PHASE_NUM_CORES ?= 6
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the whole list goes on
+# the command line. SDFH stays usable for the scan swap and for repair.
+PHASE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+PHASE_ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PHASE_CONFIG) WORK_HOME=$(PHASE_WORK) NUM_CORES=$(PHASE_NUM_CORES) \
+  DONT_USE_CELLS="$(PHASE_DONT_USE)"
+
+PHASE_RTL := $(ROOT)/rtl/dpd_pkg.sv $(sort $(wildcard $(ROOT)/rtl/dpd_phase*.sv)) \
+             $(ROOT)/rtl/dpd_table_ram.sv $(ROOT)/rtl/dpd_clock_gate.sv
+PHASE_SYNTH_IN := $(PHASE_RTL) $(PHASE_CONFIG) $(ROOT)/flow/dpd_phase/synth.mk \
+                  $(wildcard $(ROOT)/constraints/dpd_phase/*.sdc)
+PHASE_FLOORPLAN_IN := $(ROOT)/flow/dpd_phase/floorplan.mk $(ROOT)/flow/dpd_phase/floorplan.tcl \
+                      $(ROOT)/flow/dpd_phase/pdn.tcl $(ROOT)/flow/dpd_phase/pins.tcl \
+                      $(ROOT)/flow/common/scan_swap.tcl
+PHASE_PLACE_IN := $(ROOT)/flow/dpd_phase/place.mk \
+                  $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/repair_setup.tcl
+
+$(eval $(call hash_rule,$(PHASE_STAMPS)/synth.hash,$(call input_hash,$(PHASE_SYNTH_IN),$(PHASE_DONT_USE) $(PHASE_NUM_CORES))))
+$(eval $(call hash_rule,$(PHASE_STAMPS)/floorplan.hash,$(call input_hash,$(PHASE_FLOORPLAN_IN),)))
+$(eval $(call hash_rule,$(PHASE_STAMPS)/place.hash,$(call input_hash,$(PHASE_PLACE_IN),)))
+
+$(PHASE_STAMPS)/synth.done: $(PHASE_STAMPS)/synth.hash
+	$(PHASE_ORFS) clean_synth
+	$(PHASE_ORFS) synth
+	touch $@
+
+$(PHASE_STAMPS)/floorplan.done: $(PHASE_STAMPS)/synth.done $(PHASE_STAMPS)/floorplan.hash
+	$(PHASE_ORFS) clean_floorplan
+	$(PHASE_ORFS) do-floorplan
+	touch $@
+
+$(PHASE_STAMPS)/place.done: $(PHASE_STAMPS)/floorplan.done $(PHASE_STAMPS)/place.hash
+	$(PHASE_ORFS) clean_place
+	$(PHASE_ORFS) do-place
+	touch $@
+
+phase-synth: $(PHASE_STAMPS)/synth.done
+phase-floorplan: $(PHASE_STAMPS)/floorplan.done
+phase-place: $(PHASE_STAMPS)/place.done
+
+# Placed database checks
+phase-checks: $(PHASE_STAMPS)/place.done
+	$(PHASE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks \
+	  CHECK_DB=$(PHASE_RESULTS)/3_place.odb CHECK_SDC=$(ROOT)/constraints/dpd_phase/flow.sdc
+	CHECK_DB=$(PHASE_RESULTS)/3_place.odb CHECK_CONFIG="$(ROOT)/flow/dpd_phase/*.mk" \
+	  openroad -no_init -exit -threads 1 $(ROOT)/scripts/floorplan_checks.tcl
+
+# Timing views for the top, one session a corner
+PHASE_VIEWS := $(PHASE_WORK)/views
+
+phase-views: $(PHASE_STAMPS)/place.done $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/dpd_phase/views.sdc
+	for corner in slow fast; do \
+	  $(PHASE_ORFS) run CORNERS=$$corner VIEW_CORNERS="slow fast" RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_ODB=$(PHASE_RESULTS)/3_place.odb \
+	    VIEW_SDC=$(ROOT)/constraints/dpd_phase/views.sdc VIEW_DIR=$(PHASE_VIEWS); \
+	done
+
+phase-clean:
+	rm -rf $(PHASE_WORK)
+
+# Bad inputs for the checks
+#
+# Each case must be reported as a failure by every check that it targets, so that a check
+# that stops passing everything is caught.
+CASES := $(ROOT)/tests/cases/floorplan_bad
+FLOORPLAN_CASE_CHECKS := utilization pin_side pin_keep_out pin_layer macros routing_layers scan_chains
+PLACED_CASE_CHECKS := sdc_objects check_setup placement macros supply_pins power_grid_VDD
+
+check-cases:
+	mkdir -p $(PHASE_WORK)/cases
+	! CHECK_DEF=$(CASES)/partition.def CHECK_CONFIG=$(CASES)/config.mk \
+	  openroad -no_init -exit -threads 1 $(ROOT)/scripts/floorplan_checks.tcl > $(PHASE_WORK)/cases/floorplan.log 2>&1
+	! ($(PHASE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks_case \
+	  CHECK_DEF=$(CASES)/partition.def CHECK_SDC=$(CASES)/constraints.sdc > $(PHASE_WORK)/cases/placed.log 2>&1)
+	for check in $(FLOORPLAN_CASE_CHECKS); do \
+	  grep -q "^FAIL $$check:" $(PHASE_WORK)/cases/floorplan.log || { echo "case not caught by $$check"; exit 1; }; \
+	done
+	for check in $(PLACED_CASE_CHECKS); do \
+	  grep -q "^FAIL $$check:" $(PHASE_WORK)/cases/placed.log || { echo "case not caught by $$check"; exit 1; }; \
+	done
+	@echo "check cases: every bad input was reported"
+
+# Continuous integration
+ci-place: phase-place phase-checks
+
+ci: ci-place check-cases
+	signoff run signoff/dpd_phase.toml --only lock,design,bench --out $(PHASE_WORK)/signoff-ci
+	signoff run signoff/dpd_phase.toml --early $(PHASE_RESULTS)/3_place.odb
+
+-include $(ROOT)/flow/trona_dpd/rules.mk
