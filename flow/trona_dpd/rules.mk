@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-clean
 
 top-views: $(TOP_WORK)/interim/dpd_phase.lef
 
@@ -29,6 +29,13 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/trona_dpd/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+top-image:
+	TOP_IMAGE_DB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_WORK)/trona_dpd_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_ROOT)/flow/trona_dpd/image.tcl
 
 top-clean:
 	$(TOP_ORFS) clean_all
