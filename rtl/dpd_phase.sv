@@ -106,7 +106,8 @@ module dpd_phase
     mbist_data_q <= mbist_data;
   end
 
-  // Coefficient entry, loaded only with coef_valid
+  // Coefficient entry, loaded only with coef_valid. The gate's enable comes straight from
+  // the port, so the clock gate's setup is part of the input budget.
   logic coef_clk;
   logic [1:0] coef_tap_q;
   logic [INDEX_WIDTH-1:0] coef_addr_q;

@@ -70,8 +70,8 @@ module dpd_phase_bist_compare
     end
   end
 
-  // A clear takes effect with reads issued in the same cycle, and a failing read in that
-  // cycle still sets its flag.
+  // A clear and a read presented in the same cycle reach the flags together. The clear drops
+  // the older results and the read still sets its flag.
   for (genvar macro = 0; macro < MACROS_PER_PHASE; macro++) begin : flag
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -124,9 +124,24 @@ module dpd_phase_complex_multiply
   end
 
   // Carry-propagate add
+  logic [WIDTH-1:0] next_real;
+  logic [WIDTH-1:0] next_imag;
+
+  dpd_phase_adder #(.WIDTH(WIDTH)) u_add_real (
+    .first(real_sum_q),
+    .second(real_carry_q),
+    .sum(next_real)
+  );
+
+  dpd_phase_adder #(.WIDTH(WIDTH)) u_add_imag (
+    .first(imag_sum_q),
+    .second(imag_carry_q),
+    .sum(next_imag)
+  );
+
   always_ff @(posedge clk) begin
-    product_real <= real_sum_q + real_carry_q;
-    product_imag <= imag_sum_q + imag_carry_q;
+    product_real <= next_real;
+    product_imag <= next_imag;
   end
 
 endmodule

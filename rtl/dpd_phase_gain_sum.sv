@@ -12,9 +12,24 @@ module dpd_phase_gain_sum
   localparam int I_SIGN = SAMPLE_WIDTH - 1;
   localparam int Q_SIGN = LANE_WIDTH - 1;
 
+  logic [SAMPLE_WIDTH:0] next_i;
+  logic [SAMPLE_WIDTH:0] next_q;
+
+  dpd_phase_adder #(.WIDTH(SAMPLE_WIDTH + 1)) u_add_i (
+    .first({gain[I_SIGN], gain[I_SIGN:0]}),
+    .second({cross_term[I_SIGN], cross_term[I_SIGN:0]}),
+    .sum(next_i)
+  );
+
+  dpd_phase_adder #(.WIDTH(SAMPLE_WIDTH + 1)) u_add_q (
+    .first({gain[Q_SIGN], gain[Q_SIGN:SAMPLE_WIDTH]}),
+    .second({cross_term[Q_SIGN], cross_term[Q_SIGN:SAMPLE_WIDTH]}),
+    .sum(next_q)
+  );
+
   always_ff @(posedge clk) begin
-    sum_i <= {gain[I_SIGN], gain[I_SIGN:0]} + {cross_term[I_SIGN], cross_term[I_SIGN:0]};
-    sum_q <= {gain[Q_SIGN], gain[Q_SIGN:SAMPLE_WIDTH]} + {cross_term[Q_SIGN], cross_term[Q_SIGN:SAMPLE_WIDTH]};
+    sum_i <= next_i;
+    sum_q <= next_q;
   end
 
 endmodule

@@ -25,7 +25,7 @@ module dpd_phase_macro_inputs
   output logic [LANE_WIDTH-1:0] cross_write_data
 );
 
-  // Read port
+  // Read port. Invalid cycles skip the read, since their outputs are zero.
   assign read_enable = test_mbist ? mbist_read : tap_valid;
 
   for (genvar delay = 0; delay <= TAPS; delay++) begin : read_select

@@ -39,9 +39,24 @@ module dpd_phase_tap_sum
     .carry(imag_carry)
   );
 
+  logic [WIDTH-1:0] next_real;
+  logic [WIDTH-1:0] next_imag;
+
+  dpd_phase_adder #(.WIDTH(WIDTH)) u_add_real (
+    .first(real_sum),
+    .second(real_carry),
+    .sum(next_real)
+  );
+
+  dpd_phase_adder #(.WIDTH(WIDTH)) u_add_imag (
+    .first(imag_sum),
+    .second(imag_carry),
+    .sum(next_imag)
+  );
+
   always_ff @(posedge clk) begin
-    total_real <= real_sum + real_carry;
-    total_imag <= imag_sum + imag_carry;
+    total_real <= next_real;
+    total_imag <= next_imag;
   end
 
 endmodule
