@@ -13,6 +13,7 @@
     "rtl/dpd_mbist_march.sv",
     "rtl/dpd_output_stage.sv",
     "rtl/dpd_phase.sv",
+    "rtl/dpd_phase_adder.sv",
     "rtl/dpd_phase_bist_compare.sv",
     "rtl/dpd_phase_booth_encode.sv",
     "rtl/dpd_phase_booth_rows.sv",

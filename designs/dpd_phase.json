@@ -3,6 +3,7 @@
   "files": [
     "rtl/dpd_pkg.sv",
     "rtl/dpd_phase.sv",
+    "rtl/dpd_phase_adder.sv",
     "rtl/dpd_phase_bist_compare.sv",
     "rtl/dpd_phase_booth_encode.sv",
     "rtl/dpd_phase_booth_rows.sv",
