@@ -159,7 +159,6 @@ module trona_dpd_tb;
 
   // APB bookkeeping
   int apb_select_edge;
-  int apb_setup_edge;
   int apb_complete_edge;
   int apb_wait_cycles;
   logic [31:0] apb_last_rdata;
@@ -177,7 +176,6 @@ module trona_dpd_tb;
   logic [23:0] fault_phase_bits;
   logic [2:0] fault_top_bits;
 
-  // -------------------------------------------------------------------------
   // Failure and pass
 
   bit finished;
@@ -194,7 +192,6 @@ module trona_dpd_tb;
     $finish;
   endtask
 
-  // -------------------------------------------------------------------------
   // Reference datapath
 
   function automatic logic [127:0] predict(input logic [127:0] current, input logic [127:0] previous,
@@ -236,7 +233,6 @@ module trona_dpd_tb;
     return result;
   endfunction
 
-  // -------------------------------------------------------------------------
   // Clocks
 
   initial begin
@@ -262,7 +258,6 @@ module trona_dpd_tb;
     join_none
   end
 
-  // -------------------------------------------------------------------------
   // Sample side of the model, one call per clk edge
 
   always @(posedge clk) begin
@@ -304,7 +299,6 @@ module trona_dpd_tb;
     history = current;
   end
 
-  // -------------------------------------------------------------------------
   // Output checks, one per clk cycle, then the next input
 
   function automatic string lanes_text(input logic [127:0] value);
@@ -323,6 +317,8 @@ module trona_dpd_tb;
     end
 
     if (clk_edge < judge_from_edge) return;
+
+    if (!mbist_high && test_so !== '0) fail($sformatf("test_so %06h in functional mode", test_so));
 
     if (mbist_high) begin
       if (clk_edge >= mbist_gate_edge && (out_valid !== 1'b0 || out_data !== '0))
@@ -438,7 +434,6 @@ module trona_dpd_tb;
     drive_input();
   end
 
-  // -------------------------------------------------------------------------
   // Commit model
 
   task automatic open_commit();
@@ -471,7 +466,6 @@ module trona_dpd_tb;
     commit_open = 0;
   endfunction
 
-  // -------------------------------------------------------------------------
   // Interrupt check, every pclk cycle while the bench knows the level
 
   always @(negedge pclk) pclk_count = pclk_count + 1;
@@ -492,7 +486,6 @@ module trona_dpd_tb;
     irq_check_from = pclk_count + cycles;
   endfunction
 
-  // -------------------------------------------------------------------------
   // APB master
 
   // Every access goes through this one process, which keeps the tasks that
@@ -528,7 +521,6 @@ module trona_dpd_tb;
       apb_paddr = apb_request_address;
       apb_pwdata = apb_request_write ? apb_request_data : $urandom;
       @(posedge pclk);
-      apb_setup_edge = clk_edge;
       apb_first_cycle = ($realtime - apb_request_release) < 10.0;
       @(negedge pclk);
       apb_penable = 1;
@@ -643,7 +635,6 @@ module trona_dpd_tb;
     return value;
   endfunction
 
-  // -------------------------------------------------------------------------
   // Staging and coefficients
 
   function automatic logic [13:0] staging_address(input int entry, input int half);
@@ -695,7 +686,6 @@ module trona_dpd_tb;
     staging_expect(TAPS * 64 - 1, 1);
   endtask
 
-  // -------------------------------------------------------------------------
   // Commit helpers
 
   task automatic start_commit(input bit keep_select = 0);
@@ -722,7 +712,6 @@ module trona_dpd_tb;
     expect_irq_status(irq_status | IRQ_COMMIT_DONE | extra_irq, "IRQ_STATUS after commit");
   endtask
 
-  // -------------------------------------------------------------------------
   // Resets
 
   task automatic core_reset_model();
@@ -801,7 +790,6 @@ module trona_dpd_tb;
     repeat (cycles) @(negedge pclk);
   endtask
 
-  // -------------------------------------------------------------------------
   // Capture helpers
 
   typedef struct {
@@ -854,7 +842,6 @@ module trona_dpd_tb;
     if (start < 0) fail($sformatf("captured samples match no output cycle after ARM (first read %08h)", seen[0]));
   endtask
 
-  // -------------------------------------------------------------------------
   // MBIST
 
   int mbist_rise_edge;
@@ -961,7 +948,6 @@ module trona_dpd_tb;
     if (fault_phase_bits == '0 && fault_top_bits == '0) fail({"+mbist_fault names no known macro: ", fault_text});
   endtask
 
-  // -------------------------------------------------------------------------
   // Model vectors
 
   task automatic read_vectors(output logic [63:0] words [TAPS * 64]);
@@ -1023,7 +1009,6 @@ module trona_dpd_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // Scenarios
 
   // Sustained full-rate traffic on the reference model's coefficients
@@ -1571,14 +1556,14 @@ module trona_dpd_tb;
       #30.0;
       presetn = 1;
       rst_n = 1;
-      access_now(1, staging_address(230, kind), 32'hC0DE_0000 | kind, $realtime, error, first_cycle);
+      access_now(1, staging_address(230, kind - 1), 32'hC0DE_0000 | kind, $realtime, error, first_cycle);
       if (kind == 2 && first_cycle && !error) fail("write in the first cycle after both resets was accepted");
       if (!error) begin
-        staging[230][kind] = 32'hC0DE_0000 | kind;
-        staging_known[230][kind] = 1;
+        staging[230][kind - 1] = 32'hC0DE_0000 | kind;
+        staging_known[230][kind - 1] = 1;
       end
       wait_pclk(4);
-      staging_expect(230, kind);
+      staging_expect(230, kind - 1);
       expect_irq_status(irq_status, "IRQ_STATUS after the last resets");
     end
     traffic = RANDOM;
@@ -1709,7 +1694,6 @@ module trona_dpd_tb;
     wait_clk(60);
   endtask
 
-  // -------------------------------------------------------------------------
   // Run
 
   initial begin
