@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all ci ci-place check-cases phase-synth phase-floorplan phase-place \
-        phase-checks phase-views phase-image phase-clean FORCE
+        phase-checks phase-report phase-views phase-image phase-clean FORCE
 FORCE:
 
 all: phase-place
@@ -49,7 +49,7 @@ PHASE_SYNTH_IN := $(PHASE_RTL) $(PHASE_CONFIG) $(ROOT)/flow/dpd_phase/synth.mk \
                   $(wildcard $(ROOT)/constraints/dpd_phase/*.sdc)
 PHASE_FLOORPLAN_IN := $(ROOT)/flow/dpd_phase/floorplan.mk $(ROOT)/flow/dpd_phase/floorplan.tcl \
                       $(ROOT)/flow/dpd_phase/pdn.tcl $(ROOT)/flow/dpd_phase/pins.tcl \
-                      $(ROOT)/flow/common/scan_swap.tcl
+                      $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/vt_swap.tcl
 PHASE_PLACE_IN := $(ROOT)/flow/dpd_phase/place.mk \
                   $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/repair_setup.tcl
 
@@ -92,6 +92,15 @@ phase-views: $(PHASE_STAMPS)/place.done $(ROOT)/flow/common/write_views.tcl $(RO
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_ODB=$(PHASE_RESULTS)/3_place.odb \
 	    VIEW_SDC=$(ROOT)/constraints/dpd_phase/views.sdc VIEW_DIR=$(PHASE_VIEWS); \
 	done
+
+# Placement report
+phase-report: $(PHASE_STAMPS)/place.done
+	$(PHASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# Placement picture
+phase-image: $(PHASE_STAMPS)/place.done
+	IMAGE_DB=$(PHASE_RESULTS)/3_place.odb IMAGE_FILE=$(PHASE_WORK)/dpd_phase_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(ROOT)/flow/common/image.tcl
 
 phase-clean:
 	rm -rf $(PHASE_WORK)

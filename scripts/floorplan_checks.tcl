@@ -155,7 +155,36 @@ if {[info exists ::env(CHECK_CONFIG)]} {
 # Scan chains
 #
 # Each chain is traced from test_si[n] through buffers and inverters to exactly one SI pin or
-# test_so port, and on through that flop's QN.
+# test_so port, and on through that flop's QN. The AND that holds test_so low outside scan
+# mode counts as a buffer when its other input is test_mode.
+proc source_port {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set upstream NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set upstream [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $upstream
+  }
+  return ""
+}
+
+proc is_mode_gate {inst} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [source_port [$iterm getNet]] eq "test_mode"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc next_stops {net} {
   set stops {}
   set visited {}
@@ -167,7 +196,7 @@ proc next_stops {net} {
     }
     dict set visited [$current getId] 1
     foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match test_so* [$bterm getName]]} {
         lappend stops [list port [$bterm getName]]
       }
     }
@@ -179,7 +208,7 @@ proc next_stops {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend stops [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || [is_mode_gate $inst]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
@@ -205,7 +234,7 @@ for {set chain 0} {[$block findBTerm "test_si\[$chain\]"] ne "NULL"} {incr chain
     }
     set stops [next_stops $net]
     if {[llength $stops] != 1} {
-      set end "[llength $stops] loads after $length flops"
+      set end "[llength $stops] loads after $length flops ([join [lmap stop $stops {expr {[lindex $stop 0] eq "flop" ? [[lindex $stop 1] getName] : [lindex $stop 1]}}] {, }])"
       break
     }
     lassign [lindex $stops 0] kind target

@@ -1,6 +1,7 @@
 # dpd_phase floorplan: scan flops, then the six table macros along the far edge
 
 source $::env(COMMON_FLOW)/scan_swap.tcl
+source $::env(COMMON_FLOW)/vt_swap.tcl
 
 # Offsets are kept on a 0.432 um grid, a common multiple of the M1 to M5 pitches and the
 # site width, so that the macro pins stay on track in every copy of the partition.
