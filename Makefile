@@ -30,7 +30,6 @@ endef
 # dpd_phase
 PHASE_WORK := $(ROOT)/build/dpd_phase
 PHASE_RESULTS := $(PHASE_WORK)/results/asap7/dpd_phase/base
-PHASE_LOGS := $(PHASE_WORK)/logs/asap7/dpd_phase/base
 PHASE_STAMPS := $(PHASE_WORK)/stamps
 PHASE_CONFIG := $(ROOT)/flow/dpd_phase/config.mk
 PHASE_NUM_CORES ?= 6
@@ -132,6 +131,6 @@ ci-place: phase-place phase-checks
 
 ci: ci-place check-cases
 	signoff run signoff/dpd_phase.toml --only lock,design,bench --out $(PHASE_WORK)/signoff-ci
-	signoff run signoff/dpd_phase.toml --early $(PHASE_RESULTS)/3_place.odb
+	signoff run signoff/dpd_phase.toml --early $(PHASE_RESULTS)/3_place.odb --out $(PHASE_WORK)/signoff-early
 
 -include $(ROOT)/flow/trona_dpd/rules.mk
