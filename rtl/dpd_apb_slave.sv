@@ -52,10 +52,12 @@ module dpd_apb_slave (
   // handshake and completion
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
+      // An access that starts while the slave is still held in reset, for example in the
+      // first cycles after presetn rises, gets an error instead of hanging the bus.
       pending <= 1'b0;
       request <= 1'b0;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      pready <= psel & ~pready;
+      pslverr <= psel & ~pready;
       prdata <= '0;
     end else begin
       pready <= 1'b0;

@@ -53,6 +53,7 @@ module dpd_mbist_ctrl
   logic [LANES*MACROS_PER_PHASE-1:0] phase_fail_sampled;
   logic [3:0]             settle;
   logic                   marching;
+  logic                   stop;
 
   logic                   compare_valid;
   logic                   compare_data;
@@ -68,6 +69,9 @@ module dpd_mbist_ctrl
 
   assign start = rst_n & mbist_mode & ~mode_previous;
 
+  // test_mbist falling before the end stops the run without a result
+  assign stop = busy & ~mbist_mode;
+
   // sequencers
   dpd_mbist_march #(
     .ADDR_WIDTH (INDEX_WIDTH)
@@ -75,6 +79,7 @@ module dpd_mbist_ctrl
     .clk   (clk),
     .rst_n (rst_n),
     .start (start),
+    .stop  (stop),
     .busy  (table_busy),
     .write (table_write),
     .read  (table_read),
@@ -88,6 +93,7 @@ module dpd_mbist_ctrl
     .clk   (clk),
     .rst_n (rst_n),
     .start (top_start),
+    .stop  (stop),
     .busy  (top_busy),
     .write (top_write),
     .read  (top_read),
@@ -102,7 +108,7 @@ module dpd_mbist_ctrl
   assign top_start = tables_running & ~table_busy & ~start;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       tables_running <= 1'b0;
     end else if (start) begin
       tables_running <= 1'b1;
@@ -163,7 +169,7 @@ module dpd_mbist_ctrl
 
   // run control and fail bits
   assign marching = start | tables_running | table_busy | top_busy;
-  assign finished = busy && !marching && settle == '0;
+  assign finished = busy && mbist_mode && !marching && settle == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,6 +184,12 @@ module dpd_mbist_ctrl
       settle <= SETTLE_CYCLES;
       fail_phase <= '0;
       fail_top <= '0;
+    end else if (stop) begin
+      busy <= 1'b0;
+      for (int phase = 0; phase < LANES; phase++) begin
+        fail_phase[phase*6 +: MACROS_PER_PHASE] <=
+          phase_fail_sampled[phase*MACROS_PER_PHASE +: MACROS_PER_PHASE];
+      end
     end else if (busy) begin
       if (groups_valid) begin
         fail_top <= fail_top | {|capture1_group_fail, |capture0_group_fail, |staging_group_fail};

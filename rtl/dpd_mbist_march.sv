@@ -6,6 +6,7 @@ module dpd_mbist_march #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  start,
+  input  logic                  stop,
 
   output logic                  busy,
   output logic                  write,
@@ -35,7 +36,7 @@ module dpd_mbist_march #(
   assign last_address = down ? address == '0 : address == '1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       running <= 1'b0;
       element <= '0;
       second <= 1'b0;
@@ -62,7 +63,7 @@ module dpd_mbist_march #(
 
   // Odd elements write ones and read zeros, even elements the opposite.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || stop) begin
       write <= 1'b0;
       read <= 1'b0;
     end else begin
