@@ -55,6 +55,6 @@ export MACRO_ROWS_HALO_Y = 1
 
 # Placement and scan
 export PLACE_DENSITY = 0.60
-export TOP_SCAN_CHAINS = 4
+export TOP_SCAN_CHAINS = 6
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl

@@ -9,7 +9,7 @@ file mkdir $output_dir
 
 # Outline and pin edge
 set width 139.968
-set height 69.120
+set height 67.500
 set pin_free_west 36.0
 set pin_depth 0.240
 set pin_layer M5

@@ -15,11 +15,18 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 
-# tapcell ignores placement blockages, so the rows through the keep-out are cut here. Without
-# rows it gets no taps and no M1 and M2 rails either.
+# Rows are cut over the keep-out and a 2 um ring round it. tapcell ignores placement
+# blockages, and without rows the keep-out gets no taps and no M1 and M2 rails. The ring
+# leaves room for the wires that turn round the keep-out's corners to the east column's pins,
+# where global routing overflowed with cells right up to its edge.
+set ring [expr {round(2.0 * $dbu)}]
+set cut_x1 [expr {$x1 - $ring}]
+set cut_y1 [expr {$y1 - $ring}]
+set cut_x2 [expr {$x2 + $ring}]
+set cut_y2 [expr {$y2 + $ring}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+  if {[$box yMax] <= $cut_y1 || [$box yMin] >= $cut_y2 || [$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} {
     continue
   }
   set site [$row getSite]
@@ -28,8 +35,8 @@ foreach row [$block getRows] {
   set origin_x [$box xMin]
   set origin_y [$box yMin]
   set orient [$row getOrient]
-  set west_sites [expr {($x1 - $origin_x) / $site_width}]
-  set east_start [expr {$origin_x + (($x2 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+  set west_sites [expr {($cut_x1 - $origin_x) / $site_width}]
+  set east_start [expr {$origin_x + (($cut_x2 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
   set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
   odb::dbRow_destroy $row
   if {$west_sites > 0} {

@@ -20,6 +20,16 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Worst paths by interface: inside the top, sample ports, into and out of the partitions
+set partitions [get_cells -filter "ref_name == dpd_phase" *]
+set own [all_registers -edge_triggered]
+report_checks -path_delay max -scenes slow -from $own -to $own -group_path_count 3 \
+  -endpoint_path_count 1 -fields {fanout} -digits 1
+report_checks -path_delay max -scenes slow -from [get_ports in_*] -digits 1
+report_checks -path_delay max -scenes slow -to [get_ports out_*] -digits 1
+report_checks -path_delay max -scenes slow -to $partitions -digits 1
+report_checks -path_delay max -scenes slow -from $partitions -digits 1
+
 # Logic depth
 report_logic_depth_histogram -num_bins 8 -exclude_buffers -exclude_inverters
 
@@ -28,6 +38,7 @@ set cells 0
 set flops 0
 set latches 0
 set buffers 0
+set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
@@ -39,6 +50,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     DLL* - DHL* { incr latches }
     BUF* { incr buffers }
   }
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
 }
 puts "cells $cells (flops $flops, lockup latches $latches, buffers $buffers)"
+puts [format "SLVT cells %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
 report_design_area

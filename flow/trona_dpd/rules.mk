@@ -6,9 +6,9 @@ TOP_WORK := $(TOP_ROOT)/build/trona_dpd
 TOP_RESULTS := $(TOP_WORK)/results/asap7/trona_dpd/base
 TOP_NUM_CORES ?= 6
 
-# DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets DONT_USE_CELLS
-# itself, so the whole list goes on the command line.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 and DFFLQx4 have no scan twin, so synthesis must not use them. The platform sets
+# DONT_USE_CELLS itself, so the whole list goes on the command line, as for the partition.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
