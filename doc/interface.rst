@@ -94,14 +94,14 @@ each other.
        starts one MBIST run.
    * - ``test_si``
      - in
-     - 24
-     - Scan inputs. Chains 0 to 3 are the top's own, chain 4 + 5p + k is chain k of
+     - 26
+     - Scan inputs. Chains 0 to 5 are the top's own, chain 6 + 5p + k is chain k of
        partition p.
    * - ``test_so``
      - out
-     - 24
-     - Scan outputs, same numbering. They show the last flop of each chain and carry no
-       function outside scan shift.
+     - 26
+     - Scan outputs, same numbering. Each is the last flop of its chain gated by
+       ``test_mode``, so it is low in functional mode.
 
 Functional mode has ``test_se``, ``test_mode`` and ``test_mbist`` low.
 
@@ -333,7 +333,7 @@ same time. From the ``COMMIT`` write to the switch takes at most 256 core cycles
 
 ``COPY_BUSY`` stays set for a guard of a few cycles after the switch, until no sample read from
 the old set is still ahead of its table read. ``COMMIT_DONE`` is raised when ``COPY_BUSY``
-clears. A ``COMMIT`` write while ``COPY_BUSY`` is set is ignored and raises
+clears, and a copy aborted by MBIST raises none. A ``COMMIT`` write while ``COPY_BUSY`` is set is ignored and raises
 ``COMMIT_IGNORED``. After a core reset set A is active and neither set is loaded, so the
 first commit fills set B.
 
@@ -345,7 +345,8 @@ Capture
 
 Writing ``ARM`` clears ``CAPTURE_COUNT`` and sets ``CAPTURE_ARMED``. The next 512 cycles with
 ``out_valid`` high are then stored as they leave the block, with their ``out_data``. After the
-512th, ``CAPTURE_ARMED`` clears and ``CAPTURE_DONE`` is raised. ``ABORT`` clears
+512th, ``CAPTURE_ARMED`` clears and ``CAPTURE_DONE`` is raised. A capture disarmed by MBIST
+raises no ``CAPTURE_DONE``. ``ABORT`` clears
 ``CAPTURE_ARMED`` at once and keeps the count, with no interrupt. ``ARM`` while armed and
 ``ABORT`` while idle have no effect. Stored samples can be read through the window while
 ``CAPTURE_ARMED`` is clear, and samples beyond the count hold older contents.
@@ -383,7 +384,7 @@ Resets
      - Clears the pipeline's valid bits and history, sets ``ACTIVE_SET`` to A, clears both
        loaded bits, ends a copy, a capture or an MBIST run, and clears ``IRQ_STATUS``,
        ``IRQ_ENABLE``, ``CAPTURE_COUNT``, ``MBIST_DONE`` and the fail bits. Table, staging
-       and capture contents are kept. An APB access in flight ends with ``apb_pslverr``.
+       and capture contents are kept. An APB access in flight ends with ``apb_pslverr`` (see *Requests that meet*).
        ``apb_irq`` falls within three ``pclk`` cycles.
    * - ``presetn``
      - 30 ns
@@ -423,6 +424,7 @@ Requests that meet
    * - ``IRQ_STATUS`` write-1-to-clear and a new event on the same bit in the same cycle
      - The bit stays set.
    * - ``rst_n`` during an APB access
-     - The access ends with ``apb_pslverr`` and has no effect.
+     - The access ends with ``apb_pslverr``. It has no effect unless the core executed it
+       before the reset reached it, and a staging write executed so is kept.
    * - ``presetn`` during an APB access
      - The access is dropped and has taken effect or not.

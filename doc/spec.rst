@@ -360,8 +360,14 @@ Chains (partition, top) Partition    Top          Spread       Total
 5, 5                    343          284          21%          28
 ======================= ============ ============ ============ ===========
 
-Only five chains a partition and four at the top meet the 10% rule, with 24 chains in all. The
-final counts and lengths come from synthesis. The chain numbering, lockup latches
+On these estimates five chains a partition and four at the top meet the 10% rule, with 24
+chains in all. Synthesis then gave more flops at the top than the estimate. The partition has
+1,717 scan flops after the floorplan's removal of unloaded logic (run dpd_phase_place_3), and
+the top's synthesis has 1,963 flops, of which the six reset synchronizer flops stay off the
+chains, so 1,957 (run trona_dpd_place_2). Five partition chains of 343 and four top chains of
+489 would be 30% apart. We therefore use six chains at the top (326 flops each) and keep five
+in each partition (343 each), which are 5.3% apart, with 26 chains in all against the limit of
+40. The lengths on the stitched netlists are measured by the chain check. The chain numbering, lockup latches
 and test ports are described in *Scan and MBIST description*.
 
 Observation of the macro inputs

@@ -1,7 +1,7 @@
 Scan and MBIST description
 ==========================
 
-Trona-DPD is full scan with 24 chains, and one at-speed MBIST controller at the top tests all 27
+Trona-DPD is full scan with 26 chains, and one at-speed MBIST controller at the top tests all 27
 memories with March C-. Both are run from the pins of ``trona_dpd``, and the registers named
 below are described in *Trona-DPD interface*.
 
@@ -29,18 +29,18 @@ Scan
 Chains
 ~~~~~~
 
-Chains 0 to 3 are the top's own, and chain 4 + 5p + k is chain k of partition p, where p is
+Chains 0 to 5 are the top's own, and chain 6 + 5p + k is chain k of partition p, where p is
 the number of ``u_phase0`` to ``u_phase3``. Inside a partition the chains are numbered 0 to 4
 on its ``test_si`` and ``test_so`` ports, and the top connects them straight to its pins.
 
 =========== ================== =========================================
 Chains      Level              Partition ports
 =========== ================== =========================================
-0 to 3      ``trona_dpd``      none
-4 to 8      ``u_phase0``       ``test_si[0..4]``, ``test_so[0..4]``
-9 to 13     ``u_phase1``       same
-14 to 18    ``u_phase2``       same
-19 to 23    ``u_phase3``       same
+0 to 5      ``trona_dpd``      none
+6 to 10     ``u_phase0``       ``test_si[0..4]``, ``test_so[0..4]``
+11 to 15    ``u_phase1``       same
+16 to 20    ``u_phase2``       same
+21 to 25    ``u_phase3``       same
 =========== ================== =========================================
 
 A chain holds at most 600 flops, every chain at both levels is within 10% of every other, and

@@ -22,7 +22,7 @@ package dpd_pkg;
 
   // scan chains, sized at synthesis from both levels' flop counts
   localparam int SCAN_CHAINS_PHASE = 5;
-  localparam int SCAN_CHAINS_TOP = 4;
+  localparam int SCAN_CHAINS_TOP = 6;
   localparam int SCAN_CHAINS = SCAN_CHAINS_TOP + LANES * SCAN_CHAINS_PHASE;
 
 endpackage
