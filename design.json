@@ -74,12 +74,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=commit +seed=2",
+      "+test=commit +seed=10",
       "+test=capture +seed=3",
       "+test=apb +seed=4",
       "+test=resets +seed=5",
-      "+test=mbist +seed=6",
-      "+test=mbist_fault +seed=7 +mbist_fault=u_phase2.u_tap1_gain",
-      "+test=mbist_abort +seed=8"
+      "+test=resets +seed=6",
+      "+test=mbist +seed=7",
+      "+test=mbist_fault +seed=8 +mbist_fault=u_phase2.u_tap1_gain",
+      "+test=mbist_fault +seed=11 +mbist_fault=u_capture1",
+      "+test=mbist_abort +seed=9"
     ]
   },
   "spec": "doc/spec.rst",
