@@ -127,7 +127,7 @@ substitutions, so a renamed run is changed once at the end of this page.
      - the top's ``ir`` check, once both levels are routed
 
 .. |run_apb| replace:: ``+test=apb``
-.. |run_mbist| replace:: ``+test=mbist``
-.. |run_reset_core| replace:: ``+test=reset_core``
+.. |run_mbist| replace:: ``+test=mbist_abort``
+.. |run_reset_core| replace:: ``+test=resets``
 .. |run_commit| replace:: ``+test=commit``
 .. |run_capture| replace:: ``+test=capture``

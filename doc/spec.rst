@@ -585,19 +585,25 @@ output with the model. Its runs are:
 =============================== ==============================================================
 Run                             What it covers
 =============================== ==============================================================
-model vectors                   the datapath bit for bit with one loaded set
-workload                        sustained traffic with commits and capture, throughput of four
-                                samples a cycle, latency, activity for power
+``+test=workload``              staging loaded as all low halves and then all high halves, the
+                                first commit with traffic, the model vectors bit for bit, then
+                                sustained traffic: four samples a cycle, latency, activity for
+                                power
+``+test=commit`` (two seeds)    commits in mid-traffic with the same-sample switch in all four
+                                lanes, staging access and ``COMMIT`` during a copy, the constant
+                                tone on the entry being written, ``rst_n`` in mid-traffic and a
+                                commit right after it with exactly the in-flight cycles zero
+``+test=capture``               arm, 512 cycles, full-scale and -32768 samples, abort on a
+                                stopped stream, count and read-back
 ``+test=apb``                   register map, staging read-modify-write in any half order,
-                                read-back, errors
-``+test=commit``                first commit after reset with traffic, same-sample switch,
-                                in-flight zeros, collisions with a constant tone, ignored commit
-``+test=capture``               arm, 512 cycles, abort on a stopped stream, count and read-back
-``+test=reset_core``            each reset alone in mid-traffic and in every cycle of an APB
-                                transfer, at the minimum length, and an access in the first
-                                cycle after it
-``+test=mbist``                 a full run, the fail-bit map with an injected fault, and
-                                ``test_mbist`` rising during a copy and during a capture
+                                read-back, errors, write-1-to-clear against ``apb_irq``
+``+test=resets`` (two seeds)    ``rst_n``, ``presetn`` and both at 30 ns in each cycle of an APB
+                                transfer, and an access in the first cycle after each
+``+test=mbist``                 a full run with all 27 macros passing, status and protected
+                                accesses
+``+test=mbist_fault`` (two)     a planted fault in ``u_phase2.u_tap1_gain`` and in
+                                ``u_capture1``, each seen in exactly its own fail bit
+``+test=mbist_abort``           ``test_mbist`` rising during a capture and during a copy
 =============================== ==============================================================
 
 The project's own scripts add:
