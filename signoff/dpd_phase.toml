@@ -18,6 +18,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# partition boundary: every port but clk has 434 ps of the cycle outside the partition
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.434]
+output_ns = [0.0, 0.434]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_phase/func.sdc"]

@@ -26,6 +26,60 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the locked budgets of the sample and APB ports, held in scan shift too
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.347]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.434]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan chain ends: a fifth of the core clock's period outside the block
+[[timing.port]]
+name = "test_si*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.1736]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_so*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.1736]
+load_ff = 10
+
+[[timing.port]]
+name = "test_si*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_so*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+# clocks, resets and static mode pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trona_dpd/func.sdc"]
