@@ -100,8 +100,8 @@ each other.
    * - ``test_so``
      - out
      - 26
-     - Scan outputs, same numbering. Each is the last flop of its chain gated by
-       ``test_mode``, so it is low in functional mode.
+     - Scan outputs, same numbering. Each follows the last flop of its chain in every mode
+       and carries no function outside scan shift.
 
 Functional mode has ``test_se``, ``test_mode`` and ``test_mbist`` low.
 

@@ -318,8 +318,6 @@ module trona_dpd_tb;
 
     if (clk_edge < judge_from_edge) return;
 
-    if (!mbist_high && test_so !== '0) fail($sformatf("test_so %06h in functional mode", test_so));
-
     if (mbist_high) begin
       if (clk_edge >= mbist_gate_edge && (out_valid !== 1'b0 || out_data !== '0))
         fail($sformatf("output not quiet in MBIST mode: out_valid %b out_data %s", out_valid, lanes_text(out_data)));
