@@ -4,6 +4,6 @@ dpd_phase_place_2,2026-12-23,uncommitted before 2ffe0f9,dpd_phase,3_place,35.9,0
 dpd_phase_place_3,2026-12-23,2ffe0f9,dpd_phase,3_place,17.6,0,-9.4,not routed,not routed,20921,4562,49.4,SLVT 0%; all placed and floorplan checks pass; func mode WNS 103.2
 trona_dpd_place_1,2026-12-23,b817d7e,trona_dpd,3_place,-9.8,-26.8,-12.0,not routed,not routed,9852,43749,72,interim partition abstract 140 x 69.12 um; scan not stitched; worst paths are partition test_so to the top's scan ports
 trona_dpd_place_2,2026-12-23,6c45824,trona_dpd,3_place,-8.8,-28.1,-7.3,20 (global route),not routed,9873,43752,72,top chains stitched (4 x 486) with a pclk lockup latch; overflow at the keep-out's east corners; global route 33 min
-trona_dpd_place_3,2026-12-23,de6dc5e,trona_dpd,3_place,73.7,0,-5.1,0 (global route),not routed,9589,42795,70,real partition views 140 x 67.5 um; 2 um row ring round the keep-out; 15 coef nets over the slew limit
+trona_dpd_place_3,2026-12-23,de6dc5e with TOP_SCAN_CHAINS = 4,trona_dpd,3_place,73.7,0,-5.1,0 (global route),not routed,9589,42795,70,real partition views 140 x 67.5 um; 2 um row ring round the keep-out; 15 coef nets over the slew limit
 dpd_phase_place_4,2026-12-23,uncommitted after bd00927,dpd_phase,3_place,-117.8,-555.7,not measured,not routed,not routed,20926,4562,49.4,AND with test_mode on each test_so; test_mode to test_so timed port to port in the flow SDC; reverted
 trona_dpd_place_4,2026-12-23,5eea48a,trona_dpd,3_place,15.3,0,-4.5,0 (global route),not routed,9575,42796,70,six top chains of 323 and 324 flops (partition 342 and 343); worst path out_valid register to its pin; 9 nets over the slew limit
