@@ -86,7 +86,7 @@ phase-checks: $(PHASE_STAMPS)/place.done
 PHASE_VIEWS := $(PHASE_WORK)/views
 
 phase-views: $(PHASE_STAMPS)/place.done $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/dpd_phase/views.sdc
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(PHASE_ORFS) run CORNERS=$$corner VIEW_CORNERS="slow fast" RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_ODB=$(PHASE_RESULTS)/3_place.odb \
 	    VIEW_SDC=$(ROOT)/constraints/dpd_phase/views.sdc VIEW_DIR=$(PHASE_VIEWS); \

@@ -12,7 +12,7 @@ gds = "build/trona_dpd/results/asap7/trona_dpd/base/6_final.gds"
 name = "dpd_phase"
 lef = "build/dpd_phase/views/dpd_phase.lef"
 gds = "build/dpd_phase/results/asap7/dpd_phase/base/6_final.gds"
-lib = { slow = "build/dpd_phase/views/dpd_phase_slow.lib", fast = "build/dpd_phase/views/dpd_phase_fast.lib" }
+lib = { slow = "build/dpd_phase/views/dpd_phase_slow.lib", typical = "build/dpd_phase/views/dpd_phase_typical.lib", fast = "build/dpd_phase/views/dpd_phase_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -31,6 +31,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# typical corner, only for the typical timing view that the top's sign-off reads
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 include $(PHASE_FLOW)/synth.mk
 include $(PHASE_FLOW)/floorplan.mk
 include $(PHASE_FLOW)/place.mk
