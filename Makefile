@@ -129,8 +129,7 @@ check-cases:
 # Continuous integration
 ci-place: phase-place phase-checks
 
-ci: ci-place check-cases
-	signoff run signoff/dpd_phase.toml --only lock,design,bench --out $(PHASE_WORK)/signoff-ci
-	signoff run signoff/dpd_phase.toml --early $(PHASE_RESULTS)/3_place.odb --out $(PHASE_WORK)/signoff-early
+ci:
+	tests/ci.sh
 
 -include $(ROOT)/flow/trona_dpd/rules.mk

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# The project's test command for every landing (make ci). Each step runs even when an
+# earlier one failed, and the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log"
+  fi
+}
+
+# verdict of a partial sign-off run: its last line must say PARTIAL or PASS
+signoff_step() {
+  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PARTIAL|PASS)'
+}
+
+# model and elaboration
+step model python3 -m unittest discover -s tests -t .
+step taps_range tests/taps_range.sh
+if [ -x tests/observe/run.sh ]; then
+  step observe tests/observe/run.sh
+fi
+
+# function at both levels
+step phase_function signoff_step signoff/dpd_phase.toml --only lock,design,bench,mutants --out "$out/signoff_phase"
+step top_function signoff_step signoff/trona_dpd.toml --only lock,design,bench,mutants --out "$out/signoff_top"
+
+# partition through global placement, its checks and their bad cases
+step phase_place make ci-place
+step check_cases make check-cases
+step phase_early signoff_step signoff/dpd_phase.toml --early build/dpd_phase/results/asap7/dpd_phase/base/3_place.odb
+
+# top synthesis on the partition's views
+step phase_views make phase-views
+step top_synth make top-synth
+step top_early signoff_step signoff/trona_dpd.toml --early build/trona_dpd/results/asap7/trona_dpd/base/1_2_yosys.v
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
