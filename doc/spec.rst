@@ -379,7 +379,13 @@ flop that scan could capture it in, and MBIST drives the other mux leg. Each mac
 gets observation flops that capture the XOR of its input nets after the BIST mux. Each flop
 takes a group of 8 to 16 nets of one port. Every distinct net enters exactly one group, even
 where it drives pins of several macros, because an even number of copies of one net cancels
-in an XOR. The flops sit on the scan chains and are timed like every other flop.
+in an XOR. The two mask halves are complements in functional mode, so they sit in different
+groups (the high half with the read port), or a fault on the half select would flip both and
+cancel. The flops sit on the scan chains and are timed like every other flop. The directed
+test in ``tests/observe`` forces stuck-at faults on these nets in one of two partition copies
+and shows each one in the observation flops. It also shows that a fault on a branch beyond
+the fork to the parity (a single macro pin of a shared net) is not seen, which is a known
+limit of the compaction.
 
 The six tables of a partition share most of their input nets: four read addresses
 (idx(n) to idx(n-3)) and the read enable, one write address, two mask halves, three write

@@ -14,8 +14,8 @@ Port                     Dir   Width Use
 ``test_se``              in    1     Scan shift enable, also the test enable of every clock
                                      gate
 ``test_mode``            in    1     Scan mode, bypasses the reset synchronizers
-``test_si``              in    24    Scan inputs, one a chain
-``test_so``              out   24    Scan outputs, one a chain, low while ``test_mode`` is low
+``test_si``              in    26    Scan inputs, one a chain
+``test_so``              out   26    Scan outputs, one a chain
 ``test_mbist``           in    1     Static MBIST mode, its rising edge starts one run
 ``clk``                  in    1     Clock of every ``clk`` flop, 10 ns in shift
 ``pclk``                 in    1     Clock of the APB slave's flops, 10 ns
@@ -45,10 +45,11 @@ Chains      Level              Partition ports
 
 A chain holds at most 600 flops, every chain at both levels is within 10% of every other, and
 the top has at most 40 chains. The counts are set from both levels' flop counts at synthesis,
-five in each partition and four at the top from the first estimate of about 1,714 and 1,420
+five in each partition and six at the top from the synthesized counts of 1,717 and 1,957 scan
 flops (*Trona-DPD specification*, section *Scan*). The stitching splits each level's flops
-evenly over its chains. The chain lengths are not measured yet and will be listed here from
-the netlists.
+evenly over its chains. After placement the partition's chains hold 342 or 343 flops and the top's
+323 or 324 (runs dpd_phase_place_3 and trona_dpd_place_4). The chains are not yet measured
+on routed netlists.
 
 Cells and polarity
 ~~~~~~~~~~~~~~~~~~
@@ -86,7 +87,8 @@ Memories                            Groups
 =================================== ==================================================
 the six tables of a partition       read addresses and enable, write address and
                                     masks, write enables, gain and cross-term write
-                                    data, about 14 flops
+                                    data, 12 flops; the two mask halves are
+                                    in different groups
 ``u_staging``                       address and enables, write data, 5 flops
 ``u_capture0``, ``u_capture1``      address and enables, shared write data, about 15
                                     flops

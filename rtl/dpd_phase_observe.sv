@@ -13,9 +13,9 @@ module dpd_phase_observe
   input  logic [LANE_WIDTH-1:0] cross_write_data
 );
 
-  localparam int READ_NETS = (TAPS + 1) * INDEX_WIDTH + 1;
+  localparam int READ_NETS = (TAPS + 1) * INDEX_WIDTH + 2;
   localparam int READ_GROUPS = READ_NETS / 8;
-  localparam int CONTROL_NETS = TAPS + INDEX_WIDTH + 2;
+  localparam int CONTROL_NETS = TAPS + INDEX_WIDTH + 1;
   localparam int DATA_GROUP = 8;
   localparam int DATA_GROUPS = LANE_WIDTH / DATA_GROUP;
   localparam int GROUPS = READ_GROUPS + 1 + 2 * DATA_GROUPS;
@@ -26,8 +26,10 @@ module dpd_phase_observe
   logic [CONTROL_NETS-1:0] control_nets;
   logic [GROUPS-1:0] parities;
 
-  assign read_nets = {read_enable, read_address};
-  assign control_nets = {write_enable, write_mask_high, write_mask_low, write_address};
+  // The two mask halves are complements in functional mode, so a fault on the half select
+  // flips both. They sit in different groups to keep it visible.
+  assign read_nets = {write_mask_high, read_enable, read_address};
+  assign control_nets = {write_enable, write_mask_low, write_address};
 
   // Read port
   for (genvar group = 0; group < READ_GROUPS; group++) begin : read_group

@@ -10,10 +10,10 @@ module observe_tb;
   localparam int CONTROL_CYCLES = 500;
   localparam int PASSES = 2;
 
-  // Sites 0 to 8 are nets that enter the observation. Sites 9 to 13 are faults that the
+  // Sites 0 to 9 are nets that enter the observation. Sites 10 to 13 are faults that the
   // parity cannot see and run only with +unobserved: branches beyond the fork to the
-  // observation, and coef_half_q, which flips both mask halves of one group at once.
-  localparam int NET_SITES = 9;
+  // observation.
+  localparam int NET_SITES = 10;
   localparam int SITES = 14;
 
   // Shared inputs of both copies
@@ -134,16 +134,16 @@ module observe_tb;
       6: site_name = "write_mask_high stuck-at-1, mask of the high halves";
       7: site_name = "gain_write_data[9] stuck-at-1, gain write data bit 9";
       8: site_name = "cross_write_data[30] stuck-at-0, cross-term write data bit 30";
-      9: site_name = "u_tap1_gain read_address[5] stuck-at-0, pin branch of read_address[1][5]";
-      10: site_name = "tap2.u_tap2_cross read_address[2] stuck-at-1, pin branch of read_address[3][2]";
-      11: site_name = "u_tap1_gain write_data[41] stuck-at-0, pin branch of gain_write_data[9]";
-      12: site_name = "write_mask[3] stuck-at-0, mask bit 3 of every table, branch of write_mask_low";
-      13: site_name = "coef_half_q stuck-at-0, drives both mask halves of the control group";
+      10: site_name = "u_tap1_gain read_address[5] stuck-at-0, pin branch of read_address[1][5]";
+      11: site_name = "tap2.u_tap2_cross read_address[2] stuck-at-1, pin branch of read_address[3][2]";
+      12: site_name = "u_tap1_gain write_data[41] stuck-at-0, pin branch of gain_write_data[9]";
+      13: site_name = "write_mask[3] stuck-at-0, mask bit 3 of every table, branch of write_mask_low";
+      9: site_name = "coef_half_q stuck-at-0, drives both mask halves, which sit in different groups";
       default: site_name = "unknown site";
     endcase
   endfunction
 
-  // Sites 9 to 11 are ports connected by a part-select or a concatenation, so the simulator
+  // Sites 10 to 12 are ports connected by a part-select or a concatenation, so the simulator
   // keeps them apart from the net in dpd_phase. The forces sit in an always block because
   // Icarus refuses the port drive of a variable that a task forces.
   int forced_site;
@@ -173,11 +173,11 @@ module observe_tb;
       6: force u_faulty.write_mask_high = 1'b1;
       7: force u_faulty.gain_write_data[9] = 1'b1;
       8: force u_faulty.cross_write_data[30] = 1'b0;
-      9: force u_faulty.u_tap1_gain.read_address[5] = 1'b0;
-      10: force u_faulty.tap2.u_tap2_cross.read_address[2] = 1'b1;
-      11: force u_faulty.u_tap1_gain.write_data[41] = 1'b0;
-      12: force u_faulty.write_mask[3] = 1'b0;
-      13: force u_faulty.coef_half_q = 1'b0;
+      10: force u_faulty.u_tap1_gain.read_address[5] = 1'b0;
+      11: force u_faulty.tap2.u_tap2_cross.read_address[2] = 1'b1;
+      12: force u_faulty.u_tap1_gain.write_data[41] = 1'b0;
+      13: force u_faulty.write_mask[3] = 1'b0;
+      9: force u_faulty.coef_half_q = 1'b0;
       default: ;
     endcase
   end
@@ -198,11 +198,12 @@ module observe_tb;
       6: site_values = {u_good.write_mask_high, u_faulty.write_mask_high};
       7: site_values = {u_good.gain_write_data[9], u_faulty.gain_write_data[9]};
       8: site_values = {u_good.cross_write_data[30], u_faulty.cross_write_data[30]};
-      9: site_values = {u_good.u_tap1_gain.read_address[5], u_faulty.u_tap1_gain.read_address[5]};
-      10: site_values = {u_good.tap2.u_tap2_cross.read_address[2], u_faulty.tap2.u_tap2_cross.read_address[2]};
-      11: site_values = {u_good.u_tap1_gain.write_data[41], u_faulty.u_tap1_gain.write_data[41]};
-      12: site_values = {u_good.write_mask[3], u_faulty.write_mask[3]};
-      13: site_values = {u_good.coef_half_q, u_faulty.coef_half_q};
+      10: site_values = {u_good.u_tap1_gain.read_address[5], u_faulty.u_tap1_gain.read_address[5]};
+      11: site_values = {u_good.tap2.u_tap2_cross.read_address[2], u_faulty.tap2.u_tap2_cross.read_address[2]};
+      12: site_values = {u_good.u_tap1_gain.write_data[41], u_faulty.u_tap1_gain.write_data[41]};
+      13: site_values = {u_good.write_mask[3], u_faulty.write_mask[3]};
+      // The half select reaches the macros only through the masks, which MBIST holds high
+      9: site_values = {u_good.write_mask_high, u_faulty.write_mask_high};
       default: site_values = 2'bxx;
     endcase
   endfunction

@@ -42,9 +42,8 @@ if ! iverilog -g2012 -o "$work/observe.vvp" -s observe_tb $sources > "$work/comp
 fi
 
 # Both runs at once, one thread each. The second run is the bad input of this test: it
-# forces nets that the observation does not cover (branches beyond the fork to the parity,
-# and coef_half_q, which flips both mask halves of one group), and every one of them must be
-# reported as a failure.
+# forces nets that the observation does not cover (branches beyond the fork to the parity),
+# and every one of them must be reported as a failure.
 timeout "$limit" vvp -n "$work/observe.vvp" +seed="$seed" > "$work/nets.log" 2>&1 &
 nets_job=$!
 timeout "$limit" vvp -n "$work/observe.vvp" +seed="$seed" +unobserved > "$work/unobserved.log" 2>&1 &
