@@ -115,7 +115,10 @@ substitutions, so a renamed run is changed once at the end of this page.
      - Observation flops capture an XOR of each macro's input nets after the BIST mux and sit
        on the scan chains. They are counted in the chain and area figures and described for
        the test team.
-     - scan description for the test team, then the scan shift simulation and a fault check
+     - the observation fault test (``tests/observe/run.sh``): ten stuck-at faults on these nets,
+       each seen in the observation flops; it first showed that the two mask halves cancelled
+       in one group, which was fixed. Branches beyond the fork to the parity stay unseen and
+       are listed in the specification. The scan shift simulation is not written yet
    * - S2
      - The top's IR run lists only the top's own macros, and at the top each partition is an
        abstract. The run would pass without the current of the four partitions, which is most
