@@ -7,7 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all ci ci-place check-cases phase-synth phase-floorplan phase-place \
-        phase-checks phase-report phase-views phase-image phase-clean FORCE
+        phase-checks phase-report phase-views phase-image phase-clean FORCE \
+        phase-cts phase-grt phase-route phase-final phase-route-report
 FORCE:
 
 all: phase-place
@@ -75,6 +76,52 @@ phase-synth: $(PHASE_STAMPS)/synth.done
 phase-floorplan: $(PHASE_STAMPS)/floorplan.done
 phase-place: $(PHASE_STAMPS)/place.done
 
+# Clock tree, routing and finishing
+#
+# These stages read backend.mk, which adds the tree and routing settings to config.mk, so
+# that a change to them reruns only the stages after placement.
+PHASE_BACKEND := $(ROOT)/flow/dpd_phase/backend.mk
+PHASE_BACKEND_ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PHASE_BACKEND) WORK_HOME=$(PHASE_WORK) NUM_CORES=$(PHASE_NUM_CORES) \
+  DONT_USE_CELLS="$(PHASE_DONT_USE)"
+
+PHASE_CTS_IN := $(PHASE_BACKEND) $(ROOT)/flow/dpd_phase/cts.mk $(ROOT)/flow/common/cts_pre.tcl \
+                $(ROOT)/flow/common/cts_post.tcl $(ROOT)/flow/common/report_corners.tcl
+PHASE_ROUTE_IN := $(ROOT)/flow/dpd_phase/route.mk $(ROOT)/flow/common/grt_post.tcl
+
+$(eval $(call hash_rule,$(PHASE_STAMPS)/cts.hash,$(call input_hash,$(PHASE_CTS_IN),)))
+$(eval $(call hash_rule,$(PHASE_STAMPS)/route.hash,$(call input_hash,$(PHASE_ROUTE_IN),)))
+
+$(PHASE_STAMPS)/cts.done: $(PHASE_STAMPS)/place.done $(PHASE_STAMPS)/cts.hash
+	$(PHASE_BACKEND_ORFS) clean_cts
+	$(PHASE_BACKEND_ORFS) do-cts
+	touch $@
+
+# Global route is judged on its own before detailed routing starts.
+$(PHASE_STAMPS)/grt.done: $(PHASE_STAMPS)/cts.done $(PHASE_STAMPS)/route.hash
+	$(PHASE_BACKEND_ORFS) clean_route
+	$(PHASE_BACKEND_ORFS) do-grt
+	touch $@
+
+$(PHASE_STAMPS)/route.done: $(PHASE_STAMPS)/grt.done
+	$(PHASE_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(PHASE_STAMPS)/final.done: $(PHASE_STAMPS)/route.done
+	$(PHASE_BACKEND_ORFS) clean_finish
+	$(PHASE_BACKEND_ORFS) do-finish do-gds
+	touch $@
+
+phase-cts: $(PHASE_STAMPS)/cts.done
+phase-grt: $(PHASE_STAMPS)/grt.done
+phase-route: $(PHASE_STAMPS)/route.done
+phase-final: $(PHASE_STAMPS)/final.done
+
+# Routed figures on extracted parasitics, read at each corner on its own
+phase-route-report: $(PHASE_STAMPS)/route.done
+	$(PHASE_BACKEND_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_routed.tcl RUN_LOG_NAME_STEM=5_report_routed \
+	  REPORT_DB=5_route.odb REPORT_SDC=5_route.sdc
+
 # Placed database checks
 phase-checks: $(PHASE_STAMPS)/place.done
 	$(PHASE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks \
@@ -133,3 +180,44 @@ ci:
 	tests/ci.sh
 
 -include $(ROOT)/flow/trona_dpd/rules.mk
+
+# trona_dpd floorplan checks
+#
+# The chain lengths need the placed database and the partition's, so they are checked by
+# top-placed-checks only. CI runs top-checks on the floorplan.
+TOP_CHECK = openroad -no_init -exit -threads 1 $(ROOT)/scripts/top_floorplan_checks.tcl
+
+.PHONY: top-checks top-placed-checks top-check-cases
+
+top-checks: top-floorplan
+	CHECK_STAGE=floorplan CHECK_DB=$(TOP_RESULTS)/2_floorplan.odb CHECK_CONFIG=$(TOP_CONFIG) $(TOP_CHECK)
+
+top-placed-checks: top-place
+	CHECK_STAGE=place CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_PHASE_DB=$(PHASE_RESULTS)/3_place.odb \
+	  CHECK_CONFIG=$(TOP_CONFIG) $(TOP_CHECK)
+
+# The bad case is built from its DEF files and checked at stage place, and a run without
+# inputs must fail on each of them.
+TOP_CASE := $(ROOT)/tests/cases/top_floorplan_bad
+TOP_CASE_WORK ?= $(ROOT)/build/trona_dpd/cases
+TOP_CASE_CHECKS := die partitions channel keep_out_blockage keep_out_cells keep_out_signal_wires \
+                   keep_out_grid pin_sides capture_macros routing_layers supply_layers scan_setting scan_chains
+TOP_MISSING_CHECKS := stage settings database
+
+top-check-cases:
+	mkdir -p $(TOP_CASE_WORK)
+	for design in top partition; do \
+	  CASE_DEF=$(TOP_CASE)/$$design.def CASE_DB=$(TOP_CASE_WORK)/$$design.odb \
+	    openroad -no_init -exit -threads 1 $(TOP_CASE)/build.tcl > $(TOP_CASE_WORK)/$$design.log 2>&1; \
+	done
+	! CHECK_STAGE=place CHECK_DB=$(TOP_CASE_WORK)/top.odb CHECK_PHASE_DB=$(TOP_CASE_WORK)/partition.odb \
+	  CHECK_CONFIG=$(TOP_CASE)/config.mk $(TOP_CHECK) > $(TOP_CASE_WORK)/checks.log 2>&1
+	! CHECK_STAGE=routed CHECK_DB=$(TOP_CASE_WORK)/missing.odb CHECK_CONFIG=$(TOP_CASE_WORK)/missing.mk \
+	  $(TOP_CHECK) > $(TOP_CASE_WORK)/missing.log 2>&1
+	for check in $(TOP_CASE_CHECKS); do \
+	  grep -q "^FAIL $$check:" $(TOP_CASE_WORK)/checks.log || { echo "case not caught by $$check"; exit 1; }; \
+	done
+	for check in $(TOP_MISSING_CHECKS); do \
+	  grep -q "^FAIL $$check:" $(TOP_CASE_WORK)/missing.log || { echo "missing input not caught by $$check"; exit 1; }; \
+	done
+	@echo "top check cases: every bad input was reported"
