@@ -47,9 +47,12 @@ step phase_place make ci-place
 step check_cases make check-cases
 step phase_early signoff_step signoff/dpd_phase.toml --early build/dpd_phase/results/asap7/dpd_phase/base/3_place.odb
 
-# top synthesis on the partition's views
+# top synthesis and floorplan on the partition's views, with the floorplan checks
 step phase_views make phase-views
 step top_synth make top-synth
+step top_floorplan make top-floorplan
+step top_checks make top-checks
+step top_check_cases make top-check-cases
 step top_early signoff_step signoff/trona_dpd.toml --early build/trona_dpd/results/asap7/trona_dpd/base/1_2_yosys.v
 
 if [ "$failed" -gt 0 ]; then
