@@ -186,13 +186,21 @@ if {[llength $phases] == 4 && [llength $columns] == 2} {
   if {$channel <= 0 || $channel > $channel_max} {
     lappend faults "width [format %.3f $channel] um"
   }
+  set cells 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [overlaps [$inst getBBox] $channel_x1 [$die yMin] $channel_x2 [$die yMax]]} {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}
+        || ![overlaps [$inst getBBox] $channel_x1 [$die yMin] $channel_x2 [$die yMax]]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
       lappend faults "[$inst getName] in the channel"
+    } else {
+      incr cells
     }
   }
   result channel [expr {![llength $faults]}] \
-    [format "x = %s to %s um (%.3f um, at most %.0f), faults: %s" [microns $channel_x1] [microns $channel_x2] $channel $channel_max $faults]
+    [format "x = %s to %s um (%.3f um, at most %.0f), %d standard cells in it, faults: %s" \
+       [microns $channel_x1] [microns $channel_x2] $channel $channel_max $cells $faults]
 } else {
   result channel 0 "no two partition columns to measure"
 }
