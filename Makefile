@@ -7,7 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all ci ci-place check-cases phase-synth phase-floorplan phase-place \
-        phase-checks phase-report phase-views phase-image phase-clean FORCE
+        phase-checks phase-report phase-views phase-image phase-clean FORCE \
+        phase-cts phase-grt phase-route phase-final phase-route-report
 FORCE:
 
 all: phase-place
@@ -74,6 +75,52 @@ $(PHASE_STAMPS)/place.done: $(PHASE_STAMPS)/floorplan.done $(PHASE_STAMPS)/place
 phase-synth: $(PHASE_STAMPS)/synth.done
 phase-floorplan: $(PHASE_STAMPS)/floorplan.done
 phase-place: $(PHASE_STAMPS)/place.done
+
+# Clock tree, routing and finishing
+#
+# These stages read backend.mk, which adds the tree and routing settings to config.mk, so
+# that a change to them reruns only the stages after placement.
+PHASE_BACKEND := $(ROOT)/flow/dpd_phase/backend.mk
+PHASE_BACKEND_ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PHASE_BACKEND) WORK_HOME=$(PHASE_WORK) NUM_CORES=$(PHASE_NUM_CORES) \
+  DONT_USE_CELLS="$(PHASE_DONT_USE)"
+
+PHASE_CTS_IN := $(PHASE_BACKEND) $(ROOT)/flow/dpd_phase/cts.mk $(ROOT)/flow/common/cts_pre.tcl \
+                $(ROOT)/flow/common/cts_post.tcl $(ROOT)/flow/common/report_corners.tcl
+PHASE_ROUTE_IN := $(ROOT)/flow/dpd_phase/route.mk $(ROOT)/flow/common/grt_post.tcl
+
+$(eval $(call hash_rule,$(PHASE_STAMPS)/cts.hash,$(call input_hash,$(PHASE_CTS_IN),)))
+$(eval $(call hash_rule,$(PHASE_STAMPS)/route.hash,$(call input_hash,$(PHASE_ROUTE_IN),)))
+
+$(PHASE_STAMPS)/cts.done: $(PHASE_STAMPS)/place.done $(PHASE_STAMPS)/cts.hash
+	$(PHASE_BACKEND_ORFS) clean_cts
+	$(PHASE_BACKEND_ORFS) do-cts
+	touch $@
+
+# Global route is judged on its own before detailed routing starts.
+$(PHASE_STAMPS)/grt.done: $(PHASE_STAMPS)/cts.done $(PHASE_STAMPS)/route.hash
+	$(PHASE_BACKEND_ORFS) clean_route
+	$(PHASE_BACKEND_ORFS) do-grt
+	touch $@
+
+$(PHASE_STAMPS)/route.done: $(PHASE_STAMPS)/grt.done
+	$(PHASE_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(PHASE_STAMPS)/final.done: $(PHASE_STAMPS)/route.done
+	$(PHASE_BACKEND_ORFS) clean_finish
+	$(PHASE_BACKEND_ORFS) do-finish do-gds
+	touch $@
+
+phase-cts: $(PHASE_STAMPS)/cts.done
+phase-grt: $(PHASE_STAMPS)/grt.done
+phase-route: $(PHASE_STAMPS)/route.done
+phase-final: $(PHASE_STAMPS)/final.done
+
+# Routed figures on extracted parasitics, read at each corner on its own
+phase-route-report: $(PHASE_STAMPS)/route.done
+	$(PHASE_BACKEND_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_routed.tcl RUN_LOG_NAME_STEM=5_report_routed \
+	  REPORT_DB=5_route.odb REPORT_SDC=5_route.sdc
 
 # Placed database checks
 phase-checks: $(PHASE_STAMPS)/place.done
