@@ -127,6 +127,7 @@ module trona_dpd_tb;
   bit switch_seen;
   int switch_out_edge;
   int commit_select_edge;
+  int commit_setup_edge;
 
   // Expected outputs by input edge, indexed modulo 32
   bit slot_valid [32];
@@ -159,6 +160,7 @@ module trona_dpd_tb;
 
   // APB bookkeeping
   int apb_select_edge;
+  int apb_setup_edge;
   int apb_complete_edge;
   int apb_wait_cycles;
   logic [31:0] apb_last_rdata;
@@ -328,6 +330,9 @@ module trona_dpd_tb;
     slot = input_edge % 32;
     if (out_valid !== slot_valid[slot])
       fail($sformatf("out_valid %b, expected %b for the input of edge %0d", out_valid, slot_valid[slot], input_edge));
+    // A valid bit stuck high in the partition of lane 2 or 3 is not seen here. Their taps reach back only to
+    // lanes of the same input cycle, which are zero when that cycle is invalid, so the lane
+    // output is zero either way.
     if (!slot_valid[slot]) begin
       if (out_data !== '0) fail($sformatf("out_data %s while out_valid is low", lanes_text(out_data)));
       return;
@@ -519,6 +524,7 @@ module trona_dpd_tb;
       apb_paddr = apb_request_address;
       apb_pwdata = apb_request_write ? apb_request_data : $urandom;
       @(posedge pclk);
+      apb_setup_edge = clk_edge;
       apb_first_cycle = ($realtime - apb_request_release) < 10.0;
       @(negedge pclk);
       apb_penable = 1;
@@ -691,6 +697,7 @@ module trona_dpd_tb;
     open_commit();
     write_reg(ADDR_COMMIT, 32'h1 | {$urandom} & 32'hFFFF_FFFE, keep_select);
     commit_select_edge = apb_select_edge;
+    commit_setup_edge = apb_setup_edge;
   endtask
 
   // Poll until COPY_BUSY clears, then settle the model if the data never showed the switch
@@ -1096,6 +1103,11 @@ module trona_dpd_tb;
     clear_irq(IRQ_COMMIT_DONE);
 
     // R10: a tone at index 19 while the copy writes entry 19 of every tap
+    // Two faults in the table write decode can't be seen at the ports. Outside a copy the
+    // partitions keep the tap and entry of the last write, which is the last tap after a full
+    // copy, and a copy cut short by rst_n or MBIST leaves no set loaded until the next copy has
+    // rewritten every entry. A last-tap table written in every copy cycle still ends with its
+    // own entries, since they come last, and the extra writes go to the shadow half.
     for (int t = 0; t < TAPS; t++) begin
       staging_write(64 * t + 19, 0, random_gain(t), 1);
       staging_write(64 * t + 19, 1, random_cross(), t != TAPS - 1);
@@ -1632,6 +1644,19 @@ module trona_dpd_tb;
     expect_reg(ADDR_MBIST_FAIL_TOP, 32'h0, "MBIST_FAIL_TOP after rst_n");
     expect_reg(ADDR_STATUS, 32'h0, "STATUS after rst_n");
     wait_clk(LATENCY + 20);
+
+    // Run stopped before its first read
+    // The first March element only writes, so a run that test_mbist ends after three cycles has
+    // found nothing. A fail flag that outlived the core reset in a partition would show up here.
+    mbist_rise();
+    wait_clk(2);
+    mbist_fall();
+    wait_pclk(6);
+    expect_reg(ADDR_MBIST_FAIL_PHASE, 32'h0, "MBIST_FAIL_PHASE after a run stopped at once");
+    expect_reg(ADDR_MBIST_FAIL_TOP, 32'h0, "MBIST_FAIL_TOP after a run stopped at once");
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS after a run stopped at once");
+    expect_irq_status(4'h0, "IRQ_STATUS after a run stopped at once");
+    wait_clk(LATENCY + 20);
   endtask
 
   // R2: test_mbist rising during a capture and during a copy
@@ -1642,6 +1667,7 @@ module trona_dpd_tb;
     int high_bound;
     logic [31:0] count;
     logic [31:0] status;
+    int switch_delay;
 
     // Capture at about 200 of 512 cycles
     traffic = RANDOM;
@@ -1690,6 +1716,33 @@ module trona_dpd_tb;
     wait_commit(4'h0);
     if (!switch_seen) fail("commit after MBIST not seen in the output");
     wait_clk(60);
+
+    // test_mbist rising in each cycle around the switch
+    // The run may start on either side of the switch, so ACTIVE_SET may or may not have moved,
+    // but both loaded bits must read zero once MBIST has started. A stray last copy write at
+    // MBIST entry would load the new set after they were cleared. Each step is timed from the
+    // pclk edge that samples the COMMIT setup phase, which keeps the crossing's delay the same as
+    // in the commit above, and test_mbist falls early to keep the step short. The same stray
+    // write at a core reset is not seen, because it lands in set B, which is not loaded and which
+    // the next commit rewrites in full.
+    switch_delay = switch_out_edge - commit_setup_edge;
+    write_irq_enable(4'h0);
+    for (int offset = -22; offset <= -8; offset++) begin
+      start_commit();
+      while (clk_edge < commit_setup_edge + switch_delay + offset) wait_clk(1);
+      mbist_rise();
+      wait_clk(12);
+      read_reg(ADDR_STATUS, status);
+      if (status[7:5] !== 3'b101 || status[CAPTURE_ARMED] || status[COPY_BUSY] || status[LOADED_A] || status[LOADED_B])
+        fail($sformatf("STATUS %08h in MBIST, sweep step %0d", status, offset));
+      active_set = int'(status[ACTIVE_SET]);
+      mbist_fall();
+      wait_pclk(4);
+      expect_reg(ADDR_STATUS, quiet_status(0, 0), "STATUS after a run stopped near the switch");
+    end
+    clear_irq(4'hF);
+    expect_irq_status(4'h0, "IRQ_STATUS after the switch sweep");
+    wait_clk(40);
   endtask
 
   // Run
