@@ -8,7 +8,7 @@ export FLOW_HOME
 
 .PHONY: all ci ci-place check-cases phase-synth phase-floorplan phase-place \
         phase-checks phase-report phase-views phase-image phase-clean FORCE \
-        phase-cts phase-grt phase-route phase-final phase-route-report
+        phase-cts phase-grt phase-route phase-final phase-route-report phase-final-report phase-drc
 FORCE:
 
 all: phase-place
@@ -121,6 +121,15 @@ phase-final: $(PHASE_STAMPS)/final.done
 phase-route-report: $(PHASE_STAMPS)/route.done
 	$(PHASE_BACKEND_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_routed.tcl RUN_LOG_NAME_STEM=5_report_routed \
 	  REPORT_DB=5_route.odb REPORT_SDC=5_route.sdc
+
+# KLayout DRC of the final GDS with the platform's deck
+phase-drc: $(PHASE_STAMPS)/final.done
+	$(PHASE_BACKEND_ORFS) drc
+	@echo "DRC markers: $$(cat $(PHASE_WORK)/reports/asap7/dpd_phase/base/6_drc_count.rpt)"
+
+phase-final-report: $(PHASE_STAMPS)/final.done
+	$(PHASE_BACKEND_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_routed.tcl RUN_LOG_NAME_STEM=6_report_final \
+	  REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc
 
 # Placed database checks
 phase-checks: $(PHASE_STAMPS)/place.done
