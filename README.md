@@ -16,15 +16,17 @@ The top after global placement and repair (run `trona_dpd_place_4`): the four pa
 thermal keep-out east of the column channel, and the capture and staging macros (green) in
 the west region.
 
-**The design is not signed off.** Both levels are placed at full size at the mission clock.
-Clock trees, routing, GDS and the hand-off views are not built yet, and `signoff run` has
-only run its function, lock and early checks.
+**The design is not signed off.** Both levels are placed at full size at the mission clock,
+and the partition is also routed to GDS (run `dpd_phase_route_1`). The top's clock tree and
+routing, flat timing and the hand-off views are not built yet, and `signoff run` has run only
+its function, lock and early checks in CI.
 
 ## Targets
 
 Figures come from the runs named, on the commit given. Placement figures have ideal clocks
-and placement parasitics, and rest on the typical-only Liberty of the SRAM macros, so they
-are estimates.
+and placement parasitics, and the partition's routed figures come from our own extraction
+with the kit's rules. All rest on the typical-only Liberty of the SRAM macros, so they are
+estimates.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -32,14 +34,16 @@ are estimates.
 | Latency | at most 16 cycles, constant | 13 | bench `+test=workload`, e3324bd | met on RTL |
 | Commit into all 24 tables | at most 256 cycles | 216 (from the APB select of the write, an upper bound) | bench `+test=commit`, e3324bd | met on RTL |
 | MBIST of 27 macros | at most 40,000 cycles on the gate netlist | 3,242 on RTL | bench `+test=mbist`, e3324bd | gate netlist not run |
-| Setup at SS, 868 ps, partition | WNS >= 0 | +17.6 ps (flow SDC), +103.2 ps (func) | `dpd_phase_place_3`, 2ffe0f9 | placed only |
+| Setup at SS, 868 ps, partition | WNS >= 0 | +6.3 ps routed and extracted (+17.6 ps placed) | `dpd_phase_route_1`, 07b96dd | met in our own report, not signed off |
 | Setup at SS, 868 ps, top | WNS >= 0 | +15.3 ps | `trona_dpd_place_4`, 625c4b1 | placed only |
-| Hold at FF | WNS >= 0 | -9.4 ps partition, -4.5 ps top | same runs | hold repair comes after the clock tree |
+| Hold at FF, partition | WNS >= 0 | +7.6 ps routed, 1,076 hold buffers | `dpd_phase_route_1`, 07b96dd | met in our own report |
+| Hold at FF, top | WNS >= 0 | -4.5 ps placed, ideal clocks | `trona_dpd_place_4` | clock tree not built |
+| Partition routing | no overflow, no violations | 0 overflow, 0 router violations, GDS written | `dpd_phase_route_1`, 07b96dd | KLayout DRC and LVS not run |
 | Partition cells | 24,000 planned | 24,211 synthesized, 20,921 placed | `dpd_phase_place_3` | near the plan |
 | Top's own cells | 17,000 planned | 8,729 synthesized, 9,575 placed | `trona_dpd_place_4` | about half the estimate |
 | All cells | 113,000 planned | 93,259 placed (4 x 20,921 + 9,575) | same runs | below the estimate |
 | SRAM macros | 27 | 24 `fakeregfile_64x64`, 1 `fakeram_256x64`, 2 `fakeram_256x128` | RTL | met |
-| Partition utilization | 53% on the final database | 49.4% after placement | `dpd_phase_place_3` | final database not built |
+| Partition utilization | 53% on the final database | 50.9% on the final database (140 x 67.5 um) | `dpd_phase_route_1`, 07b96dd | 2 points under, since the hold buffers reserved for the macro inputs were not needed |
 | SLVT share | at most 28% | 0% partition, 12.6% top | same runs | met at placement |
 | Scan chains | at most 600 flops, within 10%, at most 40 at the top | 5 x 342 to 343 per partition, 6 x 323 to 324 at the top, 26 chains, 5.5% apart | `trona_dpd_place_4` | stitched; shift simulation not written |
 | Read data to first flop | at most 8 gates | 2 to 3 in the partition, at most 6 at the top (read from the netlists) | RTL synthesis | own check not written |
@@ -87,8 +91,8 @@ changes. The top's targets still follow the flow's own file dates, which is open
 
 ## Open items
 
-- Clock trees, hold repair, routing, fill and GDS at both levels, the final timing views of the
-  partition, flat timing, IR drop, DRC and LVS, and the `make signoff` target that runs them.
+- The top's clock tree, routing and GDS, the partition's timing views from its routed
+  database, flat timing, IR drop, DRC and LVS, and the `make signoff` target that runs them.
 - Our own scripts for the scan shift simulation, the four-state reset simulation, the read-path
   depth and the top's floorplan targets (keep-out, pin sides, orientation) are not written.
 - Coverage is not in CI yet, because the RTL is not frozen.
