@@ -86,5 +86,7 @@ not checked. Sign-off holds the registers on port paths within a window of the m
 arrival (for ASAP7, 5% of the period or 30 ps). The macros sit on port paths 38 to 46 ps ahead
 at the slow corner, so that check may flag them. The timing
 views in ``build/dpd_phase/views`` still come from the placed database with ideal clocks, so
-the top must not read hold from them yet. The KLayout DRC of the GDS and the LVS were not part
-of this run.
+the top must not read hold from them yet. ``make phase-drc`` (the platform's KLayout deck on
+the GDS) was stopped after 15 minutes, still in the ACTIVE width rules near line 186 of 561
+while other DRC jobs shared the machine, so there is no DRC count from the GDS and the target
+has not yet been seen to finish. The count of 0 is the detailed router's own. LVS was not run.
