@@ -18,8 +18,12 @@ the west region.
 
 **The design is not signed off.** Both levels are placed at full size at the mission clock,
 and the partition is also routed to GDS (run `dpd_phase_route_1`). The top's clock tree and
-routing, flat timing and the hand-off views are not built yet, and `signoff run` has run only
-its function, lock and early checks in CI.
+routing, flat timing and the hand-off views are not built yet. The first whole `signoff run`
+of the partition (run `dpd_phase_signoff_1`, on 8f3bafe) passed 23 checks, setup (+71.7 ps) and
+hold (+7.6 ps) among them, and failed five, which stand in `signoff/pending`: unread tap-bus
+inputs, unbuffered scan outputs, the testbench's planted-fault hook on netlists, 1.29% IR drop
+against 1%, and the missing record row. The top has had only its function, lock and early
+checks.
 
 ## Targets
 
@@ -47,9 +51,9 @@ estimates.
 | SLVT share | at most 28% | 0% partition, 12.6% top | same runs | met at placement |
 | Scan chains | at most 600 flops, within 10%, at most 40 at the top | 5 x 342 to 343 per partition, 6 x 323 to 324 at the top, 26 chains, 5.5% apart | `trona_dpd_place_4` | stitched; shift simulation not written |
 | Read data to first flop | at most 8 gates | 2 to 3 in the partition, at most 6 at the top (read from the netlists) | RTL synthesis | own check not written |
-| Static IR drop | 1% partition, 2% top | not measured | none | grid built, no routed run |
+| Static IR drop | 1% partition, 2% top | 1.29% VSS, 1.25% VDD in the partition | `dpd_phase_signoff_1`, 8f3bafe | partition over its share; top not routed |
 | Flat timing across both levels | closes with extracted parasitics | not run | none | open |
-| DRC, LVS | clean | not run | none | open |
+| DRC, LVS | clean | partition passes both in sign-off (DRC on 36 of 98 windows) | `dpd_phase_signoff_1`, 8f3bafe | top not routed |
 
 ## Repository
 
