@@ -34,9 +34,7 @@ signoff_step() {
 # model and elaboration
 step model python3 -m unittest discover -s tests -t .
 step taps_range tests/taps_range.sh
-if [ -x tests/observe/run.sh ]; then
-  step observe tests/observe/run.sh
-fi
+step observe tests/observe/run.sh
 
 # function at both levels
 step phase_function signoff_step signoff/dpd_phase.toml --only lock,design,bench,mutants --out "$out/signoff_phase"
