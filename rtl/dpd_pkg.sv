@@ -29,8 +29,8 @@ package dpd_pkg;
   localparam int CAPTURE_CYCLES = 512;
 
   // scan chains, sized at synthesis from both levels' flop counts
-  localparam int SCAN_CHAINS_PHASE = 5;
-  localparam int SCAN_CHAINS_TOP = 6;
+  localparam int SCAN_CHAINS_PHASE = 7;
+  localparam int SCAN_CHAINS_TOP = 8;
   localparam int SCAN_CHAINS = SCAN_CHAINS_TOP + LANES * SCAN_CHAINS_PHASE;
 
 endpackage

@@ -14,7 +14,7 @@ set keep_out_layers {M1 M2 M3 M4 M5 M6 M7}
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set grid_floor M8
 set supply_top M9
-set top_chains 6
+set top_chains 8
 set chain_limit 600
 set chain_spread 0.10
 

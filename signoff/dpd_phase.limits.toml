@@ -1,7 +1,7 @@
 # Trona-DPD phase partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000                  # twice the planned 24,000
+cells = 48000                  # a ceiling on growth, twice the planned 24,000; the planned size stands in the specification
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 3% per rail
@@ -25,3 +25,9 @@ period_ns = 0.868
 name = "clk"
 modes = ["shift"]
 period_ns = 10.0
+
+# outline set at RTL freeze by 53% utilization on the final database
+[[goal]]
+figure = "die_area_um2"
+min = 9000
+max = 9150

@@ -1,7 +1,7 @@
 # Trona-DPD top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000                  # twice the planned 17,000 of the top's own logic
+cells = 34000                  # a ceiling on growth, twice the estimated 17,000 of its own; the planned size stands in the specification
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail
@@ -73,3 +73,8 @@ max = 256
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 40000
+
+# outline that follows from the partition's 53% outline, the spine and 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 58500

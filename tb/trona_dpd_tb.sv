@@ -66,8 +66,8 @@ module trona_dpd_tb;
   logic test_se;
   logic test_mode;
   logic test_mbist;
-  logic [25:0] test_si;
-  logic [25:0] test_so;
+  logic [dpd_pkg::SCAN_CHAINS-1:0] test_si;
+  logic [dpd_pkg::SCAN_CHAINS-1:0] test_so;
 
   trona_dpd dut (
     .clk(clk),

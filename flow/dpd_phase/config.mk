@@ -22,7 +22,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(TABLE_MACRO).lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Scan chains, sized from both levels' flop counts
-export SCAN_CHAINS = 5
+export SCAN_CHAINS = 7
 
 # Corners: synthesis maps at the slow corner, everything after it sees both
 export ASAP7_USE_VT = LVT RVT SLVT

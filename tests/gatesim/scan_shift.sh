@@ -52,13 +52,16 @@ defines() {
   grep -l -E "^\s*module\s+$1\b" "${netlists[@]}" 2>/dev/null | head -n 1
 }
 [ -n "$(defines dpd_phase)" ] || fail "no netlist defines module dpd_phase"
+phase_chains=$(sed -n 's/^ *localparam int SCAN_CHAINS_PHASE = \([0-9]*\);.*/\1/p' "$ROOT/rtl/dpd_pkg.sv")
+top_chains=$(sed -n 's/^ *localparam int SCAN_CHAINS_TOP = \([0-9]*\);.*/\1/p' "$ROOT/rtl/dpd_pkg.sv")
+[ -n "$phase_chains" ] && [ -n "$top_chains" ] || fail "no chain counts in rtl/dpd_pkg.sv"
 if [ -n "$(defines trona_dpd)" ]; then
   level=trona_dpd
-  chains=26
+  chains=$((top_chains + 4 * phase_chains))
   define=-DGATESIM_TOP
 else
   level=dpd_phase
-  chains=5
+  chains=$phase_chains
   define=
 fi
 run=$work/$level
@@ -77,20 +80,20 @@ lengths_of() {
 expected=()
 if [ -n "$phase_lengths" ]; then
   IFS=, read -r -a phase_expected <<< "$(lengths_of "$phase_lengths")"
-  [ ${#phase_expected[@]} -eq 5 ] || fail "--phase-lengths gives ${#phase_expected[@]} chains, not 5"
+  [ ${#phase_expected[@]} -eq "$phase_chains" ] || fail "--phase-lengths gives ${#phase_expected[@]} chains, not $phase_chains"
   if [ "$level" = dpd_phase ]; then
     expected=("${phase_expected[@]}")
   else
-    for chain in $(seq 6 25); do
-      expected[chain]=${phase_expected[$(( (chain - 6) % 5 ))]}
+    for chain in $(seq "$top_chains" $((chains - 1))); do
+      expected[chain]=${phase_expected[$(( (chain - top_chains) % phase_chains ))]}
     done
   fi
 fi
 if [ -n "$top_lengths" ]; then
   [ "$level" = trona_dpd ] || fail "--top-lengths given for a dpd_phase netlist"
   IFS=, read -r -a top_expected <<< "$(lengths_of "$top_lengths")"
-  [ ${#top_expected[@]} -eq 6 ] || fail "--top-lengths gives ${#top_expected[@]} chains, not 6"
-  for chain in 0 1 2 3 4 5; do
+  [ ${#top_expected[@]} -eq "$top_chains" ] || fail "--top-lengths gives ${#top_expected[@]} chains, not $top_chains"
+  for chain in $(seq 0 $((top_chains - 1))); do
     expected[chain]=${top_expected[chain]}
   done
 fi
@@ -99,7 +102,7 @@ fi
 prepare_cells "$run/cells"
 models="$ROOT/tb/models/fakeregfile_64x64.sv $ROOT/tb/models/fakeram_256x64.sv $ROOT/tb/models/fakeram_256x128.sv"
 started=$SECONDS
-if ! iverilog -g2012 $define -s scan_tb -o "$run/scan.vvp" "$GATESIM_HOME/scan_tb.sv" \
+if ! iverilog -g2012 $define -Pscan_tb.CHAINS=$chains -s scan_tb -o "$run/scan.vvp" "$GATESIM_HOME/scan_tb.sv" \
      "$run/cells/cells_R.v" "$run/cells/cells_L.v" "$run/cells/cells_SL.v" $models \
      "${netlists[@]}" > "$run/compile.log" 2>&1; then
   tail -n 20 "$run/compile.log"

@@ -1,13 +1,10 @@
 // Scan shift testbench for the gate netlists of dpd_phase and trona_dpd
 `timescale 1ns/1ps
 
-module scan_tb;
+module scan_tb #(
+  parameter int CHAINS = 1
+);
 
-`ifdef GATESIM_TOP
-  localparam int CHAINS = 26;
-`else
-  localparam int CHAINS = 5;
-`endif
   localparam int MAX_CYCLES = 4096;
   localparam int MIN_COMPARED = 256;
 
