@@ -365,14 +365,24 @@ Chains (partition, top) Partition    Top          Spread       Total
 ======================= ============ ============ ============ ===========
 
 On these estimates five chains a partition and four at the top meet the 10% rule, with 24
-chains in all. Synthesis then gave more flops at the top than the estimate. The partition has
-1,717 scan flops after the floorplan's removal of unloaded logic (run dpd_phase_place_3), and
-the top's synthesis has 1,963 flops, of which the six reset synchronizer flops stay off the
-chains, so 1,957 (run trona_dpd_place_2). Five partition chains of 343 and four top chains of
-489 would be 30% apart. We therefore use six chains at the top (326 flops each) and keep five
-in each partition (343 each), which are 5.3% apart, with 26 chains in all against the limit of
-40. The lengths on the stitched netlists are measured by the chain check. The chain numbering, lockup latches
-and test ports are described in *Scan and MBIST description*.
+chains in all. Synthesis then gave more flops at the top than the estimate, and the narrowed
+tap bus left the partition with 1,711 scan flops and the top with 1,872 (runs dpd_phase_route_2
+and trona_dpd_route_6). Five chains a partition and six at the top then held 342 or 343 and
+312 flops, 9.9% apart, so one more partition flop would have broken the rule. We therefore use
+seven chains in each partition and eight at the top:
+
+======================= ============ ============ ============ ===========
+Chains (partition, top) Partition    Top          Spread       Total
+======================= ============ ============ ============ ===========
+5, 6                    343          312          9.9%         26
+6, 7                    286          268          7.1%         31
+7, 8                    245          234          4.7%         36
+======================= ============ ============ ============ ===========
+
+Seven and eight leave more than five points to the 10% rule and 36 chains against the limit of
+40, so the chains hold up to 245 flops and a full shift takes 245 cycles. The lengths on the
+stitched netlists are measured by the chain check. The chain numbering, lockup latches and
+test ports are described in *Scan and MBIST description*.
 
 Observation of the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,14 +423,14 @@ macros over the core area, on the final database) the core needs (2,900 + 1,405)
 58 um of depth. The outline is about 140 x 58 um. It is fixed at RTL freeze from the
 synthesized area, with whatever hold buffers remain counted in.
 
-The flow uses 139.968 x 67.5 um (9,448 um2), derived from the first placement. The final
-database of run dpd_phase_route_2 holds 4,711 um2 of cells and macros (22,430 cells, 1,113 of
-them hold buffers) in the 139.104 x 66.42 um core, which is 51.0%. For 53% the core would be
-4,711 / 0.53 = 8,889 um2, which on the same pin edge is 63.9 um of core height, or an outline
-of 139.968 x 65.34 um (9,146 um2, 52.7% on whole rows). The top then needs 2 x 65.34 + 40 =
-170.68 um of height and, at 2:1, 341.36 um of width (58,264 um2 against the 61,250 um2 of the
-350 x 175 um outline in use). Both outlines stay as built until the next floorplan pass, so the
-partition stands at 51.0%, two points under the specification's figure.
+The first placement ran on 139.968 x 67.5 um (9,448 um2). Its final database (run
+dpd_phase_route_2) held 4,711 um2 of cells and macros (22,430 cells, 1,113 of them hold
+buffers), 51.0% of the 139.104 x 66.42 um core. For 53% the core needs 4,711 / 0.53 = 8,889 um2,
+which on the same pin edge is 63.9 um of core height. On whole row pairs that is an outline of
+139.968 x 65.34 um (52.7%) or 139.968 x 64.8 um (53.2%). We use 139.968 x 64.8 um (9,070 um2),
+since it lies nearer the middle of the half-point tolerance that the final database is held to.
+The core is 139.104 x 63.72 um, and both sizes stay multiples of 0.432 um in x and of two rows
+in y, so that the MX copies at the top keep the row pattern and the routing grid.
 
 All signal pins are on the pin edge (south in R0), on M5, between 36 um and 140 um from its
 west end, with ``clk`` near the middle of the edge. The partition has 377 signal pins (333
@@ -433,23 +443,31 @@ the middle, and the input and output registers line the pin edge. Signals use M1
 Top
 ~~~
 
-The four partitions form a 2 x 2 block flush with the east edge, 2 x 140 + 12 = 292 um wide,
-and a spine of top logic 40 um tall runs between the rows. The block and the spine need
-2 x 58 + 40 = 156 um of height.
+The four partitions form a 2 x 2 block flush with the east edge, 2 x 139.968 + 11.664 =
+291.6 um wide, and a spine of top logic runs between the rows. The height is two partition rows
+and the 40 um spine, 2 x 64.8 + 40 = 169.6 um, and at 2:1 the outline is 339.2 x 169.6 um. On
+whole rows and 0.432 um columns the nearest 2:1 outline is 339.12 x 169.56 um, but there the
+keep-out at 65% of the width would reach 36.3 um into the east column's pin edge, past its
+36 um pin-free stretch. The next one, 341.28 x 170.64 um (58,236 um2), leaves the keep-out
+35.5 um into the pin edge, so we use it. The spine is 39.69 um tall, and the macro placement
+and the keep-out are derived from the outline in the flow, so the coordinates below follow
+from it.
 
 ========================== ===================================================================
 Item                       Placement
 ========================== ===================================================================
-Outline                    350 x 175 um (2:1), that is 292 um of block plus a 58 um west
-                           region, with 19 um of height left beside the rows and spine
-Partitions                 lower-left corners (58, 107.5) and (210, 107.5) in R0 for
-                           ``u_phase0`` and ``u_phase1``, (58, 9.5) and (210, 9.5) in MX for
-                           ``u_phase2`` and ``u_phase3``, so every pin edge faces the spine
-Column channel             x = 198 to 210 um, plain, 12 um
-Spine                      y = 67.5 to 107.5 um, from the west region to the east pins
-Thermal keep-out           30 x 30 um centred at (227.5, 87.5): x = 212.5 to 242.5,
-                           y = 72.5 to 102.5
-West region                x = 0 to 58 um: ``u_capture0`` and ``u_capture1`` stacked along
+Outline                    341.28 x 170.64 um (2:1), that is 291.6 um of block plus a
+                           49.7 um west region
+Partitions                 lower-left corners (49.68, 105.3) and (201.312, 105.3) in R0 for
+                           ``u_phase0`` and ``u_phase1``, (49.68, 0.81) and (201.312, 0.81) in
+                           MX for ``u_phase2`` and ``u_phase3``, so every pin edge faces the
+                           spine
+Column channel             x = 189.648 to 201.312 um, plain, 11.664 um
+Spine                      y = 65.61 to 105.3 um, from the west region to the east pins
+Thermal keep-out           30 x 30 um centred at (221.832, 85.32): x = 206.832 to 236.832,
+                           y = 70.32 to 100.32, leaving gaps of 4.7 and 5.0 um to the
+                           partition rows
+West region                x = 0 to 49.68 um: ``u_capture0`` and ``u_capture1`` stacked along
                            the west edge, flipped MY so their pins face east, the input stage
                            east of them at mid-height, ``u_staging`` and the APB, register,
                            commit and MBIST logic near the south edge
@@ -458,9 +476,9 @@ Spine contents             tap bus register, coefficient broadcast and MBIST str
 ========================== ===================================================================
 
 The keep-out is at 65% of the width and mid-height, inside the spine and among the four
-partitions' multipliers. It lies in front of the first 32.5 um of the east column's pin edges
-(242.5 - 210). The master keeps the first 36 um of its pin edge free of signal pins, which is
-those 32.5 um plus room for pin access beside the keep-out. Because the stretch is part of the
+partitions' multipliers. It lies in front of the first 35.5 um of the east column's pin edges
+(236.832 - 201.312). The master keeps the first 36 um of its pin edge free of signal pins, which
+is those 35.5 um and a little room for pin access beside the keep-out. Because the stretch is part of the
 master, every placement has the same pins in the same place. No cells, no signal routing and no
 power grid below M8 enter the keep-out.
 
@@ -472,7 +490,7 @@ Side       Pins                                                Layer
 West       ``in_valid``, ``in_data`` (129)                      M6, over the capture macros
 East       ``out_valid``, ``out_data`` (129), at the spine      M4 and M6
 South      ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_``  M5 and M7
-           (88 with the clocks and resets), ``test_`` (51)
+           (88 with the clocks and resets), ``test_`` (75)
 ========== =================================================== ===========================
 
 The top routes signals on M1 to M7. M5 to M7 pass over the macros, and M6 and M7 pass over the

@@ -5,15 +5,17 @@
 #     CHECK_PHASE_LATENCY=views/dpd_phase_slow_latency.txt CHECK_LIBS=views/dpd_phase_slow.lib ...
 
 set utilization_target 53.0
-set utilization_floor 45.0
+set utilization_tolerance 0.5
 set slvt_limit 28.0
 set read_depth_limit 8
 set chain_limit 600
 set chain_spread 0.10
 set top_chain_limit 40
-set top_chains 6
+set top_chains 8
 set partitions {u_phase0 u_phase1 u_phase2 u_phase3}
-set keep_out_um {212.5 72.5 242.5 102.5}
+set keep_out_size 30.0
+set keep_out_x 0.65
+set keep_out_y 0.50
 set grid_floor M8
 set pin_edge_keep_out 36.0
 set edge_tolerance 0.5
@@ -112,9 +114,9 @@ if {!$top} {
   }
   set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
   set utilization [expr {100.0 * $area / $core_area}]
-  result utilization [expr {$utilization >= $utilization_floor && $utilization <= $utilization_target}] \
-    [format "%.1f%% (cells, taps and macros %.0f um2 over core %.0f um2), target %.0f%%, allowed %.0f to %.0f%%" \
-       $utilization $area $core_area $utilization_target $utilization_floor $utilization_target]
+  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.2f%% (cells, taps and macros %.0f um2 over core %.0f um2), target %.1f%% within %.1f points" \
+       $utilization $area $core_area $utilization_target $utilization_tolerance]
 }
 
 # Threshold mix of the logic cells
@@ -407,8 +409,14 @@ proc wire_inside {wire floor_level} {
 }
 
 if {$top} {
+  set die [$block getDieArea]
+  set centre_x [expr {[$die xMin] / $dbu + $keep_out_x * [$die dx] / $dbu}]
+  set centre_y [expr {[$die yMin] / $dbu + $keep_out_y * [$die dy] / $dbu}]
+  set keep_out_um [list [expr {$centre_x - $keep_out_size / 2}] [expr {$centre_y - $keep_out_size / 2}] \
+                        [expr {$centre_x + $keep_out_size / 2}] [expr {$centre_y + $keep_out_size / 2}]]
   set keep_out [lmap value $keep_out_um {expr {round($value * $dbu)}}]
-  set area "x [lindex $keep_out_um 0] to [lindex $keep_out_um 2], y [lindex $keep_out_um 1] to [lindex $keep_out_um 3] um"
+  lassign $keep_out_um x1 y1 x2 y2
+  set area [format "x %.3f to %.3f, y %.3f to %.3f um" $x1 $x2 $y1 $y2]
   set floor_level [[$tech findLayer $grid_floor] getRoutingLevel]
 
   set cells_inside {}

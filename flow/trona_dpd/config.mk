@@ -42,8 +42,11 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 868
 
 # Floorplan
-export DIE_AREA = 0 0 350 175
-export CORE_AREA = 0 0.27 350 175
+# The outline follows from the partition's: two partition rows and the 40 um spine in height,
+# at 2:1, on whole 0.432 um columns and 0.27 um rows, and wide enough that the keep-out stays
+# within the east column's pin-free stretch (Trona-DPD specification, section Floorplan).
+export DIE_AREA = 0 0 341.28 170.64
+export CORE_AREA = 0 0.27 341.28 170.64
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
@@ -54,7 +57,7 @@ export MACRO_ROWS_HALO_Y = 1
 
 # Placement and scan
 export PLACE_DENSITY = 0.60
-export TOP_SCAN_CHAINS = 6
+export TOP_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 

@@ -3,12 +3,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# 30 x 30 um centred at (227.5, 87.5): no cells and no signal routing. M8 and M9 stay open
-# for the power mesh.
-set x1 [expr {round(212.5 * $dbu)}]
-set y1 [expr {round(72.5 * $dbu)}]
-set x2 [expr {round(242.5 * $dbu)}]
-set y2 [expr {round(102.5 * $dbu)}]
+# 30 x 30 um centred at 65% of the width and at mid-height: no cells and no signal routing. M8
+# and M9 stay open for the power mesh.
+set die [$block getDieArea]
+set half [expr {round(15.0 * $dbu)}]
+set centre_x [expr {[$die xMin] + round(0.65 * [$die dx])}]
+set centre_y [expr {[$die yMin] + round(0.50 * [$die dy])}]
+set x1 [expr {$centre_x - $half}]
+set y1 [expr {$centre_y - $half}]
+set x2 [expr {$centre_x + $half}]
+set y2 [expr {$centre_y + $half}]
 
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {

@@ -62,9 +62,9 @@ set east_x [snap [expr {$core_right - $phase_width}] down]
 set west_x [snap [expr {$east_x - $channel_max - $phase_width}] up]
 set middle [expr {($core_bottom + $core_top) / 2}]
 set spine [expr {min($spine_max, $core_top - $core_bottom - 2 * $phase_height)}]
-set upper_y [snap_row [expr {$middle + $spine / 2}] up]
+set upper_y [snap_row [expr {$middle + $spine / 2}] down]
 set upper_y [expr {min($upper_y, $core_top - $phase_height)}]
-set lower_y [snap_row [expr {$middle - $spine / 2 - $phase_height}] down]
+set lower_y [snap_row [expr {$middle - $spine / 2 - $phase_height}] up]
 set lower_y [expr {max($lower_y, $core_bottom)}]
 
 place_macro -macro_name u_phase0 -location [list $west_x $upper_y] -orientation R0

@@ -53,14 +53,19 @@ proc place_edge {side start end layers names} {
   }
 }
 
-# West edge: samples enter at mid-height over the capture macros, where only M5 and up are free
-set west_pins [concat [port_bits in_data*] [list in_valid]]
-place_edge west 57.5 117.5 {M6} $west_pins
+set dbu [$block getDbUnitsPerMicron]
+set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
 
-# East edge: the output register sits at the east end of the spine, between the partition rows.
-# Lanes 0 and 1 come from the top row, so they take the upper half, from bit 0 downwards.
+# West edge: samples enter over 60 um at mid-height over the capture macros, where only M5 and
+# up are free
+set west_pins [concat [port_bits in_data*] [list in_valid]]
+place_edge west [expr {$middle - 30.0}] [expr {$middle + 30.0}] {M6} $west_pins
+
+# East edge: the output register sits at the east end of the spine, between the partition rows,
+# and the pins take its middle 32 um. Lanes 0 and 1 come from the top row, so they take the
+# upper half, from bit 0 downwards.
 set east_pins [concat [port_bits out_data*] [list out_valid]]
-place_edge east 103.5 71.5 {M4 M6} $east_pins
+place_edge east [expr {$middle + 16.0}] [expr {$middle - 16.0}] {M4 M6} $east_pins
 
 # South edge, west region only: test pins, APB, then the resets and clocks nearest the spine
 set south_pins [concat \
@@ -68,7 +73,10 @@ set south_pins [concat \
   {apb_psel apb_penable apb_pwrite} [port_bits apb_paddr*] [port_bits apb_pwdata*] \
   [port_bits apb_prdata*] {apb_pready apb_pslverr apb_irq} \
   {presetn pclk rst_n clk}]
-place_edge south 18.0 56.0 {M5 M7} $south_pins
+set phase_width [expr {[[[ord::get_db] findMaster dpd_phase] getWidth] / double($dbu)}]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set west_region [expr {$die_width - 2 * $phase_width - 12.0}]
+place_edge south 18.0 [expr {$west_region - 2.0}] {M5 M7} $south_pins
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
