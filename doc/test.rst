@@ -1,27 +1,97 @@
 Scan and MBIST description
 ==========================
 
-Trona-DPD is full scan with 26 chains, and one at-speed MBIST controller at the top tests all 27
-memories with March C-. Both are run from the pins of ``trona_dpd``, and the registers named
-below are described in *Trona-DPD interface*.
+Trona-DPD is full scan with 36 chains, eight of the top's own flops and seven in each of the
+four partitions, and one at-speed MBIST controller at the top tests all 27 memories with
+March C-. Both are run from the pins of ``trona_dpd``. The registers named below are described
+in *Trona-DPD interface*, section *Registers*.
 
-Test ports
-----------
+Test pins
+---------
 
-======================== ===== ===== =========================================================
-Port                     Dir   Width Use
-======================== ===== ===== =========================================================
-``test_se``              in    1     Scan shift enable, also the test enable of every clock
-                                     gate
-``test_mode``            in    1     Scan mode, bypasses the reset synchronizers
-``test_si``              in    26    Scan inputs, one a chain
-``test_so``              out   26    Scan outputs, one a chain
-``test_mbist``           in    1     Static MBIST mode, its rising edge starts one run
-``clk``                  in    1     Clock of every ``clk`` flop, 10 ns in shift
-``pclk``                 in    1     Clock of the APB slave's flops, 10 ns
-``rst_n``, ``presetn``   in    1     Resets, which reach every flop directly while
-                                     ``test_mode`` is high
-======================== ===== ===== =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 17 17 19 17
+
+   * - Pin
+     - Dir
+     - Width
+     - Functional
+     - Scan shift
+     - Scan capture
+     - MBIST
+   * - ``test_mode``
+     - in
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+   * - ``test_se``
+     - in
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+   * - ``test_mbist``
+     - in
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+   * - ``test_si``
+     - in
+     - 36
+     - any
+     - scan data
+     - any
+     - any
+   * - ``test_so``
+     - out
+     - 36
+     - last flop of its chain
+     - scan data
+     - last flop of its chain
+     - last flop of its chain
+   * - ``clk``
+     - in
+     - 1
+     - 868 ps
+     - 10 ns
+     - 10 ns
+     - 868 ps
+   * - ``pclk``
+     - in
+     - 1
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - 10 ns, in phase with ``clk``
+     - 10 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - 1
+     - 1
+     - pattern
+     - 1
+   * - ``presetn``
+     - in
+     - 1
+     - 1
+     - 1
+     - pattern
+     - 1
+
+``test_se`` is the shift enable of every scan flop and the test enable of every clock gate, so
+every gated clock runs while shifting, and in capture the functional enables decide.
+``test_mode`` replaces the outputs of the three reset synchronizers by the reset pins. In scan
+mode ``rst_n`` and ``presetn`` therefore act as synchronous resets of every scan flop, and a
+pattern may use them in capture. ``test_mbist`` selects the BIST leg of every memory input mux
+and its rising edge starts an MBIST run. The implementation flow bounds every path from the
+three mode pins to 868 ps, and a mode pin must change at least that long before the next rising
+clock edge. At 100 MHz we change them at the falling edge.
 
 Scan
 ----
@@ -29,145 +99,324 @@ Scan
 Chains
 ~~~~~~
 
-Chains 0 to 5 are the top's own, and chain 6 + 5p + k is chain k of partition p, where p is
-the number of ``u_phase0`` to ``u_phase3``. Inside a partition the chains are numbered 0 to 4
-on its ``test_si`` and ``test_so`` ports, and the top connects them straight to its pins.
+Chains 0 to 7 are the top's own. Chain 8 + 7p + k is chain k of partition p (``u_phase0`` to
+``u_phase3``), which the top connects straight from its ``test_si`` pin to the partition's
+``test_si[k]`` and from the partition's ``test_so[k]`` to its own ``test_so`` pin, through
+buffers only.
 
-=========== ================== =========================================
-Chains      Level              Partition ports
-=========== ================== =========================================
-0 to 5      ``trona_dpd``      none
-6 to 10     ``u_phase0``       ``test_si[0..4]``, ``test_so[0..4]``
-11 to 15    ``u_phase1``       same
-16 to 20    ``u_phase2``       same
-21 to 25    ``u_phase3``       same
-=========== ================== =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 10 16 26
 
-A chain holds at most 600 flops, every chain at both levels is within 10% of every other, and
-the top has at most 40 chains. The counts are set from both levels' flop counts at synthesis,
-five in each partition and six at the top (*Trona-DPD specification*, section *Scan*). The
-stitching splits each level's flops evenly over its chains. With the narrowed tap bus the
-top has 1,872 scan flops, so its chains hold 312 flops each, and the partition's hold 342 or
-343. The longest chain is then 9.9% longer than the shortest, so the rule holds with one flop
-to spare: a partition chain that grows by one flop, or a top that loses six, breaks it.
+   * - Chains
+     - Ports
+     - Length
+     - Clock
+     - Lockup latch
+   * - top 0
+     - ``test_si[0]``, ``test_so[0]``
+     - 234
+     - ``pclk``, then ``clk``
+     - ``scan_lockup_0`` (``DLLx1`` on ``pclk``) after the last ``pclk`` flop
+   * - top 1 to 7
+     - ``test_si[n]``, ``test_so[n]``
+     - 234
+     - ``clk``
+     - none
+   * - partition 0 to 2
+     - partition ``test_si[k]``, ``test_so[k]``
+     - 245
+     - ``clk``
+     - none
+   * - partition 3 to 6
+     - partition ``test_si[k]``, ``test_so[k]``
+     - 244
+     - ``clk``
+     - none
 
-The scan shift simulation (``tests/gatesim/scan_shift.sh``) shifts a random stream through
-every chain of the netlists and measures each length. On the final netlists of both levels
-(runs dpd_phase_route_2 and trona_dpd_route_2, ``make phase-gatesim`` and ``make top-gatesim``)
-all 26 chains came out at their stitched lengths, with the expected polarity.
+The top pins of partition chain k are ``test_si`` and ``test_so`` 8 + k for ``u_phase0``,
+15 + k for ``u_phase1``, 22 + k for ``u_phase2`` and 29 + k for ``u_phase3``. For example,
+chain 2 of ``u_phase2`` is shifted in at ``test_si[24]`` and out at ``test_so[24]``, and
+holds 245 flops.
+
+The top has 1,872 scan flops, 234 a chain, and a partition has 1,711, which its seven chains
+take as 245, 245, 245, 244, 244, 244 and 244. That is 8,716 scan flops in all. The longest
+chain is 4.7% longer than the shortest, inside the specification's 10%, and a pattern takes 245
+shift cycles, 2.45 us at 100 MHz. The six flops of the reset synchronizers are the only flops
+on no chain, because they have an asynchronous reset and the kit has no scan cell with one.
+
+Chain 0 starts with the flops of the ``pclk`` domain (the APB slave and its side of the
+handshake, 86 flops in run trona_dpd_route_6), then the lockup latch, then ``clk`` flops. It
+is the only place where a chain changes clock. The latch is transparent while ``pclk`` is
+low. It holds the last ``pclk`` flop's value through the high phase, and the first ``clk``
+flop takes it at the next rising edge. This needs both clocks in phase during shift.
+
+The flow stitches the chains after global placement. In a partition the scan flops are cut
+into seven strips of equal count from west to east, and each strip is walked north in its
+west half and back south in its east half. At the top the ``clk`` flops are split by x from
+west to east and walked in 10 um columns. ``make handoff`` writes a chain file with the
+ordered flops of every chain, described in *Trona-DPD hand-off*, section *Chain file*. The
+pattern tool takes the order from it or from the netlist.
 
 Cells and polarity
 ~~~~~~~~~~~~~~~~~~
 
 Every flop on a chain is an ``SDFH`` cell (mux-D scan, rising edge), which has only an
 inverting output ``QN``, and each ``QN`` drives the next ``SI``. A value therefore inverts at
-every flop on its way down a chain. At ``test_so`` the shifted-out stream is the shifted-in
-stream delayed by the chain length and inverted when the length is odd. The pattern tool must
-take the polarity of each cell from the netlist. Each ``test_so`` is driven by a buffer from
-the last flop of its chain, so it follows that flop in every mode and is unknown until the
-flop is loaded.
+every flop. At ``test_so`` the stream is the ``test_si`` stream delayed by the chain length,
+inverted when the length is odd. Chains of 234 and 244 flops come out as shifted in, and
+chains of 245 inverted. The pattern tool must take the polarity of each cell from the
+netlist. Each ``test_so`` follows the last flop of its chain through a buffer in every mode,
+so it is unknown until that flop is loaded.
 
-The flops of the ``pclk`` domain (the APB slave and its side of the handshake) are placed at
-the head of chain 0. A low-transparent lockup latch clocked by ``pclk`` follows the last of
-them, ahead of the first ``clk`` flop. This is the only place where a chain changes clock.
-During shift both clocks must be driven in phase at 10 ns, and the latch then absorbs the
-skew between the two clock trees.
+Shift and capture
+~~~~~~~~~~~~~~~~~
 
-The two-flop reset synchronizers use flops with an asynchronous reset, which the kit has only
-without scan, so they are not on any chain. While ``test_mode`` is high their outputs are
-replaced by the reset pins, so ``rst_n`` and ``presetn`` control every scan flop's reset
-directly. Clock gates take ``test_se`` on their test enable, so every gated clock runs during
-shift. In capture the functional enables decide.
+Shift runs at 100 MHz, with ``clk`` and ``pclk`` driven in phase at 10 ns. Stuck-at capture
+runs at the same clock. The functional paths that it exercises are timed at 868 ps in
+``func``, and capture needs no timing mode of its own. No at-speed capture mode is timed, and
+the design offers no transition-delay patterns.
+
+Paths between ``clk`` flops and ``pclk`` flops have no hold check in any mode, because the APB
+handshake holds its data for several cycles of the receiving clock. The two clock trees do not
+arrive together, and a capture that pulses both clocks must mask the flops that capture from
+the other clock. The simpler way is to pulse only one of the two clocks in a capture cycle.
+
+A scan test is applied in this order:
+
+1. Start ``clk`` and ``pclk`` at 10 ns, in phase, with ``test_mbist`` low and both resets
+   high.
+2. Raise ``test_mode`` and keep it high for the whole scan test.
+3. Raise ``test_se`` and shift 245 cycles.
+4. Lower ``test_se`` and give the capture pulse or pulses. A pattern may drive ``rst_n`` and
+   ``presetn`` during capture. They must be high again before the next shift.
+5. Repeat from step 3.
+6. To leave scan mode, lower ``test_se``, then ``test_mode``, and hold ``rst_n`` and
+   ``presetn`` low for at least 30 ns.
+
+Capture cycles may write the memories, and every flop holds pattern data afterwards. Both
+coefficient sets must be loaded and committed again before traffic.
+
+Chains as built
+~~~~~~~~~~~~~~~
+
+The first and last flops below were traced with the procedures of ``scripts/chain_trace.tcl``
+in an OpenROAD session on the final databases of runs trona_dpd_route_6 (top) and
+dpd_phase_route_2 (partition). Those databases were stitched with six top chains and five a
+partition, and the lengths and top pin numbers here are theirs. The scan shift simulation
+(``make top-gatesim``, ``make phase-gatesim``) measured every chain at these lengths, with
+312 and 342 flops coming out as shifted in and 343 inverted. Instance names carry the suffix
+that synthesis gave the flop (``$_DFF_P_`` and the like).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 39 38
+
+   * - Chain
+     - Length
+     - First flop
+     - Last flop
+   * - top 0
+     - 312
+     - ``u_irq_sync.meta$_DFF_P_`` (``pclk``)
+     - ``u_core_regs.acknowledge$_SDFF_PN0_``
+   * - top 1
+     - 312
+     - ``u_mbist.phase_fail_sampled[0]$_DFF_P_``
+     - ``u_commit.coef_addr[3]$_DFF_P_``
+   * - top 2
+     - 312
+     - ``u_commit.coef_cross[20]$_DFF_P_``
+     - ``u_mbist.phase_fail_sampled[12]$_DFF_P_``
+   * - top 3
+     - 312
+     - ``u_input_stage.magnitude_samples[125]$_DFF_P_``
+     - ``u_input_stage.index_samples[4]$_DFF_P_``
+   * - top 4
+     - 312
+     - ``u_input_stage.index_samples[99]$_DFF_P_``
+     - ``u_tap_network.tap_sample_prev[40]$_DFF_P_``
+   * - top 5
+     - 312
+     - ``u_tap_network.tap_sample_prev[45]$_DFF_P_``
+     - ``u_output_stage.out_data[41]$_SDFF_PN0_``
+   * - partition 0
+     - 343
+     - ``u_bist_compare/clear_issued$_SDFF_PN0_``
+     - ``mbist_addr_q[5]$_DFF_P_``
+   * - partition 1
+     - 342
+     - ``coef_cross_q[12]$_DFF_P_``
+     - ``tap_sample_prev_q[32]$_DFF_P_``
+   * - partition 2
+     - 342
+     - ``tap_sample_cur_q[37]$_DFF_P_``
+     - ``tap_sample_prev_q[40]$_DFF_P_``
+   * - partition 3
+     - 342
+     - ``tap_sample_prev_q[47]$_DFF_P_``
+     - ``tap_sample_cur_q[118]$_DFF_P_``
+   * - partition 4
+     - 342
+     - ``tap_sample_cur_q[125]$_DFF_P_``
+     - ``tap_sample_prev_q[63]$_DFF_P_``
+
+Top chain 0 held 86 ``pclk`` flops, then ``scan_lockup_0``, then 226 ``clk`` flops, and its
+pins were ``test_si[0]`` and ``test_so[0]``. Top chain n used ``test_si[n]`` and
+``test_so[n]``, and partition chain k of ``u_phase<p>`` used ``test_si`` and ``test_so``
+6 + 5p + k at the top. Every other
+chain is on ``clk`` alone. Partition chain k of ``u_phase<p>`` has the same flops in every
+copy, under the prefix ``u_phase<p>/``.
 
 Observation flops
 ~~~~~~~~~~~~~~~~~
 
-The logic between the last flops and the memory inputs has no flop of its own, and MBIST tests
-only the BIST leg of the macro input muxes. Each memory therefore has observation flops that
-capture the XOR of its input nets after the BIST mux. Each flop takes a group of 8 to 16 nets
-of one port, and every distinct net enters exactly one group, even where it drives pins of
-several macros.
+The logic between the last flops and the memory inputs (the read address after the window
+select and BIST mux, and the write address, data, mask and enables after the BIST mux) has
+no flop that a capture could load, and MBIST drives the other leg of the mux. Each memory
+therefore has observation flops that capture the XOR of its input nets after the BIST mux,
+which is what the memory itself sees in that cycle. In scan capture ``test_mbist`` is low,
+so they see the functional leg. Each flop takes one group of nets, and every distinct net
+enters exactly one group, even where it drives pins of several memories, because a net taken
+twice would cancel in the XOR.
 
-=================================== ==================================================
-Memories                            Groups
-=================================== ==================================================
-the six tables of a partition       read addresses and enable, write address and
-                                    masks, write enables, gain and cross-term write
-                                    data, 12 flops; the two mask halves are
-                                    in different groups
-``u_staging``                       address and enables, write data, 5 flops
-``u_capture0``, ``u_capture1``      address and enables, shared write data, about 15
-                                    flops
-=================================== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
 
-All of them are on the chains. A stuck-at fault on one of those nets is detected by any
-pattern that drives the net to the other value, because it flips the parity of its group. The
-memories themselves are black boxes to the pattern tool, and their contents are undefined
-after a scan test.
+   * - Memory inputs
+     - Nets
+     - Flops
+   * - table read port in a partition: the four read addresses, the read enable and the high mask half
+     - 26
+     - 3
+   * - table write control in a partition: the three write enables, the low mask half and the write address
+     - 10
+     - 1
+   * - table write data in a partition: 32 bits of gain and 32 of cross-term data, in groups of 8
+     - 64
+     - 8
+   * - ``u_staging`` chip enable, write enable and address
+     - 10
+     - 1
+   * - ``u_staging`` write data, in groups of 16
+     - 64
+     - 4
+   * - ``u_capture0`` chip enable, with the write enable and address that both capture memories share
+     - 10
+     - 1
+   * - capture write data, common to both capture memories, in groups of 16
+     - 128
+     - 8
+   * - ``u_capture1`` chip enable
+     - 1
+     - 1
+
+That is 48 flops in the partitions and 15 at the top. The two mask halves are complements in
+functional mode, so they sit in different groups, or a fault on the half select would flip
+both and cancel. The top's observation flops are clocked through a clock gate enabled by
+``test_mode`` and capture only in scan mode. All of them are on the chains, and a
+stuck-at fault on an observed net is detected by any pattern that drives the net to the
+other value, because it flips the parity of its group.
+
+Faults that stay unseen
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories are black boxes to the pattern tool, and their contents are undefined after a
+scan test. These faults are seen neither by scan nor by MBIST:
+
+- a fault on a branch of a net beyond its fork to the parity, that is on one memory
+  pin of a net that drives several memories (the observation fault test in
+  ``tests/observe`` shows such a fault unseen),
+- faults on the read data between the memory pins and the first functional flop (the half
+  select of each table, and up to six gates after the capture memories), because scan can't
+  set a black box's outputs and the MBIST compare reads each net on a branch of its own,
+- the functional leg of the reset bypass muxes and the reset synchronizer flops, and the
+  enable of the top's observation clock gates, all of which ``test_mode`` holds in scan.
+
+The BIST leg of every memory input mux is covered by MBIST.
 
 MBIST
 -----
 
-Algorithm and stream
-~~~~~~~~~~~~~~~~~~~~
+Algorithm and order
+~~~~~~~~~~~~~~~~~~~
 
 The run applies March C- at the core clock, 10 operations per address:
 
 .. code-block:: text
 
-   up-or-down(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up-or-down(r0)
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
 Every bit of a written word takes the background (0 or 1), and every table write uses a full
-write mask. The controller at the top issues one command a cycle. For the partitions it sends
+write mask. The controller at the top sends one command a cycle. For the partitions it sends
 ``mbist_write`` or ``mbist_read`` with ``mbist_addr`` and ``mbist_data`` (the background
 written, or the one expected) to all six tables of all four partitions at once. The stream is
 registered on both sides of every partition boundary. Each partition compares the full 64-bit
-read word of each table against the expected background and sets that table's sticky fail flag
-on a mismatch. A read presented in cycle T has set its flag by cycle T + 4. The staging and
-capture macros are driven and compared at the top.
+read word of each table against the expected background at the memory pins and sets that
+table's sticky fail flag on a mismatch. The staging and capture memories are driven and
+compared at the top.
 
-The 24 tables are tested first, in parallel, and the three top memories next, in parallel. A
-run takes about 3,300 core cycles, about 2.9 us, against the specification's limit of 40,000
-cycles (*Trona-DPD specification*, section *MBIST*). The memories' timing comes from
-typical-only Liberty with a 10% derate, so the at-speed margin is an estimate.
+The 24 tables are tested first, all together, and then the three top memories, all together.
+The tables take 10 x 64 = 640 operations and the top memories 10 x 256 = 2,560. That is 3,200
+cycles, plus the synchronizer of ``test_mbist``, eight cycles for the last partition flag to
+arrive, and the crossing of the interrupt into the ``pclk`` domain.
 
-The MBIST simulation (``tests/gatesim/mbist.sh``, ``make top-mbist-gatesim``) runs these steps
-in Icarus on the final netlists of both levels and counts ``clk`` cycles from the rise of
-``test_mbist`` to ``apb_irq``. On the netlists of dpd_phase_route_2 with trona_dpd_route_2 and
-with trona_dpd_route_6 it gave 3,232 cycles, the same as on RTL, with every fail bit clear. The interrupt lags the
-controller's own done flag by the clock crossing, so the count is a bound from above. The
-netlists carry no delays (flop outputs get 50 ps), so the run checks function, and the MBIST
-mode's timing comes from static timing. ``make mbist-cases`` shows that a stuck bit planted in
-``u_phase2/u_tap1_gain`` or in ``u_capture1`` sets that memory's fail bit and fails the run, and
-that a cycle limit one below the count fails it too. The planted fault forces the memory
-model's stuck bit directly, because the models' own fault option stops Icarus with a crash.
-
-Running it at the pins
-~~~~~~~~~~~~~~~~~~~~~~
+Running it
+~~~~~~~~~~
 
 1. Run ``clk`` at 868 ps and ``pclk`` at 10 ns, with ``test_se`` and ``test_mode`` low and both
    resets released.
-2. If an interrupt is wanted, set ``IRQ_ENABLE[2]`` over APB.
+2. If an interrupt is wanted, set bit 2 of ``IRQ_ENABLE`` over APB.
 3. Raise ``test_mbist`` and hold it high.
-4. Wait for ``STATUS[6]`` (``MBIST_DONE``) or ``apb_irq``. Time out after 40,000 ``clk``
-   cycles.
-5. Read ``MBIST_FAIL_PHASE`` and ``MBIST_FAIL_TOP``.
+4. Wait for ``MBIST_DONE`` in ``STATUS`` or for ``apb_irq``. Time out after 40,000 ``clk``
+   cycles, the specification's limit.
+5. Read ``MBIST_FAIL_PHASE`` and ``MBIST_FAIL_TOP``, and clear bit 2 of ``IRQ_STATUS`` by
+   writing 1.
 6. Lower ``test_mbist``. Before traffic, load and commit both coefficient sets again.
 
-While ``test_mbist`` is high, ``out_valid`` is low, and APB accesses to staging, capture,
-``COMMIT`` and ``CAPTURE_CTRL`` end with ``apb_pslverr``. The other registers can be read as
-usual. The same rising edge aborts a copy, disarms capture and clears both loaded bits, so a
-run may be started at any time, with any traffic. ``test_mbist`` must stay high until
-``MBIST_DONE`` is set. A run ended by ``rst_n`` leaves ``MBIST_DONE`` and the fail bits clear
-and gives no result. Only a rising edge starts a run, so after such a reset ``test_mbist`` must
-fall and rise again.
+A run may be started at any time, with any traffic, because the rising edge of ``test_mbist``
+aborts a copy and its guard, disarms capture and clears both loaded bits, the fail bits and
+``MBIST_DONE``. While ``test_mbist`` is high, ``out_valid`` is low, and APB accesses to
+staging, capture, ``COMMIT`` and ``CAPTURE_CTRL`` end with ``apb_pslverr``. The other
+registers can be read as usual. After the run the tables, staging and capture memories hold
+test patterns.
 
-Fail bits
+On the gate netlists of runs trona_dpd_route_6 and dpd_phase_route_2, ``make
+top-mbist-gatesim`` counted 3,232 ``clk`` cycles from the rise of ``test_mbist`` to
+``apb_irq``, about 2.8 us, against the specification's 40,000. The interrupt lags the
+controller's own done flag by the clock crossing, so the count is a bound from above. The
+netlists carry no delays in that simulation. It checks function, and the at-speed timing
+of the ``mbist`` mode comes from static timing, which rests on typical-only memory Liberty and
+is an estimate.
+
+Stopping a run
+~~~~~~~~~~~~~~
+
+``test_mbist`` must stay high until ``MBIST_DONE`` is set. If it falls earlier, the run stops
+once the core sees the fall, two cycles later. ``MBIST_BUSY`` then clears and ``MBIST_DONE``
+stays clear. The fail bits keep what the run had found, but with ``MBIST_DONE`` clear they are
+no verdict. A run ended by ``rst_n`` leaves ``MBIST_DONE`` and every fail bit clear. Only a
+rising edge starts a run. After either kind of stop ``test_mbist`` must fall, stay low until
+``MBIST_MODE`` reads 0, and rise again.
+
+Registers
 ~~~~~~~~~
 
+============================== ======== ===== ===============================================
+Register                       Offset   Bits  Use
+============================== ======== ===== ===============================================
+``STATUS``                     0x004    5     ``MBIST_BUSY``, set while a run is going
+``STATUS``                     0x004    6     ``MBIST_DONE``, set when a run has ended
+``STATUS``                     0x004    7     ``MBIST_MODE``, ``test_mbist`` as the core sees it
+``IRQ_STATUS``                 0x00C    2     ``MBIST_DONE`` event, write 1 to clear
+``IRQ_ENABLE``                 0x010    2     enables ``apb_irq`` for that event
+``MBIST_FAIL_PHASE``           0x01C    23:0  one fail bit a partition table, below
+``MBIST_FAIL_TOP``             0x020    2:0   ``u_staging``, ``u_capture0``, ``u_capture1``
+============================== ======== ===== ===============================================
+
 Bit 6p + 2t of ``MBIST_FAIL_PHASE`` is the gain table of tap t in partition p, and bit
-6p + 2t + 1 its cross-term table. For example, bit 15 = 6 x 2 + 2 x 1 + 1 is
-``u_phase2/u_tap1_cross``.
+6p + 2t + 1 its cross-term table.
 
 =============================== ===== ========================================================
 Register                        Bit   Memory
@@ -186,10 +435,35 @@ Register                        Bit   Memory
 Reading the results
 ~~~~~~~~~~~~~~~~~~~
 
+A passing run, as the gate-level simulation read it after a core reset:
+
+================================ ============== ==============================================
+Read                             Value          Meaning
+================================ ============== ==============================================
+``STATUS`` while running         0x000000A0     ``MBIST_MODE`` and ``MBIST_BUSY``
+``STATUS`` at the end            0x000000C0     ``MBIST_MODE`` and ``MBIST_DONE``
+``IRQ_STATUS``                   0x00000004     the ``MBIST_DONE`` event alone
+``MBIST_FAIL_PHASE``             0x00000000     all 24 tables passed
+``MBIST_FAIL_TOP``               0x00000000     all three top memories passed
+================================ ============== ==============================================
+
+``ACTIVE_SET`` (bit 1 of ``STATUS``) keeps its value from before the run, which was 0 here.
+
+Now take a stuck bit in the gain table of tap 1 in ``u_phase2``, the case that ``make
+mbist-cases`` plants. The run still ends with ``STATUS`` at 0x000000C0, but
+``MBIST_FAIL_PHASE`` reads 0x00004000. Bit 14 is set, and 14 = 6 x 2 + 2 x 1 points at
+``u_phase2/u_tap1_gain``. A stuck bit in ``u_capture1`` instead leaves
+``MBIST_FAIL_PHASE`` at zero and sets ``MBIST_FAIL_TOP`` to 0x00000004.
+
 ``MBIST_DONE`` with all 27 fail bits clear means that every memory passed March C- at the core
-clock, together with the BIST leg of its input muxes and its read path up to the compare. A set
-bit means that its memory returned a wrong value at least once. The flags are sticky and carry
-no address. A pattern across bits points further. All six bits of one partition suggest that
-partition's command stream or clock rather than six memories. The same bit in all four
-partitions suggests the shared stream at the top, and ``MBIST_FAIL_TOP`` alone points at the top
-memories or their muxes.
+clock, together with the BIST leg of its input muxes and its read data up to the compare. A
+set bit means that its memory returned a wrong value at least once. The flags are sticky and
+carry no address. A pattern across bits points further. All six bits of one partition suggest
+that partition's command stream or clock rather than six memories, the same bit in all four
+partitions suggests the common stream at the top, and ``MBIST_FAIL_TOP`` alone points at the
+top memories or their muxes.
+
+``make mbist-cases`` also shows that a cycle limit one below the clean count fails the
+simulation, and with the netlists given it plants stuck bits in ``u_phase3/u_tap2_cross``
+and ``u_staging`` of the gate netlist. The planted fault forces the memory model's stuck bit
+directly, because the models' own fault option stops Icarus with a crash.
