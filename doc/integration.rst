@@ -1,86 +1,167 @@
 Integration notes
 =================
 
-``trona_dpd`` is a hard macro of 350 x 175 um for one transmit channel. Samples enter on the
-west edge and leave on the east edge, APB and test pins are on the south edge, and the block
-has a 30 x 30 um hole for the chip's thermal sensor. It contains four placements of the hardened
-partition ``dpd_phase`` and 27 memories. Signals use M1 to M7, and M8 and M9 carry power.
-The chip needs one block per transmit channel, eight in all.
+``trona_dpd`` is a hard block of 339.12 x 169.56 um for one transmit channel, and the chip
+holds eight of them. Samples enter on the west edge and leave on the east edge, and the clocks,
+resets, APB and test pins are on the south edge. The block contains four placements of the
+hardened partition ``dpd_phase`` and 27 memories, and has a 30 x 30 um hole for the chip's
+thermal sensor. Signals use M1 to M7, and M8 and M9 carry power.
 
-Views
------
+The timing budgets at the pins are derived in *Trona-DPD budgets*, and scan and MBIST are
+described in *Scan and MBIST description*.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 50 28
+Floorplan
+---------
 
-   * - View
-     - Content
-     - State
-   * - GDS
-     - ``trona_dpd`` with the four ``dpd_phase`` instances merged, and ``dpd_phase`` alone
-     - built
-   * - LEF
-     - abstracts of ``trona_dpd`` and ``dpd_phase``, with pins, obstructions on M1 to M7 and
-       the keep-out left open
-     - built
-   * - Liberty
-     - timing models of ``trona_dpd`` and ``dpd_phase`` at the slow (SS, 0.63 V, 100 C),
-       typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C) corners, one corner a session
-     - built
-   * - Netlist
-     - Verilog of both levels after routing, with the scan chains stitched
-     - built
-   * - SPEF
-     - parasitics of both levels
-     - left in each level's results folder, not collected
-   * - SDC
-     - one file per mode (``func``, ``shift``, ``mbist``), the flow's file and the one the
-       views were written with
-     - built
+The four partitions form a 2 x 2 block flush with the east edge, and a spine of top logic runs
+east-west between the two rows. The rest of the top's logic and its three memories fill the
+west region. All coordinates are in um from the block's lower-left corner.
 
-``make handoff`` collects these views in ``build/handoff`` with a SHA-1 manifest, from the final
-databases of runs trona_dpd_route_6 and dpd_phase_route_2. The top is not signed off (one scan
-hold path misses by 1.9 ps at the fast corner, and the east output registers miss the port
-skew limit), so these views are for floorplanning and trial integration. The kit ships no
-layout for the three memory macros, so the GDS holds them as cell references without layout.
-Every memory figure rests on typical-only Liberty with a 10% derate and is an estimate.
+=================== ===================================================================
+Item                Placement
+=================== ===================================================================
+Outline             339.12 x 169.56 (2:1), long side east-west
+``dpd_phase``       139.968 x 64.8, pins on its south edge in R0
+``u_phase0``        lower-left corner (47.52, 104.76), R0
+``u_phase1``        lower-left corner (199.152, 104.76), R0
+``u_phase2``        lower-left corner (47.52, 0.27), MX
+``u_phase3``        lower-left corner (199.152, 0.27), MX
+Column channel      x = 187.488 to 199.152, a plain 11.664 um channel
+Spine               y = 65.07 to 104.76, from the west region to the east pins
+Thermal keep-out    x = 205.428 to 235.428, y = 69.78 to 99.78
+West region         x = 0 to 47.52, with ``u_capture0`` and ``u_capture1`` stacked along
+                    the west edge (MY), the input stage east of them, ``u_staging``
+                    against the west partition column, and the APB, register, commit and
+                    MBIST logic by the south pins
+=================== ===================================================================
+
+The partitions are flipped, never rotated. The top row is R0 and the bottom row MX, which turns
+every partition's pin edge towards the spine. A partition's signal pins lie on M5 between 36 um
+and 140 um from the west end of its pin edge, with ``clk`` near the middle. The first 36 um
+carry no pin because the keep-out stands in front of them in the east column, from 6.3 um to
+36.3 um along the pin edge, and the first pin is 37.1 um along.
+
+The partitions use M1 to M5. The top routes M5 to M7 over its memories and M6 and M7 over the
+partitions, where the 234-bit tap bus and the 24-way coefficient broadcast run side by side.
 
 Pins
 ----
 
-============ ============================================================== ====================
-Side         Pins                                                           Layers
-============ ============================================================== ====================
-West         ``in_valid``, ``in_data[127:0]``                               M6
-East         ``out_valid``, ``out_data[127:0]``, between y = 67.5 and       M4, M6
-             107.5 um
-South        ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``,          M5, M7
-             ``test_*``
-============ ============================================================== ====================
+============ ======================================================== ====== ============
+Side         Pins                                                     Count  Layers
+============ ======================================================== ====== ============
+West         ``in_valid``, ``in_data[127:0]``, at mid-height over the  129    M6
+             capture memories
+East         ``out_valid``, ``out_data[127:0]``, along the spine       129    M4, M6
+South        ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``      88     M5, M7
+South        ``test_se``, ``test_mode``, ``test_mbist``,               75     M5, M7
+             ``test_si[35:0]``, ``test_so[35:0]``
+============ ======================================================== ====== ============
 
-The sample pins face the neighbouring crest reduction block on the west and the DAC interface
-on the east. Lane 0 of each bus is the oldest sample, with I in bits [15:0] of the lane.
+The south pins all lie in the west region. The exact positions are in the LEF and DEF. The
+sample pins face the crest reduction block on the west and the DAC interface on the east.
+Lane 0 of each bus is the oldest sample, with I in bits [15:0] of the lane.
 
-Clocks and resets
------------------
+Thermal keep-out
+----------------
 
-============ ============== ========================================================================
-Signal       Rule           Notes
-============ ============== ========================================================================
-``clk``      868 ps         Core clock, 1.152 GHz. 10 ns during scan shift.
-``pclk``     10 ns          APB clock, asynchronous to ``clk``. 10 ns during scan shift, in
-                            phase with ``clk``.
-``rst_n``    30 ns or more  Core reset, active low, asynchronous assertion. Synchronized inside.
-``presetn``  30 ns or more  APB reset, active low, asynchronous assertion. Synchronized inside.
-============ ============== ========================================================================
+The keep-out is 30 x 30 um, centred at 65% of the width and at mid-height, in the spine among
+the four partitions' multipliers. The block puts no cells, no signal routing and no power
+below M8 inside it, and its M8 and M9 straps cross it. The top's rows stop 2 um short of it
+on every side.
 
-Both clocks must run during a reset, because the resets are released through synchronizers
-and most flops reset synchronously. A reset of one domain alone is allowed. The effect of each
-is given in *Trona-DPD interface*, section *Resets*.
+The sensor may use M1 to M7 inside the hole. It may not use M8 or M9 there, because the
+block's power straps cross the hole, and its wiring may not cross the block anywhere else on
+M1 to M7, where the block's own cells and wires surround the hole on every side. No routing
+channel reaches the hole. The sensor's connections must therefore be agreed with the block
+before its floorplan is frozen.
 
-Reset sequence
-~~~~~~~~~~~~~~
+Power
+-----
+
+The block has one supply, ``VDD``, and ground, ``VSS``. Each partition has M1 and M2 rails
+and pairs of M5 straps every 2.7 um, and its M5 straps are its supply pins. The top adds M5
+and M6 straps over its own logic, M6 and M7 over the partitions to reach their M5 pins, and an
+M8 and M9 mesh over the whole block, with a ``VDD`` and ``VSS`` pair of 1.6 um straps every
+5 um on each layer, close to two planes. M8 runs east-west and M9 north-south.
+
+The chip grid connects to the M9 straps from above. We model it, for the IR analysis, as a
+16 um pad of each net every 50 um in x and y, in rows and columns centred on the block, and
+each pad feeds the net's M9 straps under it at points 2 um apart. On this outline that is six
+columns (x = 44.56 to 294.56 um) and three rows (y = 34.78, 84.78 and 134.78 um), 18 pads a
+net. ``scripts/power_sources.tcl`` writes the points into the sign-off configuration. The
+chip grid must feed the block at least that densely.
+
+The specification allows 3% static drop per rail. The partition and top drops add, and we
+give 1% to the partition and 2% to the top, counted from those feed points. Any drop in the
+chip grid above M9 comes on top. The figures are for the activity of the testbench's
+sustained workload run:
+
+======================== ========= ================== =====================
+Figure                   Limit     Measured           Run
+======================== ========= ================== =====================
+IR drop, partition       1%        0.59%              dpd_phase_signoff_6
+IR drop, top             2%        1.72%              trona_dpd_signoff_6
+Power, one partition               49.9 mW            dpd_phase_signoff_6
+Power, whole block                 220.6 mW           trona_dpd_signoff_6
+======================== ========= ================== =====================
+
+The top's IR run loads each partition with its own measured power, which covers its cells,
+its clock tree and its six memories. trona_dpd_signoff_6 was run on the earlier outline of 350 x 175 um, fed at seven
+columns and three rows of pads.
+
+Clocks
+------
+
+============ ========== ====================================================================
+Clock        Period     Notes
+============ ========== ====================================================================
+``clk``      868 ps     Core clock, 1.152 GHz. 10 ns in scan, in phase with ``pclk``.
+``pclk``     10 ns      APB clock, asynchronous to ``clk`` in functional and MBIST use.
+============ ========== ====================================================================
+
+The block's timing assumes a ``BUFx4_ASAP7_75t_R`` driving ``clk`` and no source latency at
+the pin. Its own tree then clocks its registers late by its insertion delay, and its port
+budgets count from the mean register arrival. The chip's clock tree should treat the ``clk``
+pin as a sink with that insertion delay, so that the neighbours' registers and ours are
+clocked together.
+
+============ ============================= ==================================
+Corner       Mean register arrival, views  Mean register arrival, sign-off
+             (no driver on ``clk``)        (``BUFx4_ASAP7_75t_R`` on ``clk``)
+============ ============================= ==================================
+SS           406.3 ps                      421.4 ps
+TT           313.2 ps                      not measured
+FF           261.2 ps                      268.1 ps
+============ ============================= ==================================
+
+These are figures of run trona_dpd_route_6. The first column is what the Liberty views and
+``views/trona_dpd_CORNER_latency.txt`` carry. The second is the top's sign-off view, from the
+run's final report. The clock to each partition is described in *Trona-DPD budgets*, section
+*Clock arrival at the partitions*.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop
+synchronizer in each clock domain. Both clocks must run during a reset, because most flops
+reset synchronously. A reset of one domain alone is allowed.
+
+=========== ============== =================================================================
+Reset       Minimum length What it does alone
+=========== ============== =================================================================
+``rst_n``   30 ns          Clears the sample pipeline, selects set A, clears both loaded
+                           bits, ends a copy, a capture or an MBIST run and clears the
+                           interrupt state and MBIST results. Memory contents are kept. An
+                           APB access in flight ends with ``apb_pslverr``.
+``presetn`` 30 ns          Clears the APB slave and its side of the handshake. An access in
+                           flight is dropped. The sample stream and the core domain go on.
+=========== ============== =================================================================
+
+The 30 ns of ``rst_n`` are three ``pclk`` periods, so the ``pclk`` domain always sees a core
+reset. The full rules are in *Trona-DPD interface*, section *Resets*.
+
+A start from power-up goes like this:
 
 1. Start ``clk`` and ``pclk`` with ``rst_n`` and ``presetn`` low, and hold both low for at
    least 30 ns.
@@ -103,44 +184,63 @@ while it crosses into the core domain. Unmapped addresses end with ``apb_pslverr
 ``apb_irq`` is a level interrupt, active high, driven from a flop in the ``pclk`` domain. It
 stays high until firmware clears the cause in ``IRQ_STATUS``.
 
-Power
+Views
 -----
 
-The block has one supply, ``VDD``, and ground, ``VSS``. Its pins are the M9 straps of an M8
-and M9 mesh that covers the whole block, and the chip grid connects to them from above. The IR
-analysis feeds the mesh at one point per net every 50 um in x and y, and the chip grid must be
-at least that dense over the block. The specification gives the block 3% static drop per
-rail, 1% inside the partitions and 2% in the top, counted from those points. Any drop in the
-chip grid above M9 comes on top of that.
+``make handoff`` collects these views in ``build/handoff`` with a SHA-1 manifest:
 
-Thermal keep-out
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
 
-The keep-out is 30 x 30 um, at x = 212.5 to 242.5 um and y = 72.5 to 102.5 um from the block's
-lower-left corner. It holds no cells, no signal routing and no power below M8, and M8 and M9
-power straps cross it. The hole is surrounded by the block's own logic, and no routing channel
-leads to it, so the sensor's connections must be agreed with the block before the floorplan is
-frozen.
+   * - View
+     - Content
+     - State
+   * - GDS
+     - ``trona_dpd`` with the four ``dpd_phase`` instances merged, and ``dpd_phase`` alone
+     - built
+   * - DEF
+     - the top's final placement and routing, with the supply straps
+     - built
+   * - LEF
+     - abstracts of ``trona_dpd`` and ``dpd_phase``
+     - built, see below
+   * - Liberty
+     - timing models of both levels at the slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V,
+       25 C) and fast (FF, 0.77 V, 0 C) corners, one corner a session, without input drivers
+     - built
+   * - Netlist
+     - Verilog of both levels after routing, with the scan chains stitched
+     - built
+   * - Chain file
+     - the ordered flops of every chain, described in *Trona-DPD hand-off*, section
+       *Chain file*
+     - written by ``make handoff``
+   * - SDC
+     - one file per mode (``func``, ``shift``, ``mbist``), the flow's file and the one the
+       views were written with
+     - built
+   * - SPEF
+     - parasitics of both levels
+     - left in each level's results folder, not collected
 
-Port budgets
-------------
+The top's LEF, as written from run trona_dpd_route_6, marks M1 to M9 as obstruction over the
+whole outline, the keep-out included, and gives ``VDD`` and ``VSS`` only as short stubs on
+the west edge. The M9 straps that the chip grid must reach are in the DEF and the GDS, so
+until the abstract carries them the chip's power router must take them from the DEF. The
+kit ships no layout for the three memory types, and the GDS holds them as cell references
+without layout. The state of sign-off for each view is in *Trona-DPD release 1.0*.
 
-============================ ===================================================================
-Ports                        Budget outside the block
-============================ ===================================================================
-``in_*``                     347 ps of the ``clk`` cycle (40%), adjacent neighbour
-``out_*``                    434 ps of the ``clk`` cycle (50%), DAC interface across the die
-``apb_*``                    4.5 ns of the 10 ns ``pclk`` cycle, inputs and outputs
-``test_*``                   static in functional and MBIST mode, shifted at 10 ns
-============================ ===================================================================
+Estimates
+---------
 
-The block's timing assumes a ``BUFx4_ASAP7_75t_R`` driving each input and a 10 fF load on each
-output. Every ``in_`` and ``out_`` pin is registered at the block's edge.
+The kit characterizes its memories at the typical corner only. Their arcs carry a 10% derate
+at every corner, and the views' power is typical. These figures therefore rest on the typical
+memory views and are estimates:
 
-Test entry
-----------
-
-For scan, set ``test_mode`` high, shift with ``test_se`` high at 10 ns on both clocks, and keep
-``test_mbist`` low. For MBIST, keep both clocks at speed, raise ``test_mbist``, wait for
-``MBIST_DONE`` and read the fail registers over APB. Both coefficient sets must be loaded again
-afterwards. Details are in *Scan and MBIST description*.
+- every slack of a path into or out of a memory, at every corner, and so the at-speed margin
+  of MBIST,
+- the Liberty views of both levels, which contain such paths,
+- the power of the memories, and with it the block's power and both IR drops, which add the
+  specification's memory powers for IR (1.0 mW a table, 1.2 mW for staging, 2.0 mW a capture
+  memory) to the Liberty's.
