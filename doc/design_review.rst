@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started. Every finding below
 came with a concrete failing case, and the plan was changed for each. Findings R1 to R10 are
 from the first review and S1 and S2 from a second review of the plan. The last column
-names the testbench run or the project run that covers the fix. Testbench runs are written as
-substitutions, so a renamed run is changed once at the end of this page.
+names the test that covers the fix and the run in ``runs/`` where it last passed. Tests and
+runs are written as substitutions, so a renamed test or a newer run is changed once at the end
+of this page. The testbench runs are part of the sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ substitutions, so a renamed run is changed once at the end of this page.
      - Each staging write is a read-modify-write of the 64-bit entry in the core domain, so the
        halves are independent and their order is free.
      - |run_apb|: all low halves then all high halves, single-half updates, read-back before
-       commit
+       commit, in |top_signoff|
    * - R2
      - ``test_mbist`` rises 200 cycles into a capture or 100 cycles into a copy. The capture
        completes with March patterns in its first words, or the copy finishes into erased
@@ -33,7 +34,8 @@ substitutions, so a renamed run is changed once at the end of this page.
      - The synchronized rising edge of ``test_mbist`` aborts the copy and its guard, disarms
        capture and clears both loaded bits. While it is high, staging, capture, ``COMMIT`` and
        ``CAPTURE_CTRL`` accesses end with ``apb_pslverr``. Nothing resumes afterwards.
-     - |run_mbist|: rising edge during a copy and during a capture, then status and outputs
+     - |run_mbist|: rising edge during a copy and during a capture, then status and outputs,
+       in |top_signoff|
    * - R3
      - An APB write is in its access phase when ``rst_n`` falls. The core resets before the
        request crosses, ``apb_pready`` stays low for the whole reset and the write executes in
@@ -43,7 +45,7 @@ substitutions, so a renamed run is changed once at the end of this page.
        ``apb_pslverr`` and its request is dropped. ``rst_n`` lasts at least 30 ns, three
        ``pclk`` periods.
      - |run_reset_core|: ``rst_n`` in each cycle of an APB transfer, and an access in the first
-       cycle after reset
+       cycle after reset, in |top_signoff|
    * - R4
      - First commit after reset with traffic running. The output gate opens at stage 13 when
        the switch happens at stage 4, so the nine cycles in flight, read from tables never
@@ -52,7 +54,8 @@ substitutions, so a renamed run is changed once at the end of this page.
      - Each set has a loaded bit, cleared by reset and by MBIST entry. The bit of the sample's
        set is taken at stage 4 with ``tap_set`` and travels with the sample to the zero gate.
      - |run_commit|: commit right after reset with traffic, exactly the in-flight cycles are
-       zero. Four-state reset simulation.
+       zero, in |top_signoff|. The four-state reset simulation on the netlists of
+       |top_route| (``make top-gatesim``).
    * - R5
      - Capture is armed during a burst that stops after 300 valid cycles. It waits for 212
        more forever, and every capture read ends with ``apb_pslverr`` until a core reset,
@@ -60,26 +63,31 @@ substitutions, so a renamed run is changed once at the end of this page.
      - medium
      - ``CAPTURE_CTRL`` has an abort bit and ``CAPTURE_COUNT`` gives the number of stored
        cycles.
-     - |run_capture|: stream stops mid-capture, abort, count and samples read back
+     - |run_capture|: stream stops mid-capture, abort, count and samples read back, in
+       |top_signoff|
    * - R6
      - A 2 x 2 partition block (2 x 140 + 12 = 292 um) does not fit the east two thirds of a
        350 um top. With the block flush east, the keep-out lands in front of the east column's
        pin edge, where about 97 pins would reach the partition through 5 um strips, and the
        capture macros leave 7 um for the input path.
      - high
-     - Top 350 x 175 um with the block at x = 58 to 350 um. The master keeps the first 36 um
+     - A 2:1 top with the block flush east and a west region beside it, now
+       339.12 x 169.56 um with the block from x = 47.52 um. The master keeps the first 36 um
        of its pin edge free of signal pins. The capture macros stack along the west edge,
        flipped MY, with the ``in_`` pins over them.
-     - floorplan check in CI (keep-out, pin sides, channel, orientation), placement runs of
-       both levels
+     - floorplan check in CI (keep-out, pin sides, channel, orientation), trona_dpd_place_3
+       (first placement with the real partition views), and the final checks of
+       |top_route| and |phase_route| (keep-out, pins, orientation)
    * - R7
      - A partition holds about 1,700 flops and the top about 1,400. Four chains at each level
        give 425 and 350 flops, about 20% apart against the 10% limit.
      - medium
-     - Chain counts are derived from both levels' flop counts at synthesis. The first estimate
-       gives five a partition and four at the top, 24 in all, and the 10% rule spans both
-       levels.
-     - chain-length check over both levels, scan shift simulation through every chain
+     - Chain counts are derived from both levels' flop counts at synthesis, and the 10% rule
+       spans both levels. The design has seven chains a partition of 244 or 245 flops and
+       eight at the top of 234, 36 in all.
+     - the chain check of ``make top-final-checks`` over both levels and the scan shift
+       simulation through every chain (``make phase-gatesim``, ``make top-gatesim``), on
+       |phase_route| and |top_route|
    * - R8
      - Each table macro has 142 inputs, 852 a partition, and each needs about 63 ps of hold
        at the fast corner. At about five buffers an input that is about 4,300 cells and
@@ -88,13 +96,16 @@ substitutions, so a renamed run is changed once at the end of this page.
      - Macro clocks run about 40 ps ahead of the register leaves, and hold buffers go once on
        each distinct net ahead of its fanout. What remains is counted before the outline is
        frozen.
-     - hold buffer count and utilization from the partition's first routed run
+     - hold buffer count and utilization: dpd_phase_cts_1 (1,059 hold buffers, macro clocks
+       41 to 52 ps ahead), dpd_phase_route_1 (no macro-input hold buffers needed) and
+       |phase_route| (1,113 hold buffers, 51.0%)
    * - R9
      - With ``TAPS = 4`` a commit needs 256 staging reads plus at least five pipeline cycles,
        over the 256-cycle limit, and 35 macros.
      - low
      - ``TAPS`` is legal from 2 to 3, and elaboration stops on any other value.
-     - ``tests/taps_range.sh``: elaboration with ``TAPS = 4`` is seen to fail
+     - ``tests/taps_range.sh``: elaboration with ``TAPS = 4`` is seen to fail. It runs in CI
+       on every landing and has no run record.
    * - R10
      - A constant tone reads index 19 in every phase during a commit. In copy cycle 64t + 19
        the copy writes entry 19 of tap t while all four partitions read it, about 24
@@ -105,7 +116,7 @@ substitutions, so a renamed run is changed once at the end of this page.
        same-address collision, and only the unwritten active half is used. The specification
        states this as an assumption, since the kit gives no collision data.
      - |run_commit|: commit while a constant tone reads the entry being written, with the
-       X-on-collision model
+       X-on-collision model, in |top_signoff|
    * - S1
      - A stuck-at fault on the read address after the window select and BIST mux, or on the
        write address, data, mask or enables from the ``coef_`` registers, sits between the last
@@ -115,10 +126,12 @@ substitutions, so a renamed run is changed once at the end of this page.
      - Observation flops capture an XOR of each macro's input nets after the BIST mux and sit
        on the scan chains. They are counted in the chain and area figures and described for
        the test team.
-     - the observation fault test (``tests/observe/run.sh``): ten stuck-at faults on these nets,
-       each seen in the observation flops; it first showed that the two mask halves cancelled
-       in one group, which was fixed. Branches beyond the fork to the parity stay unseen and
-       are listed in the specification. The scan shift simulation is not written yet
+     - the observation fault test (``tests/observe/run.sh``, in CI on every landing): ten
+       stuck-at faults on these nets, each seen in the observation flops. It first showed that
+       the two mask halves cancelled in one group, which was fixed. Branches beyond the fork to the parity
+       stay unseen and are listed in the specification. The scan shift simulation
+       (``tests/gatesim/scan_shift.sh``) shifts through every chain of the netlists and
+       measured each at its stitched length on |phase_route| and |top_route|.
    * - S2
      - The top's IR run lists only the top's own macros, and at the top each partition is an
        abstract. The run would pass without the current of the four partitions, which is most
@@ -127,10 +140,15 @@ substitutions, so a renamed run is changed once at the end of this page.
      - Each partition instance is loaded with its own measured workload power (cells, clock
        and its six macros), which is the sign-off tool's default for a hardened block. The top
        run fails if a partition has no load.
-     - the top's ``ir`` check, once both levels are routed
+     - the top's ``ir`` check, which failed at 5.8% on a sparse grid in trona_dpd_signoff_1,
+       passed first in trona_dpd_signoff_2 (1.71%, each partition at 49.9 mW) and last in
+       |top_signoff| (1.72%)
 
 .. |run_apb| replace:: ``+test=apb``
 .. |run_mbist| replace:: ``+test=mbist_abort``
 .. |run_reset_core| replace:: ``+test=resets``
 .. |run_commit| replace:: ``+test=commit``
 .. |run_capture| replace:: ``+test=capture``
+.. |top_signoff| replace:: trona_dpd_signoff_6
+.. |top_route| replace:: trona_dpd_route_6
+.. |phase_route| replace:: dpd_phase_route_2
