@@ -72,7 +72,7 @@ of this page. The testbench runs are part of the sign-off's bench check.
        capture macros leave 7 um for the input path.
      - high
      - A 2:1 top with the block flush east and a west region beside it, now
-       339.12 x 169.56 um with the block from x = 47.52 um. The master keeps the first 36 um
+       341.28 x 170.64 um with the block from x = 49.68 um. The master keeps the first 36 um
        of its pin edge free of signal pins. The capture macros stack along the west edge,
        flipped MY, with the ``in_`` pins over them.
      - floorplan check in CI (keep-out, pin sides, channel, orientation), trona_dpd_place_3

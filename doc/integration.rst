@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``trona_dpd`` is a hard block of 339.12 x 169.56 um for one transmit channel, and the chip
+``trona_dpd`` is a hard block of 341.28 x 170.64 um for one transmit channel, and the chip
 holds eight of them. Samples enter on the west edge and leave on the east edge, and the clocks,
 resets, APB and test pins are on the south edge. The block contains four placements of the
 hardened partition ``dpd_phase`` and 27 memories, and has a 30 x 30 um hole for the chip's
@@ -20,16 +20,16 @@ west region. All coordinates are in um from the block's lower-left corner.
 =================== ===================================================================
 Item                Placement
 =================== ===================================================================
-Outline             339.12 x 169.56 (2:1), long side east-west
+Outline             341.28 x 170.64 (2:1), long side east-west
 ``dpd_phase``       139.968 x 64.8, pins on its south edge in R0
-``u_phase0``        lower-left corner (47.52, 104.76), R0
-``u_phase1``        lower-left corner (199.152, 104.76), R0
-``u_phase2``        lower-left corner (47.52, 0.27), MX
-``u_phase3``        lower-left corner (199.152, 0.27), MX
-Column channel      x = 187.488 to 199.152, a plain 11.664 um channel
-Spine               y = 65.07 to 104.76, from the west region to the east pins
-Thermal keep-out    x = 205.428 to 235.428, y = 69.78 to 99.78
-West region         x = 0 to 47.52, with ``u_capture0`` and ``u_capture1`` stacked along
+``u_phase0``        lower-left corner (49.68, 105.3), R0
+``u_phase1``        lower-left corner (201.312, 105.3), R0
+``u_phase2``        lower-left corner (49.68, 0.81), MX
+``u_phase3``        lower-left corner (201.312, 0.81), MX
+Column channel      x = 189.648 to 201.312, a plain 11.664 um channel
+Spine               y = 65.61 to 105.3, from the west region to the east pins
+Thermal keep-out    x = 206.832 to 236.832, y = 70.32 to 100.32
+West region         x = 0 to 49.68, with ``u_capture0`` and ``u_capture1`` stacked along
                     the west edge (MY), the input stage east of them, ``u_staging``
                     against the west partition column, and the APB, register, commit and
                     MBIST logic by the south pins
@@ -38,8 +38,8 @@ West region         x = 0 to 47.52, with ``u_capture0`` and ``u_capture1`` stack
 The partitions are flipped, never rotated. The top row is R0 and the bottom row MX, which turns
 every partition's pin edge towards the spine. A partition's signal pins lie on M5 between 36 um
 and 140 um from the west end of its pin edge, with ``clk`` near the middle. The first 36 um
-carry no pin because the keep-out stands in front of them in the east column, from 6.3 um to
-36.3 um along the pin edge, and the first pin is 37.1 um along.
+carry no pin because the keep-out stands in front of them in the east column, from 5.5 um to
+35.5 um along the pin edge, and the first pin is 37.1 um along.
 
 The partitions use M1 to M5. The top routes M5 to M7 over its memories and M6 and M7 over the
 partitions, where the 234-bit tap bus and the 24-way coefficient broadcast run side by side.

@@ -3,7 +3,7 @@ Trona-DPD release 1.0
 
 Release 1.0 is the first Trona-DPD that chip integration and the test team receive. It is the
 four-phase predistortion actuator ``trona_dpd`` of one transmit channel, with its partition
-``dpd_phase`` placed four times, in ASAP7 at 1.152 GHz. The design has a 339.12 x 169.56 um
+``dpd_phase`` placed four times, in ASAP7 at 1.152 GHz. The design has a 341.28 x 170.64 um
 top, a 139.968 x 64.8 um partition and 36 scan chains.
 
 This draft gives the state of the last runs. Those runs were built on the earlier outlines
