@@ -87,6 +87,7 @@ PHASE_BACKEND_ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/
   DONT_USE_CELLS="$(PHASE_DONT_USE)"
 
 PHASE_CTS_IN := $(PHASE_BACKEND) $(ROOT)/flow/dpd_phase/cts.mk $(ROOT)/flow/common/cts_pre.tcl \
+                $(ROOT)/flow/common/clock_procs.tcl \
                 $(ROOT)/flow/common/cts_post.tcl $(ROOT)/flow/common/report_corners.tcl
 PHASE_ROUTE_IN := $(ROOT)/flow/dpd_phase/route.mk $(ROOT)/flow/common/grt_post.tcl
 

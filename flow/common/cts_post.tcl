@@ -6,47 +6,7 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc ::clock_arrival_ps {pin_name corner} {
-  set pin [sta::find_pin $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  dict for {clock corners} $arrivals {
-    if {[dict exists $corners $corner]} {
-      return [sta::time_sta_ui [dict get $corners $corner]]
-    }
-  }
-  utl::error FLW 511 "cts_post: no clock arrival at $pin_name"
-}
-
-# Tree taps
-#
-# A tap is a buffer output reached from the macro's old clock net through buffers alone. The
-# walk stops at clock gates, so a macro never lands on a gated branch.
-proc ::tree_taps {root corner} {
-  set taps {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-      if {$cell eq "" || ![$cell is_buffer]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lassign [$inst getLocation] x y
-          lappend taps [list [$output getNet] [clock_arrival_ps [$output getName] $corner] $x $y]
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $taps
-}
+source $::env(COMMON_FLOW)/clock_procs.tcl
 
 # Level's own mending of the built tree, ahead of every choice that reads its arrivals
 if {[info exists ::env(CTS_PREPARE_TCL)]} {

@@ -10,6 +10,8 @@
 #      corner gets a buffer (CLOCK_SINK_BUFFER) of its own beside it. At the clock pins the
 #      slow corner's slew is 3 to 13% over the typical one's (trona_dpd_signoff_2 parasitics).
 
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+
 set leaf_distance $::env(LEAF_MOVE_DISTANCE)
 set sink_slew_limit $::env(CLOCK_SINK_SLEW)
 set sink_buffer_master [[ord::get_db] findMaster $::env(CLOCK_SINK_BUFFER)]
@@ -110,18 +112,9 @@ foreach entry [sink_slews] {
 }
 set index 0
 foreach iterm $over {
-  set inst [$iterm getInst]
-  set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $sink_buffer_master clkbuf_sink_$index]
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block clknet_sink_$index]
-  $new_net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $new_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $new_net
+  insert_clock_buffer $iterm $sink_buffer_master clkbuf_sink_$index clknet_sink_$index \
+    [expr {round($x)}] [expr {round($y)}]
   incr index
 }
 detailed_placement

@@ -15,7 +15,6 @@ export MACRO_CLOCK_LEAD = 40
 export CTS_BALANCE_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export PHASE_CLOCK_SPAN = 80
-export PHASE_CLOCK_CHANNEL_X = 30
 export PHASE_CLOCK_LATENCY = $(shell cat $(PHASE_VIEWS)/dpd_phase_slow_latency.txt $(PHASE_VIEWS)/dpd_phase_fast_latency.txt | awk '{print $$2, $$(NF-1)}')
 
 export HOLD_SLACK_MARGIN = 10

@@ -27,79 +27,34 @@ if {[llength $phases] != 4} {
 # pin with a repeater every PHASE_CLOCK_SPAN um. Left to the repair of long clock wires, the
 # branches were mostly wire, with up to 194 ps of slew at the partition pins at the slow
 # corner, so they scaled with the corner unlike the top's register tree. The trunks leave the
-# port westwards to the free column at PHASE_CLOCK_CHANNEL_X, since the staging macro and the
-# south-west partition close the way north, and run along the spine edge to the pin.
+# port westwards to the free column between the capture and staging macros, since the staging
+# macro and the south-west partition close the way north, and run along the spine edge to the
+# pin.
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [$port_box xMin]
 set port_y [expr {[$port_box yMax] + 4000}]
 set units [$block getDbUnitsPerMicron]
-set channel_x [expr {round($::env(PHASE_CLOCK_CHANNEL_X) * $units)}]
+set capture_east 0
+set staging_west ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[string match u_capture* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set capture_east [expr {max($capture_east, [$box xMax])}]
+  } elseif {[string match u_staging* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set staging_west [$box xMin]
+  }
+}
+if {$staging_west eq "" || $staging_west <= $capture_east} {
+  utl::error FLW 709 "cts_balance: no column between the capture and staging macros"
+}
+set channel_x [expr {($capture_east + $staging_west) / 2}]
 set span [expr {$::env(PHASE_CLOCK_SPAN) * $units}]
 set repeater_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-
-proc ::clock_trunk {driver load waypoints span master prefix} {
-  set block [ord::get_db_block]
-  set length 0
-  set points {}
-  set previous_x ""
-  foreach {x y} $waypoints {
-    if {$previous_x ne ""} {
-      set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
-    }
-    lappend points [list $x $y $length]
-    set previous_x $x
-    set previous_y $y
-  }
-  set repeaters [expr {int($length / $span)}]
-  set old [$load getNet]
-  if {$old ne "NULL"} {
-    $load disconnect
-  }
-  set output [$driver findITerm Y]
-  if {[$output getNet] ne "NULL"} {
-    set old [$output getNet]
-    $output disconnect
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-      odb::dbNet_destroy $old
-    }
-  }
-  set source $driver
-  for {set step 1} {$step <= $repeaters + 1} {incr step} {
-    set net [odb::dbNet_create $block ${prefix}_net_$step]
-    $net setSigType CLOCK
-    [$source findITerm Y] connect $net
-    if {$step > $repeaters} {
-      $load connect $net
-      break
-    }
-    set along [expr {$length * $step / double($repeaters + 1)}]
-    foreach point [lrange $points 1 end] previous [lrange $points 0 end-1] {
-      lassign $point x1 y1 at1
-      lassign $previous x0 y0 at0
-      if {$along <= $at1} {
-        set fraction [expr {$at1 > $at0 ? ($along - $at0) / double($at1 - $at0) : 0.0}]
-        set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
-        set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
-        break
-      }
-    }
-    set repeater [odb::dbInst_create $block $master ${prefix}_$step]
-    $repeater setLocation $x $y
-    $repeater setPlacementStatus PLACED
-    [$repeater findITerm A] connect $net
-    set source $repeater
-  }
-  return $repeaters
-}
 
 set phase_buffers {}
 foreach phase $phases {
   set pin [$phase findITerm clk]
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [net_driver [$pin getNet]]
   set input [$driver findITerm A]
   $input disconnect
   $input connect $port_net
@@ -186,18 +141,9 @@ for {set round 0} {$round < 24} {incr round} {
   foreach phase $phases buffer $phase_buffers {
     set lag [expr {[clock_arrival_ps [$phase getName]/clk $corner] + $latency - $leaves}]
     if {$lag < -$pad_tolerance} {
-      set input [$buffer findITerm A]
-      set upstream [$input getNet]
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clkpad_$pads]
       lassign [$buffer getLocation] x y
-      $pad setLocation $x [expr {$y + 1000}]
-      $pad setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clknet_pad_$pads]
-      $net setSigType CLOCK
-      $input disconnect
-      [$pad findITerm A] connect $upstream
-      [$pad findITerm Y] connect $net
-      $input connect $net
+      insert_clock_buffer [$buffer findITerm A] [[ord::get_db] findMaster $delay_cell] clkpad_$pads \
+        clknet_pad_$pads $x [expr {$y + 1000}]
       incr pads
       incr added
     }

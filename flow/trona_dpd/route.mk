@@ -1,7 +1,7 @@
 # Global and detailed routing on M2 to M7, clocks from M4
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_port_clocks.tcl
 
 # Repair at global route keeps slew 35% under the limits: two broadcast nets that it passed
 # at a 20% margin came out of extraction at 0.341 and 0.324 ns against 0.32 (place3788 and

@@ -5,6 +5,8 @@ set lockup_master_name DLLx1_ASAP7_75t_L
 set port_buffer_name BUFx2_ASAP7_75t_L
 set band 10.0
 
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -89,6 +91,11 @@ if {[llength $pclk_flops] > [lindex $lengths 0]} {
   utl::error FLW 503 "scan_stitch: [llength $pclk_flops] pclk flops do not fit in chain 0"
 }
 
+set port_flops [dict create]
+foreach inst [port_registers] {
+  dict set port_flops $inst 1
+}
+
 # The clk flops are split into chains by x, west first, so that chain 0 takes the west region
 # next to the APB logic.
 set by_x {}
@@ -109,7 +116,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend group [lindex $entry 1]
   }
   incr start $count
-  set ordered [serpentine $group $band_dbu]
+  # The port registers, which the tree stage may move to clock trunks of their own, follow
+  # the chain's other flops as one run, so that a chain passes between trunks once.
+  set own {}
+  set on_ports {}
+  foreach inst [serpentine $group $band_dbu] {
+    if {[dict exists $port_flops $inst]} {
+      lappend on_ports $inst
+    } else {
+      lappend own $inst
+    }
+  }
+  set ordered [concat $own $on_ports]
   if {$chain == 0} {
     set ordered [concat [serpentine $pclk_flops $band_dbu] [list lockup] $ordered]
   }

@@ -1,0 +1,355 @@
+# trona_dpd clock procedures, shared by the tree and global route stages
+
+# Repeated trunk estimate, from the measured trunks of run trona_dpd_route_4
+set ::trunk_ps_per_um 0.55
+
+# Buffer ahead of a clock input pin, on a net of its own
+proc ::insert_clock_buffer {iterm master name net_name x y} {
+  set block [ord::get_db_block]
+  set upstream [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  return $buffer
+}
+
+# Trunk from a driver to a load pin along waypoints, with a repeater every span
+proc ::clock_trunk {driver load waypoints span master prefix} {
+  set block [ord::get_db_block]
+  set length 0
+  set points {}
+  set previous_x ""
+  foreach {x y} $waypoints {
+    if {$previous_x ne ""} {
+      set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+    }
+    lappend points [list $x $y $length]
+    set previous_x $x
+    set previous_y $y
+  }
+  set repeaters [expr {int($length / $span)}]
+  if {[$load getNet] ne "NULL"} {
+    $load disconnect
+  }
+  set output [$driver findITerm Y]
+  if {[$output getNet] ne "NULL"} {
+    set old [$output getNet]
+    $output disconnect
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set source $driver
+  for {set step 1} {$step <= $repeaters + 1} {incr step} {
+    set net [odb::dbNet_create $block ${prefix}_net_$step]
+    $net setSigType CLOCK
+    [$source findITerm Y] connect $net
+    if {$step > $repeaters} {
+      $load connect $net
+      break
+    }
+    set along [expr {$length * $step / double($repeaters + 1)}]
+    foreach point [lrange $points 1 end] previous [lrange $points 0 end-1] {
+      lassign $point x1 y1 at1
+      lassign $previous x0 y0 at0
+      if {$along <= $at1} {
+        set fraction [expr {$at1 > $at0 ? ($along - $at0) / double($at1 - $at0) : 0.0}]
+        set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
+        set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        break
+      }
+    }
+    set repeater [odb::dbInst_create $block $master ${prefix}_$step]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set source $repeater
+  }
+  return $repeaters
+}
+
+# Registers on port paths
+#
+# From each sample input forward, and from each sample output back, through combinational
+# cells until the first register
+proc ::port_walk {start forward} {
+  set found {}
+  set visited [dict create]
+  set queue [list [list $start 0]]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] net depth
+    if {$net eq "NULL" || $depth > 8 || [dict exists $visited $net] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {$forward != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal] == $forward && [$next getNet] ne "NULL"} {
+          lappend queue [list [$next getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc ::port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match in_* $name]} {
+      lappend found {*}[port_walk [$bterm getNet] 1]
+    } elseif {[string match out_* $name]} {
+      lappend found {*}[port_walk [$bterm getNet] 0]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Mean register arrival at each corner, on parasitics already estimated
+proc ::port_means {corners} {
+  sta::worst_slack_cmd max
+  set means {}
+  foreach corner $corners {
+    lappend means $corner [mean_clock_arrival clk $corner]
+  }
+  return $means
+}
+
+# Offset from the mean with the largest magnitude over the corners
+proc ::port_offset {inst means} {
+  set worst 0.0
+  foreach {corner mean} $means {
+    set offset [expr {[clock_arrival_ps [$inst getName]/CLK $corner] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# Tree taps off the partitions' branches, since a macro's or a partition's clock stays as it is
+proc ::port_taps {root corner} {
+  set block [ord::get_db_block]
+  set branch_nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      while {$net ne "NULL" && $net ne $root && [lsearch -exact $branch_nets $net] < 0} {
+        lappend branch_nets $net
+        set source [net_driver $net]
+        if {$source eq "" || [$source findITerm A] eq "NULL"} {
+          break
+        }
+        set net [[$source findITerm A] getNet]
+      }
+    }
+  }
+  set taps {}
+  foreach tap [tree_taps $root $corner] {
+    set name [[lindex $tap 0] getName]
+    if {[lsearch -exact $branch_nets [lindex $tap 0]] < 0 && ![string match clkport_* $name] &&
+        ![string match clknet_port_* $name]} {
+      lappend taps $tap
+    }
+  }
+  return $taps
+}
+
+# Lane beside a placement blockage (the keep-out) for a run along y from x0 to x1
+proc ::blockage_lane {y x0 x1} {
+  set block [ord::get_db_block]
+  set margin [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$y < [$box yMin] || $y > [$box yMax] || max($x0, $x1) < [$box xMin] || min($x0, $x1) > [$box xMax]} {
+      continue
+    }
+    set below [expr {[$box yMin] - $margin}]
+    set above [expr {[$box yMax] + $margin}]
+    set y [expr {$y - $below < $above - $y ? $below : $above}]
+  }
+  return $y
+}
+
+# Trunk of a port group from its driver at a tap to its leaf buffer
+#
+# The last trunk is taken down first, from the leaf buffer back to the driver. The trunk runs
+# along the tap's row and then up or down to the group, beside the keep-out where it would
+# cross it.
+set ::port_trunk_count 0
+proc ::port_trunk {group tap span master} {
+  set driver [dict get $group driver]
+  set leaf [dict get $group leaf]
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set source [net_driver $net]
+    if {$source eq "" || $source eq $driver} {
+      odb::dbNet_destroy $net
+      break
+    }
+    set next [[$source findITerm A] getNet]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $source
+    set net $next
+  }
+  set driver_input [$driver findITerm A]
+  if {[$driver_input getNet] ne "NULL"} {
+    $driver_input disconnect
+  }
+  lassign $tap tap_net arrival x0 y0
+  $driver_input connect $tap_net
+  $driver setLocation $x0 $y0
+  set x1 [dict get $group x]
+  set y1 [dict get $group y]
+  set lane [blockage_lane $y0 $x0 $x1]
+  clock_trunk $driver [$leaf findITerm A] [list $x0 $y0 $x0 $lane $x1 $lane $x1 $y1] $span $master \
+    clkport_[incr ::port_trunk_count]
+}
+
+# Tap distance of a group in um
+proc ::port_distance {group tap units} {
+  lassign $tap net arrival x y
+  return [expr {(abs($x - [dict get $group x]) + abs($y - [dict get $group y])) / double($units)}]
+}
+
+# Untried tap whose estimated arrival at the group lies nearest the mean: the tap's own
+# arrival, the group's measured offset and the trunk estimate
+proc ::port_pick {group taps mean units} {
+  set best ""
+  set best_score 1e30
+  foreach tap $taps {
+    if {[lsearch -exact [dict get $group tried] [lindex $tap 0]] >= 0} {
+      continue
+    }
+    set estimate [expr {[lindex $tap 1] + [dict get $group offset] + $::trunk_ps_per_um * [port_distance $group $tap $units]}]
+    set score [expr {abs($estimate - $mean)}]
+    if {$score < $best_score} {
+      set best $tap
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# Group of port registers on a leaf buffer of its own at their centre, with a driver for its
+# trunk
+proc ::port_group {index insts leaf_master driver_master} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $insts]}]
+  set y [expr {$sum_y / [llength $insts]}]
+  set leaf [odb::dbInst_create $block $leaf_master clkbuf_port_$index]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clknet_port_$index]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  foreach inst $insts {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+  }
+  set driver [odb::dbInst_create $block $driver_master clkdrv_port_$index]
+  $driver setPlacementStatus PLACED
+  return [dict create index $index driver $driver leaf $leaf x $x y $y insts $insts tried {} \
+    offset 45.0 best {}]
+}
+
+# Delay from a group's tap to its registers beyond the trunk estimate, as measured
+proc ::port_measured_offset {group corner units} {
+  set sum 0.0
+  foreach inst [dict get $group insts] {
+    set sum [expr {$sum + [clock_arrival_ps [$inst getName]/CLK $corner]}]
+  }
+  set tap [dict get $group current]
+  set measured [expr {$sum / [llength [dict get $group insts]]}]
+  return [expr {$measured - [lindex $tap 1] - $::trunk_ps_per_um * [port_distance $group $tap $units]}]
+}
+
+# Tap choice by measurement
+#
+# In each round every group takes the untried tap that its last measured delay from tap to
+# registers points to, the design is measured by the procedure named, and each group keeps in
+# the end the tap whose worst register lay nearest the mean at every corner.
+proc ::port_rounds {groups taps rounds means measure span master units} {
+  set corner [lindex $means 0]
+  for {set round 0} {$round < $rounds && [llength $groups]} {incr round} {
+    set updated {}
+    foreach group $groups {
+      set tap [port_pick $group $taps [dict get $means $corner] $units]
+      if {$tap ne ""} {
+        port_trunk $group $tap $span $master
+        dict lappend group tried [lindex $tap 0]
+        dict set group current $tap
+      }
+      lappend updated $group
+    }
+    set groups $updated
+    set means [$measure]
+    set updated {}
+    foreach group $groups {
+      set worst 0.0
+      foreach inst [dict get $group insts] {
+        set worst [expr {max($worst, abs([port_offset $inst $means]))}]
+      }
+      dict set group offset [port_measured_offset $group $corner $units]
+      if {![llength [dict get $group best]] || $worst < [lindex [dict get $group best] 0]} {
+        dict set group best [list $worst [dict get $group current]]
+      }
+      lappend updated $group
+    }
+    set groups $updated
+  }
+  foreach group $groups {
+    lassign [dict get $group best] worst tap
+    port_trunk $group $tap $span $master
+    utl::info FLW 713 [format "port_clocks: %d registers of %s from %s (%.1f ps), worst %.1f ps from the mean" \
+      [llength [dict get $group insts]] [[dict get $group leaf] getName] [[lindex $tap 0] getName] \
+      [lindex $tap 1] $worst]
+  }
+  return [$measure]
+}
+
+# Worst port register against the mean
+proc ::port_worst {means} {
+  set worst 0.0
+  set worst_inst ""
+  foreach inst [port_registers] {
+    set offset [port_offset $inst $means]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_inst [$inst getName]
+    }
+  }
+  return [list $worst_inst $worst]
+}
