@@ -169,15 +169,16 @@ top-views: $(TOP_FINAL_DONE) $(ROOT)/flow/common/write_views.tcl $(ROOT)/constra
 	    VIEW_SDC=$(ROOT)/constraints/trona_dpd/views.sdc VIEW_DIR=$(TOP_VIEWS_DIR); \
 	done
 
-handoff: top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/trona_dpd $(HANDOFF)/dpd_phase
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.def $(HANDOFF)/trona_dpd/
-	cp $(TOP_VIEWS_DIR)/*.lef $(TOP_VIEWS_DIR)/*.lib $(HANDOFF)/trona_dpd/
-	cp $(ROOT)/constraints/trona_dpd/*.sdc $(HANDOFF)/trona_dpd/
-	cp $(PHASE_RESULTS)/6_final.gds $(PHASE_RESULTS)/6_final.v $(PHASE_VIEWS)/*.lef $(PHASE_VIEWS)/*.lib \
-	  $(HANDOFF)/dpd_phase/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha1sum > MANIFEST.sha1
+# GDS, abstract, Liberty, netlist, SPEF at each corner, resolved SDC of each mode and the scan
+# chains of both levels, with a SHA-1 manifest
+handoff: top-views $(PHASE_STAMPS)/views.done
+	scripts/handoff.sh --out $(HANDOFF) --phase $(PHASE_RESULTS) --phase-views $(PHASE_VIEWS) \
+	  --top $(TOP_FINAL_RESULTS) --top-views $(TOP_VIEWS_DIR)
+
+# Bad constraints and parasitics for the hand-off's checks, on a small netlist of their own
+.PHONY: handoff-cases
+handoff-cases:
+	tests/cases/handoff_bad/run.sh $(ROOT)/build/handoff_cases
 
 top-clean:
 	rm -rf $(TOP_WORK)
