@@ -181,7 +181,7 @@ proc flush_exceptions {} {
       dict lappend lines $file $line
     }
     dict for {file numbers} $lines {
-      lappend ::written "# $file, line [join $numbers {, }]"
+      lappend ::written "# $file, [expr {[llength $numbers] > 1 ? "lines" : "line"}] [join $numbers {, }]"
     }
     foreach line $block {
       lappend ::written "# $line"
