@@ -315,7 +315,8 @@ FLAT_WORK := $(ROOT)/build/flat
 flat-timing: $(PHASE_STAMPS)/final.done $(TOP_FINAL_DONE)
 	scripts/flat_timing.sh --out $(FLAT_WORK) --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS)
 
-# A SPEF of other nets and a missing netlist must each fail the run with their own message.
+# A SPEF of other nets, a missing netlist and a partition copy with no path out must each fail
+# the run with their own message.
 flat-timing-cases: $(PHASE_STAMPS)/final.done $(TOP_FINAL_DONE)
 	mkdir -p $(FLAT_WORK)
 	! FLAT_PHASE_SPEF=tests/cases/flat_timing_bad/foreign_nets.spef scripts/flat_timing.sh \
@@ -324,6 +325,10 @@ flat-timing-cases: $(PHASE_STAMPS)/final.done $(TOP_FINAL_DONE)
 	! FLAT_PHASE_NETLIST=$(FLAT_WORK)/dpd_phase_missing.v scripts/flat_timing.sh \
 	  --out $(FLAT_WORK)/case_netlist --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS) > $(FLAT_WORK)/case_netlist.log 2>&1
 	grep -q "netlist .* is missing" $(FLAT_WORK)/case_netlist.log
+	! FLAT_EXTRA_SDC=tests/cases/flat_timing_bad/cut_boundary.sdc scripts/flat_timing.sh --modes func \
+	  --corners slow --out $(FLAT_WORK)/case_boundary --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS) \
+	  > $(FLAT_WORK)/case_boundary.log 2>&1
+	grep -q "no boundary figure for u_phase2 func slow setup out" $(FLAT_WORK)/case_boundary.log
 	@echo "flat timing cases: every bad input was reported"
 
 # Whole sign-off

@@ -6,8 +6,9 @@
 #
 # --phase and --top name each level's results folder, which holds 6_final.v, 6_final.spef and
 # 6_final.odb. FLAT_PHASE_NETLIST, FLAT_PHASE_SPEF, FLAT_TOP_NETLIST and FLAT_TOP_SPEF name
-# single files instead. --partial times on after a missing or unread SPEF, for development
-# only, and the verdict is still FLAT FAIL.
+# single files instead. FLAT_EXTRA_SDC names constraints read after each mode's SDC, for the
+# bad cases. --partial times on after a missing or unread SPEF, for development only, and the
+# verdict is still FLAT FAIL.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -164,6 +165,7 @@ main() {
 
   # Sessions, one for each corner and mode
   export FLAT_ROOT=$root FLAT_PARTIAL=$partial FLAT_GATE_LIBS=$gate_libs
+  export FLAT_EXTRA_SDC=${FLAT_EXTRA_SDC:+$(realpath -m "$FLAT_EXTRA_SDC")}
   export FLAT_PHASE_NETLIST=$phase_netlist FLAT_PHASE_SPEF=$phase_spef
   export FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef
   export FLAT_INSTANCES=${FLAT_INSTANCES:-u_phase0 u_phase1 u_phase2 u_phase3}
@@ -230,6 +232,57 @@ main() {
           wns[key, "u_phase0"], wns[key, "u_phase1"], wns[key, "u_phase2"], wns[key, "u_phase3"]
       }
     }' "$summary"
+
+  # Boundary of each copy
+  local boundary=$out/boundary.csv
+  echo "mode,corner,copy,check,direction,slack_ps,startpoint,endpoint" > "$boundary"
+  for corner in $corners; do
+    for mode in $modes; do
+      if [ -f "$out/${corner}_$mode/boundary.tsv" ]; then
+        tr '\t' ',' < "$out/${corner}_$mode/boundary.tsv" >> "$boundary"
+      fi
+    done
+  done
+  echo
+  echo "Worst boundary slack in ps of each copy, into its registers (in) and out of them (out)."
+  awk -F, -v copies="$FLAT_INSTANCES" -v modes="$modes" -v corners="$corners" '
+    BEGIN { row = "%-9s %-6s %-6s %9s %9s %9s %9s\n" }
+    NR == 1 { next }
+    NF != 8 || $6 !~ /^-?[0-9]+\.[0-9]$/ {
+      errors[++count] = "boundary row not understood: " $0
+      next
+    }
+    { slack[$3, $1, $2, $4, $5] = $6 }
+    END {
+      printf row, "copy", "mode", "corner", "setup in", "setup out", "hold in", "hold out"
+      split(copies, copy, " ")
+      split(modes, mode, " ")
+      split(corners, corner, " ")
+      for (c = 1; c in copy; c++) {
+        for (k = 1; k in corner; k++) {
+          for (m = 1; m in mode; m++) {
+            n = 0
+            for (check = 1; check <= 2; check++) {
+              for (direction = 1; direction <= 2; direction++) {
+                key = copy[c] SUBSEP mode[m] SUBSEP corner[k] SUBSEP \
+                  (check == 1 ? "setup" : "hold") SUBSEP (direction == 1 ? "in" : "out")
+                cell[++n] = (key in slack) ? slack[key] : "-"
+                if (!(key in slack)) {
+                  errors[++count] = sprintf("no boundary figure for %s %s %s %s %s", copy[c], mode[m],
+                    corner[k], check == 1 ? "setup" : "hold", direction == 1 ? "in" : "out")
+                }
+              }
+            }
+            printf row, copy[c], mode[m], corner[k], cell[1], cell[2], cell[3], cell[4]
+          }
+        }
+      }
+      for (i = 1; i <= count; i++) {
+        print "FLAT ERROR: " errors[i]
+      }
+      exit count > 0
+    }' "$boundary" || failed=1
+
   echo
   echo "flat: $((SECONDS - began)) s in all, reports in $out"
 

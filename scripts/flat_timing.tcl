@@ -2,8 +2,8 @@
 #
 #   FLAT_CORNER=slow FLAT_MODE=func FLAT_SESSION=DIR ... sta -no_init -exit scripts/flat_timing.tcl
 #
-# scripts/flat_timing.sh sets every FLAT_ variable. The session writes faults.txt, and
-# session.tsv only once every figure is taken.
+# scripts/flat_timing.sh sets every FLAT_ variable. The session writes faults.txt, session.tsv
+# only once every figure is taken, and boundary.tsv with the boundary figures that it found.
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -267,6 +267,13 @@ delete_clock [get_clocks clk]
 # The port budgets take the tree's register latencies once clock_tree_built is set.
 cd $::env(FLAT_ROOT)
 source $::env(FLAT_SDC)
+if {$::env(FLAT_EXTRA_SDC) ne ""} {
+  if {[file readable $::env(FLAT_EXTRA_SDC)]} {
+    source $::env(FLAT_EXTRA_SDC)
+  } else {
+    fault "SDC $::env(FLAT_EXTRA_SDC) is missing"
+  }
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -373,9 +380,11 @@ foreach name $instances {
     if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
       lappend inward $pin
       dict lappend ports $name $pin
+      dict lappend copy_inputs $name $pin
     } elseif {[get_property $pin direction] eq "output"} {
       lappend outward $pin
       dict lappend ports $name $pin
+      dict lappend copy_outputs $name $pin
     }
   }
 }
@@ -422,6 +431,50 @@ foreach row $rows {
 
 elapsed "figures taken"
 
+# Boundary of each copy
+#
+# Inward paths end at a register, clock gate or macro of the copy after one of its inputs,
+# and outward paths start at one and leave through its outputs. The search keeps one path
+# per endpoint, so a path that only passes through the copy could hide the copy's own path
+# to the same top endpoint. Such a path is a fault rather than a figure.
+proc boundary_worst {delay direction name pins} {
+  set paths [find_timing_paths -path_delay $delay -through $pins -sort_by_slack \
+               -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6]
+  set worst {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set own [expr {$direction eq "in" ? $end : $start}]
+    if {![string match $name/* $own]} {
+      if {$direction eq "out"} {
+        fault "$start to $end passes through $name and may hide the copy's own path to $end"
+        return {}
+      }
+      continue
+    }
+    if {![llength $worst]} {
+      set worst [list [format %.1f [sta::time_sta_ui [$path slack]]] $start $end]
+    }
+  }
+  if {![llength $worst]} {
+    fault "no $direction boundary path of $name with [dict get {max setup min hold} $delay]"
+  }
+  return $worst
+}
+
+set boundary_rows {}
+foreach name $instances {
+  foreach {check delay} {setup max hold min} {
+    foreach {direction pins} [list in [dict get $copy_inputs $name] out [dict get $copy_outputs $name]] {
+      set worst [boundary_worst $delay $direction $name $pins]
+      if {[llength $worst]} {
+        lappend boundary_rows [list $name $check $direction {*}$worst]
+      }
+    }
+  }
+}
+elapsed "boundary figures taken"
+
 # Path reports
 set fields {-format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1}
 report_checks -path_delay max {*}$fields > $session/setup.rpt
@@ -435,6 +488,11 @@ report_checks -path_delay min -group_path_count 50 -format end > $session/hold_e
 
 set channel [open $session/session.tsv w]
 foreach row $rows {
+  puts $channel [join [list $mode $corner {*}$row] \t]
+}
+close $channel
+set channel [open $session/boundary.tsv w]
+foreach row $boundary_rows {
   puts $channel [join [list $mode $corner {*}$row] \t]
 }
 close $channel
