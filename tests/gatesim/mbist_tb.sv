@@ -3,74 +3,13 @@
 
 module mbist_tb;
 
-  // Register map
-  localparam logic [13:0] ADDR_STATUS = 14'h004;
-  localparam logic [13:0] ADDR_IRQ_STATUS = 14'h00C;
-  localparam logic [13:0] ADDR_IRQ_ENABLE = 14'h010;
-  localparam logic [13:0] ADDR_MBIST_FAIL_PHASE = 14'h01C;
-  localparam logic [13:0] ADDR_MBIST_FAIL_TOP = 14'h020;
-
-  localparam int MBIST_BUSY = 5;
-  localparam int MBIST_DONE = 6;
-  localparam int MBIST_MODE = 7;
-  localparam logic [31:0] IRQ_MBIST_DONE = 32'h4;
+  `include "common.svh"
 
   localparam int PHASE_MACROS = 24;
   localparam int TOP_MACROS = 3;
   localparam int MACROS = PHASE_MACROS + TOP_MACROS;
   localparam int REQUIRED_CYCLES = 40000;
   localparam int APB_TIMEOUT = 40;
-
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic test_mbist = 1'b0;
-
-  logic        apb_psel = 1'b0;
-  logic        apb_penable = 1'b0;
-  logic        apb_pwrite = 1'b0;
-  logic [13:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  wire  [31:0] apb_prdata;
-  wire         apb_pready;
-  wire         apb_pslverr;
-  wire         apb_irq;
-  wire         out_valid;
-  wire [127:0] out_data;
-  wire [25:0]  test_so;
-
-  always #0.434 clk = ~clk;
-
-  initial begin
-    #3.1;
-    forever #5.0 pclk = ~pclk;
-  end
-
-  trona_dpd dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (1'b0),
-    .in_data     (128'd0),
-    .out_valid   (out_valid),
-    .out_data    (out_data),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .apb_irq     (apb_irq),
-    .test_se     (1'b0),
-    .test_mode   (1'b0),
-    .test_mbist  (test_mbist),
-    .test_si     (26'd0),
-    .test_so     (test_so)
-  );
 
   // Result
   task automatic finish_fail(input string reason);
@@ -175,11 +114,8 @@ module mbist_tb;
     string failed_names;
     int failed_count;
 
-    // Reset, released off the clock edges
-    #100.3;
-    rst_n = 1'b1;
-    #1.4;
-    presetn = 1'b1;
+    // Reset
+    release_resets(100.0);
     repeat (8) @(posedge pclk);
 
     // Quiet after reset

@@ -3,24 +3,12 @@
 
 module reset_tb;
 
-  real clk_half = 0.434;
-  real pclk_half = 5.0;
+  `include "common.svh"
+
   real reset_ns = 100.0;
   real settle_ns = 40.0;
   real check_ns = 3000.0;
-
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
   logic checking = 1'b0;
-
-  always #(clk_half) clk = ~clk;
-
-  initial begin
-    #3.1;
-    forever #(pclk_half) pclk = ~pclk;
-  end
 
   // No sample traffic, no APB access, test inputs low
 `ifdef GATESIM_PHASE
@@ -75,41 +63,9 @@ module reset_tb;
 `else
   localparam int CONTROLS = 4;
   localparam int DATA = 128 + 32 + 26;
-  wire        out_valid;
-  wire [127:0] out_data;
-  wire [31:0] apb_prdata;
-  wire        apb_pready;
-  wire        apb_pslverr;
-  wire        apb_irq;
-  wire [25:0] test_so;
   wire [CONTROLS-1:0] controls = {apb_irq, apb_pslverr, apb_pready, out_valid};
   wire [DATA-1:0] data = {test_so, apb_prdata, out_data};
   string control_names [CONTROLS] = '{"out_valid", "apb_pready", "apb_pslverr", "apb_irq"};
-
-  trona_dpd dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (1'b0),
-    .in_data     (128'd0),
-    .out_valid   (out_valid),
-    .out_data    (out_data),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .apb_psel    (1'b0),
-    .apb_penable (1'b0),
-    .apb_pwrite  (1'b0),
-    .apb_paddr   (14'd0),
-    .apb_pwdata  (32'd0),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .apb_irq     (apb_irq),
-    .test_se     (1'b0),
-    .test_mode   (1'b0),
-    .test_mbist  (1'b0),
-    .test_si     (26'd0),
-    .test_so     (test_so)
-  );
 
   task automatic report_data();
     $display("DATA out_data %0d of 128 bits unknown", unknown_bits(data[127:0]));
@@ -147,7 +103,6 @@ module reset_tb;
   // known is reported for information.
   int errors = 0;
   realtime known_at [CONTROLS];
-  realtime released_at;
 
   initial begin
     for (int index = 0; index < CONTROLS; index++) begin
@@ -186,13 +141,7 @@ module reset_tb;
     void'($value$plusargs("settle_ns=%f", settle_ns));
     void'($value$plusargs("check_ns=%f", check_ns));
 
-    // Both resets end off any clock edge, presetn a little after rst_n
-    #(reset_ns);
-    #0.3;
-    rst_n = 1'b1;
-    released_at = $realtime;
-    #1.4;
-    presetn = 1'b1;
+    release_resets(reset_ns);
 
     #(settle_ns);
     checking = 1'b1;
