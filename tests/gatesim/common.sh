@@ -1,10 +1,40 @@
-# Shared steps of the gate-level simulations, sourced by scan_shift.sh and reset_x.sh
+# Shared steps of the gate-level simulations, sourced by the scripts in this folder
 
 # A check that cannot run fails, and its last line says so.
 fail() {
   echo "FAIL: $*"
   echo "${check_name:-GATESIM} FAIL"
   exit 1
+}
+
+# Every option takes a value and goes to the script's own option NAME VALUE, which fails for
+# a name that it does not know. The other arguments are the design sources.
+read_arguments() {
+  sources=()
+  while [ $# -gt 0 ]; do
+    case "$1" in
+      -*)
+        option "$1" "${2-}"
+        [ $# -ge 2 ] || fail "$1 needs a value"
+        shift 2
+        ;;
+      *)
+        sources+=("$1")
+        shift
+        ;;
+    esac
+  done
+}
+
+# Tools, work folder and time limit of one simulation
+prepare_run() {
+  local name=$1
+  local seconds=$2
+  require_tools iverilog vvp timeout python3
+  [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+  work=${GATESIM_WORK:-$ROOT/build/gatesim}/$name
+  mkdir -p "$work"
+  limit=${GATESIM_TIMEOUT:-$seconds}
 }
 
 require_tools() {
@@ -95,4 +125,55 @@ rtl_files() {
     echo "$file"
   done
   [ "$replaced" -eq $# ] || fail "a replacement names no RTL file of design.json"
+}
+
+# Design files
+#
+# Without sources the RTL of design.json is read, with each REPLACEMENT standing in for the
+# file of the same name. Otherwise each source is a netlist, or a database to write one from.
+design_files() {
+  local folder=$1
+  shift
+  designs=()
+  if [ ${#sources[@]} -eq 0 ]; then
+    kind=rtl
+    local files
+    files=$(rtl_files "$@") || { echo "$files"; exit 1; }
+    mapfile -t designs <<< "$files"
+  else
+    kind=gates
+    local source netlist
+    for source in "${sources[@]}"; do
+      netlist=$(netlist_of "$source" "$folder") || { echo "$netlist"; exit 1; }
+      designs+=("$netlist")
+    done
+  fi
+}
+
+# Testbench with the cell models, the SRAM models and the design files, into IMAGE
+compile_bench() {
+  local image=$1
+  shift
+  prepare_cells "$run/cells"
+  started=$SECONDS
+  if ! iverilog -g2012 -I "$GATESIM_HOME" -o "$image" "$@" \
+       "$run/cells/cells_R.v" "$run/cells/cells_L.v" "$run/cells/cells_SL.v" \
+       "$ROOT/tb/models/fakeregfile_64x64.sv" "$ROOT/tb/models/fakeram_256x64.sv" \
+       "$ROOT/tb/models/fakeram_256x128.sv" "${designs[@]}" > "$run/compile.log" 2>&1; then
+    tail -n 20 "$run/compile.log"
+    fail "compile, see $run/compile.log"
+  fi
+  compiled=$SECONDS
+}
+
+# Simulation of IMAGE into sim.log, reported under TITLE
+simulate() {
+  local title=$1 image=$2
+  shift 2
+  timeout "$limit" vvp -n "$image" "$@" > "$run/sim.log" 2>&1
+  local status=$?
+  echo "$title"
+  echo "compile $((compiled - started)) s, simulation $((SECONDS - compiled)) s"
+  [ "$status" -ne 124 ] || fail "simulation stopped after $limit s, see $run/sim.log"
+  [ "$status" -eq 0 ] || fail "simulation ended with status $status, see $run/sim.log"
 }

@@ -13,50 +13,30 @@ check_name=MBIST
 required_cycles=40000
 cycle_limit=$required_cycles
 fault=
-sources=()
-while [ $# -gt 0 ]; do
+
+# Options
+option() {
   case "$1" in
     --fault)
-      fault=${2:-}
-      shift 2 || fail "--fault needs an instance path"
+      fault=$2
       [[ "$fault" =~ ^[A-Za-z_][A-Za-z0-9_]*(\.[A-Za-z_][A-Za-z0-9_]*)*$ ]] \
         || fail "--fault $fault is not an instance path such as u_phase2.u_tap1_gain"
       ;;
     --cycle-limit)
-      cycle_limit=${2:-}
-      shift 2 || fail "--cycle-limit needs a value"
+      cycle_limit=$2
       [[ "$cycle_limit" =~ ^[1-9][0-9]*$ ]] || fail "--cycle-limit $cycle_limit is not a positive count"
       ;;
-    -*)
+    *)
       fail "unknown option $1"
       ;;
-    *)
-      sources+=("$1")
-      shift
-      ;;
   esac
-done
+}
+read_arguments "$@"
 
-require_tools iverilog vvp timeout python3
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-
-work=${GATESIM_WORK:-$ROOT/build/gatesim}/mbist
-mkdir -p "$work"
-limit=${GATESIM_TIMEOUT:-5400}
+prepare_run mbist 5400
 
 # Design files
-designs=()
-if [ ${#sources[@]} -eq 0 ]; then
-  kind=rtl
-  files=$(rtl_files) || { echo "$files"; exit 1; }
-  mapfile -t designs <<< "$files"
-else
-  kind=gates
-  for source in "${sources[@]}"; do
-    netlist=$(netlist_of "$source" "$work/netlists") || { echo "$netlist"; exit 1; }
-    designs+=("$netlist")
-  done
-fi
+design_files "$work/netlists"
 for module in trona_dpd dpd_phase; do
   grep -q -E "^\s*module\s+$module\b" "${designs[@]}" || fail "no design file defines module $module"
 done
@@ -101,22 +81,9 @@ EOF
 fi
 
 # Build and run
-prepare_cells "$run/cells"
-models="$ROOT/tb/models/fakeregfile_64x64.sv $ROOT/tb/models/fakeram_256x64.sv $ROOT/tb/models/fakeram_256x128.sv"
-started=$SECONDS
-if ! iverilog -g2012 "${roots[@]}" -o "$run/mbist.vvp" "$GATESIM_HOME/mbist_tb.sv" "${fault_sources[@]}" \
-     "$run/cells/cells_R.v" "$run/cells/cells_L.v" "$run/cells/cells_SL.v" $models \
-     "${designs[@]}" > "$run/compile.log" 2>&1; then
-  tail -n 20 "$run/compile.log"
-  fail "compile, see $run/compile.log"
-fi
-compiled=$SECONDS
-timeout "$limit" vvp -n "$run/mbist.vvp" "+cycle_limit=$cycle_limit" > "$run/sim.log" 2>&1
-status=$?
-echo "trona_dpd, $kind${fault:+, fault planted in $fault}, cycle limit $cycle_limit"
-echo "compile $((compiled - started)) s, simulation $((SECONDS - compiled)) s"
-[ "$status" -ne 124 ] || fail "simulation stopped after $limit s, see $run/sim.log"
-[ "$status" -eq 0 ] || fail "simulation ended with status $status, see $run/sim.log"
+compile_bench "$run/mbist.vvp" "${roots[@]}" "$GATESIM_HOME/mbist_tb.sv" "${fault_sources[@]}"
+simulate "trona_dpd, $kind${fault:+, fault planted in $fault}, cycle limit $cycle_limit" \
+  "$run/mbist.vvp" "+cycle_limit=$cycle_limit"
 
 # Verdict
 grep -E '^INFO ' "$run/sim.log"

@@ -12,56 +12,37 @@ check_name=RESET-X
 
 level=
 replacements=()
-sources=()
-while [ $# -gt 0 ]; do
+
+# Options
+option() {
   case "$1" in
     --level)
-      level=${2:-}
-      shift 2 || fail "--level needs a value"
+      level=$2
       ;;
     --replace)
-      [ -f "${2:-}" ] || fail "--replace needs an existing file"
+      [ -f "$2" ] || fail "--replace needs an existing file"
       replacements+=("$(cd "$(dirname "$2")" && pwd)/$(basename "$2")")
-      shift 2
-      ;;
-    -*)
-      fail "unknown option $1"
       ;;
     *)
-      sources+=("$1")
-      shift
+      fail "unknown option $1"
       ;;
   esac
-done
+}
+read_arguments "$@"
 
-require_tools iverilog vvp timeout python3
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-
-work=${GATESIM_WORK:-$ROOT/build/gatesim}/reset
-mkdir -p "$work"
-limit=${GATESIM_TIMEOUT:-1800}
+prepare_run reset 1800
 
 # Design files
-designs=()
-if [ ${#sources[@]} -eq 0 ]; then
-  kind=rtl
-  files=$(rtl_files "${replacements[@]}") || { echo "$files"; exit 1; }
-  mapfile -t designs <<< "$files"
+[ ${#sources[@]} -eq 0 ] || [ ${#replacements[@]} -eq 0 ] || fail "--replace applies to the RTL only"
+design_files "$work/netlists" "${replacements[@]}"
+if [ "$kind" = rtl ]; then
   [ ${#replacements[@]} -eq 0 ] || kind=rtl_replaced
   level=${level:-trona_dpd}
-else
-  kind=gates
-  [ ${#replacements[@]} -eq 0 ] || fail "--replace applies to the RTL only"
-  for source in "${sources[@]}"; do
-    netlist=$(netlist_of "$source" "$work/netlists") || { echo "$netlist"; exit 1; }
-    designs+=("$netlist")
-  done
-  if [ -z "$level" ]; then
-    if grep -q -E '^\s*module\s+trona_dpd\b' "${designs[@]}"; then
-      level=trona_dpd
-    else
-      level=dpd_phase
-    fi
+elif [ -z "$level" ]; then
+  if grep -q -E '^\s*module\s+trona_dpd\b' "${designs[@]}"; then
+    level=trona_dpd
+  else
+    level=dpd_phase
   fi
 fi
 case "$level" in
@@ -74,22 +55,9 @@ run=$work/${kind}_$level
 mkdir -p "$run"
 
 # Build and run
-prepare_cells "$run/cells"
-models="$ROOT/tb/models/fakeregfile_64x64.sv $ROOT/tb/models/fakeram_256x64.sv $ROOT/tb/models/fakeram_256x128.sv"
-started=$SECONDS
-if ! iverilog -g2012 $define -s reset_tb -o "$run/reset.vvp" "$GATESIM_HOME/reset_tb.sv" \
-     "$run/cells/cells_R.v" "$run/cells/cells_L.v" "$run/cells/cells_SL.v" $models \
-     "${designs[@]}" > "$run/compile.log" 2>&1; then
-  tail -n 20 "$run/compile.log"
-  fail "compile, see $run/compile.log"
-fi
-compiled=$SECONDS
-timeout "$limit" vvp -n "$run/reset.vvp" ${GATESIM_RESET_NS:+"+reset_ns=$GATESIM_RESET_NS"} \
-  ${GATESIM_CHECK_NS:+"+check_ns=$GATESIM_CHECK_NS"} > "$run/sim.log" 2>&1
-status=$?
-echo "$level, $kind"
-echo "compile $((compiled - started)) s, simulation $((SECONDS - compiled)) s"
-[ "$status" -eq 0 ] || fail "simulation ended with status $status, see $run/sim.log"
+compile_bench "$run/reset.vvp" $define -s reset_tb "$GATESIM_HOME/reset_tb.sv"
+simulate "$level, $kind" "$run/reset.vvp" ${GATESIM_RESET_NS:+"+reset_ns=$GATESIM_RESET_NS"} \
+  ${GATESIM_CHECK_NS:+"+check_ns=$GATESIM_CHECK_NS"}
 result=$(grep -E '^RESULT [0-9]+ unknown' "$run/sim.log")
 [ -n "$result" ] || fail "simulation did not finish, see $run/sim.log"
 
