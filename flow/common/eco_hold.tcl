@@ -1,9 +1,4 @@
-# Hold repair on the routed database
-#
-# The last hold misses are mended in place: fillers out, hold buffers in on extracted
-# parasitics, only the new cells legalised, and the signal nets routed again from their guides.
-# The result is 6_1_fill.odb of the ECO variant, which the stock final report and GDS steps
-# take from there.
+# Hold repair on the routed top, with only the changed nets routed again
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,9 +9,24 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set margin $::env(ECO_HOLD_MARGIN)
+set corners $::env(CORNERS)
 
-# Extracted parasitics, read at each corner on its own
-proc read_extracted {name} {
+# Parasitics by corner
+#
+# ECO_SPEF_DIR may name sign-off's extraction (SS.spef, FF.spef). Without it the database is
+# extracted here with the same rules.
+proc read_parasitics {name} {
+  set spef_names {slow SS typical TT fast FF}
+  if {$name eq "eco_before" && [info exists ::env(ECO_SPEF_DIR)]} {
+    foreach corner $::env(CORNERS) {
+      set spef $::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef
+      if {![file exists $spef]} {
+        utl::error FLW 810 "eco_hold: no extraction for corner $corner ($spef)"
+      }
+      read_spef -corner $corner $spef
+    }
+    return
+  }
   set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -24,77 +34,237 @@ proc read_extracted {name} {
     read_spef -corner $corner $spef
   }
 }
-read_extracted eco_before
+
+read_parasitics eco_before
 set ::env(REPORT_LABEL) "eco before"
 source $::env(COMMON_FLOW)/report_corners.tcl
 
-# Connections before the change
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getName]
+# Failing hold endpoints
+set endpoints {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    lappend endpoints [get_full_name [$path pin]]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+set endpoints [lsort -unique $endpoints]
+utl::info FLW 811 "eco_hold: [llength $endpoints] endpoints under 0 ps: $endpoints"
+if {![llength $endpoints]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+proc worst_hold {pin} {
+  set worst 1e6
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -to [get_pins $pin] \
+                    -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
   }
-  dict set before [$net getName] [net_pins $net]
+  return $worst
+}
+
+proc net_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count]]
 }
 
 # Existing cells stay where they are
 remove_fillers
-set held {}
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend held $inst
+    lappend locked $inst
   }
 }
 
-global_route -start_incremental
-set count_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $margin -verbose
-utl::info FLW 801 "eco_hold: [expr {[llength [$block getInsts]] - $count_before}] cells added"
-detailed_placement
-
-# Every signal wire goes, and the router works from the guides
-#
-# With only the changed nets' wires taken down, the router still started from every guide,
-# left four untouched nets broken (apb_pwdata[13] among them) and stopped with a segmentation
-# fault, on trona_dpd_route_2 and again on trona_dpd_route_4.
-set changed 0
+set wires_before [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  dict set wires_before [$net getName] [net_wire $net]
+}
+
+if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+
+# Hold buffers at the failing pins
+#
+# Each buffer goes between the endpoint and its driver, placed at the endpoint's cell. The nets
+# that change lose their extracted parasitics, which leaves the estimate short by a micron of
+# wire and so on the safe side for hold. The repair stops at eight buffers on one pin.
+set buffer_cell BUFx2_ASAP7_75t_R
+foreach endpoint $endpoints {
+  if {[get_pins -quiet $endpoint] eq ""} {
+    utl::error FLW 812 "eco_hold: $endpoint is not a cell pin"
+  }
+  set inst [[sta::sta_to_db_pin [get_pins $endpoint]] getInst]
+  set location [lmap coordinate [$inst getLocation] {expr {$coordinate / 1000.0}}]
+  set slack [worst_hold $endpoint]
+  set count 0
+  while {$slack < $margin} {
+    if {$count == 8} {
+      utl::error FLW 813 "eco_hold: $endpoint still at $slack ps after $count buffers"
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $endpoint] -location $location \
+      -buffer_name hold_eco -net_name hold_eco_net
+    incr count
+    set slack [worst_hold $endpoint]
+  }
+  utl::info FLW 814 [format "eco_hold: %s, %d buffers, estimated hold %.1f ps" $endpoint $count $slack]
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match hold_eco* [$inst getName]]} {
+    utl::info FLW 815 "eco_hold: [$inst getName] at [$inst getLocation]"
+  }
+}
+
+global_route -end_incremental
+
+# Changed nets
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    incr changed
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] eq "NULL"} {
+    lappend changed $net
   }
 }
-utl::info FLW 802 "eco_hold: $changed nets changed, every signal net to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+utl::info FLW 816 "eco_hold: [llength $changed] nets to route: [lmap net $changed {$net getName}]"
 
-foreach inst $held {
+# Held nets as fixed shapes
+#
+# Given a routed database, the router takes every guide, sweeps the whole die in each pass and
+# rips up wired nets next to any marker it finds, where it then stops on a pin without an
+# access point (DRT-1231). Every unchanged net is therefore shown to it as a special net, with
+# copies of its shapes as special wires, so that only the changed nets are routed. The nets'
+# own wires are detached meanwhile, since the router clears the wire of every net it reads, and
+# the copies are removed afterwards. The held nets' cell pins are disconnected meanwhile too,
+# because the router crashes while it writes access points for the pins of a special signal net
+# (SIGSEGV in dbITerm::setAccessPoint).
+proc hold_as_special {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y COREWIRE
+      } else {
+        set direction [expr {[$shape getDX] > [$shape getDY] ? 1 : 2}]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] COREWIRE $direction
+      }
+    }
+  }
+  $net setSpecial
+  set wire [$net getWire]
+  $wire detach
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  return [list $wire $iterms]
+}
+
+# The router reads a special net's guides too, and stops on those whose pins it gave no
+# access point (DRT-0218), so the held nets' guides are set aside until routing is done.
+proc set_guides_aside {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  return $guides
+}
+
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested connected jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsConnectedToTerm $connected
+    $restored setIsJumper $jumper
+  }
+}
+
+set held {}
+set held_pins [dict create]
+set guides_aside [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set held_pins $net [hold_as_special $net]
+    dict set guides_aside $net [set_guides_aside $net]
+    lappend held $net
+  }
+}
+utl::info FLW 817 "eco_hold: [llength $held] nets held as special"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+utl::info FLW 818 "eco_hold: detailed route left $violations violations"
+
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  lassign [dict get $held_pins $net] wire iterms
+  $wire attach $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  restore_guides $net [dict get $guides_aside $net]
+}
+
+# Held wires unchanged, changed nets wired
+set moved {}
+foreach net $held {
+  if {[dict get $wires_before [$net getName]] ne [net_wire $net]} {
+    lappend moved [$net getName]
+  }
+}
+if {[llength $moved]} {
+  utl::error FLW 819 "eco_hold: [llength $moved] held nets changed in routing: [lrange $moved 0 9]"
+}
+set open [lmap net $changed {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {![$block designIsRouted 1]} {
+  lappend open "(unrouted nets in the block)"
+}
+if {[llength $open] || $violations > 0} {
+  utl::error FLW 820 "eco_hold: $violations violations, unrouted: $open"
+}
+
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-read_extracted eco_after
+read_parasitics eco_after
 set ::env(REPORT_LABEL) "eco after"
 source $::env(COMMON_FLOW)/report_corners.tcl
+foreach endpoint $endpoints {
+  utl::info FLW 821 [format "eco_hold: %s, extracted hold %.1f ps" $endpoint [worst_hold $endpoint]]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
