@@ -33,3 +33,4 @@ trona_dpd_signoff_6,2026-12-24,f2fcc89,trona_dpd,signoff,14.4,0,-1.9,0,0 judged 
 trona_dpd_flat_3,2026-12-24,f2fcc89,trona_dpd + 4 x dpd_phase,flat timing,13.9,0,-1.9,n/a,n/a,88878,61250,n/a,FLAT FAIL on one path: the scan hold path of trona_dpd_signoff_6 (-1.9 ps); every partition-boundary path closes (setup +13.9 ps, hold +6.9 ps at the fast corner)
 trona_dpd_eco_1,2026-12-24,28b7e58 (database of trona_dpd_route_4),trona_dpd,hold ECO (copy),20.4,0,-5.1,n/a,0 (detailed router),11257,42984,70.3,first try crashed in detailed route as on route_2; with every signal wire rerouted it completes but fast hold moved from -3.0 to -5.1 ps; stage kept out of the chain
 trona_dpd_cts_allowance_1,2026-12-24,uncommitted trial on 8b783c6,trona_dpd,4_1_cts (copy),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,port-register groups aimed ahead by 0.42 ps a micron of trunk: no tap early enough (east groups 77 to 88 ps off the target); change not kept (see trona_dpd_route_4)
+trona_dpd_eco_2,2026-12-24,2383b5a (database of trona_dpd_route_6),trona_dpd,hold ECO (copy),9.3,0,1.9,n/a,0 (detailed router; 3 nets routed again),11934,43033,70.4,incremental ECO: 2 hold buffers on the one failing scan endpoint (-1.9 to +21.2 ps); unchanged nets held as special for the router; 62 s at four threads; GDS and sign-off not run
