@@ -629,17 +629,37 @@ other value. Four taps would need 256 staging reads plus the pipeline, over the 
 Sizes
 -----
 
-=================== ================ ==================================================
-Level               Planned cells    Measured cells
-=================== ================ ==================================================
-``dpd_phase``       24,000           24,205 synthesized, 22,430 on the final database
-``trona_dpd`` own   17,000           8,692 synthesized, 11,932 on the final database
-All levels          113,000          88,878 in sign-off's count
-=================== ================ ==================================================
+The partition's planned size is 24,000 cells at ``TAPS = 3``, and synthesis gives 24,205. The
+top's own logic was first estimated at 17,000 cells. Synthesis gives 8,701 (run
+trona_dpd_route_7), so its planned size is corrected to 8,700, and the planned total to
+4 x 24,000 + 8,700 = 104,700 cells. The limits' cell figures (48,000 and 34,000) are twice the
+first estimates. They are the base of the size check, which bounds growth only, and they do
+not state the planned size. No logic is added to reach a size.
 
-The total is 4 x 24,000 + 17,000. The partition meets its estimate, and the top's own logic
-comes to about half of its estimate. The final databases add the clock trees and hold buffers
-(runs dpd_phase_route_2 and trona_dpd_route_6). No logic is added to reach a size.
+The top's units, from a synthesis of the top's RTL that keeps the hierarchy
+(``scripts/unit_cells.sh``, mapped by ABC to the RVT cells, so its total of 6,058 is lower than
+the flow's 8,701):
+
+======================= ============================ =======
+Instance                Unit                         Cells
+======================= ============================ =======
+``u_input_stage``       input stage and amplitude    1,678
+``u_capture``           capture control              839
+``u_mbist``             MBIST controller             692
+``u_core_regs``         core registers               676
+``u_capture0``          capture memory wrapper       428
+``u_commit``            coefficient commit           427
+``u_capture1``          capture memory wrapper       290
+``u_apb_slave``         APB3 slave                   268
+``u_output_stage``      output assembly              259
+``u_tap_network``       tap network                  242
+``u_staging``           staging memory wrapper       236
+reset and synchronizers ``dpd_reset_sync``,          19
+                        ``dpd_sync``
+======================= ============================ =======
+
+Every unit of the block diagram is there. The two capture wrappers differ because only
+``u_capture0`` carries the observation logic of the shared capture inputs.
 
 Verification plan
 -----------------
