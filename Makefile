@@ -34,7 +34,7 @@ PHASE_WORK := $(ROOT)/build/dpd_phase
 PHASE_RESULTS := $(PHASE_WORK)/results/asap7/dpd_phase/base
 PHASE_STAMPS := $(PHASE_WORK)/stamps
 PHASE_CONFIG := $(ROOT)/flow/dpd_phase/config.mk
-PHASE_NUM_CORES ?= 6
+PHASE_NUM_CORES ?= 8
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the whole list goes on
 # the command line. SDFH stays usable for the scan swap and for repair.

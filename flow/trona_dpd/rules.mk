@@ -10,7 +10,7 @@ TOP_FLOW := $(ROOT)/flow/trona_dpd
 TOP_WORK := $(ROOT)/build/trona_dpd
 TOP_RESULTS := $(TOP_WORK)/results/asap7/trona_dpd/base
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_NUM_CORES ?= 6
+TOP_NUM_CORES ?= 8
 TOP_VIEWS ?= final
 
 # DFFHQx4 and DFFLQx4 have no scan twin, so synthesis must not use them. The platform sets
