@@ -1,7 +1,7 @@
 # Floorplan: outline, macros, taps, grid and pins
 #
-# The outline is derived from the placed area in the run record "dpd_phase_place_2: outline
-# from the placed area".
+# The outline gives the specification's 53% utilization on the final database of
+# dpd_phase_route_2 (Trona-DPD specification, section Floorplan).
 # Both sizes are multiples of 0.432 um in x and of two rows in y, so that the MX copies at
 # the top keep the row pattern and the routing grid.
 export DIE_AREA = 0 0 139.968 64.8

@@ -30,7 +30,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M5 straps are the supply pins, reached by the top's M6 straps
-define_pdn_grid -macro -cells dpd_phase -name phase -voltage_domains CORE -halo {0 0 0 0}
+#
+# The top's M5 straps stop 0.9 um short of each partition, inside its 1 um row halo. Ending on
+# the edge, they covered the M5 pins of u_phase2 that lie in their columns, and the router was
+# left with 30 violations it could not clear (run trona_dpd_route_7).
+define_pdn_grid -macro -cells dpd_phase -name phase -voltage_domains CORE -halo {0.9 0.9 0.9 0.9}
 add_pdn_connect -grid phase -layers {M5 M6}
 
 # Memories: supply pins on M4 under the top's M5 straps
