@@ -47,6 +47,7 @@ step check_cases make check-cases
 step final_check_cases make final-check-cases
 step gatesim_cases make gatesim-cases
 step mbist_cases make mbist-cases
+step handoff_cases make handoff-cases
 step phase_early signoff_step signoff/dpd_phase.toml --early build/dpd_phase/results/asap7/dpd_phase/base/3_place.odb
 
 # top synthesis and floorplan on the partition's views, with the floorplan checks
