@@ -34,3 +34,6 @@ trona_dpd_flat_3,2026-12-24,f2fcc89,trona_dpd + 4 x dpd_phase,flat timing,13.9,0
 trona_dpd_eco_1,2026-12-24,28b7e58 (database of trona_dpd_route_4),trona_dpd,hold ECO (copy),20.4,0,-5.1,n/a,0 (detailed router),11257,42984,70.3,first try crashed in detailed route as on route_2; with every signal wire rerouted it completes but fast hold moved from -3.0 to -5.1 ps; stage kept out of the chain
 trona_dpd_cts_allowance_1,2026-12-24,uncommitted trial on 8b783c6,trona_dpd,4_1_cts (copy),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,port-register groups aimed ahead by 0.42 ps a micron of trunk: no tap early enough (east groups 77 to 88 ps off the target); change not kept (see trona_dpd_route_4)
 trona_dpd_eco_2,2026-12-24,2383b5a (database of trona_dpd_route_6),trona_dpd,hold ECO (copy),9.3,0,1.9,n/a,0 (detailed router; 3 nets routed again),11934,43033,70.4,incremental ECO: 2 hold buffers on the one failing scan endpoint (-1.9 to +21.2 ps); unchanged nets held as special for the router; 62 s at four threads; GDS and sign-off not run
+dpd_phase_route_3,2026-12-24,7467c7c,dpd_phase,6_final,-20.3 (global route),see signoff_7,9.8 (global route),0 (global route),0 (detailed router),22653,4727,53.3,outline 139.968 x 64.8 um for 53%; 7 chains of 244 to 245 flops; 1308 hold buffers
+dpd_phase_signoff_7,2026-12-24,7115336 (database of dpd_phase_route_3),dpd_phase,signoff,65.2,0,6.7,0,0 judged,24207 synthesized,9070 die,53.3,SIGNOFF PASS: 28 passed; die area 9069.9 um2 inside the 9000 to 9150 goal; figures recorded
+trona_dpd_route_7,2026-12-24,7467c7c,trona_dpd,5_2_route (stopped),1.0 (global route),0,14.1 (global route),0 (global route),30 after 47 passes (detailed router),not counted,58236 die,n/a,outline 341.28 x 170.64 um; port clocks chosen on global routes (worst 42.2 to -13.4 ps); router stuck on u_phase2 M5 pins under the top's M5 straps
