@@ -94,12 +94,12 @@ each other.
        starts one MBIST run.
    * - ``test_si``
      - in
-     - 26
-     - Scan inputs. Chains 0 to 5 are the top's own, chain 6 + 5p + k is chain k of
+     - 36
+     - Scan inputs. Chains 0 to 7 are the top's own, chain 8 + 7p + k is chain k of
        partition p.
    * - ``test_so``
      - out
-     - 26
+     - 36
      - Scan outputs, same numbering. Each follows the last flop of its chain in every mode
        and carries no function outside scan shift.
 
@@ -226,7 +226,7 @@ registered at the partition's edge, and all outputs come straight from registers
        from ``rst_n`` by a register, and no logic inside it differs in scan mode.
    * - ``test_si``, ``test_so``
      - in, out
-     - 5
+     - 7
      - The partition's scan chains.
 
 A coefficient write presented on the ``coef_`` ports in cycle T is in the macro after edge
