@@ -14,6 +14,8 @@ from the final routed databases. Each file name starts with the level's name (``
      - Content
    * - ``LEVEL.gds``
      - layout, with the four ``dpd_phase`` copies merged into the top's
+   * - ``LEVEL.def``
+     - placed and routed design with the supply straps, which the abstract does not carry
    * - ``LEVEL.lef``
      - abstract with pins and obstructions
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``

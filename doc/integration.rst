@@ -187,43 +187,12 @@ stays high until firmware clears the cause in ``IRQ_STATUS``.
 Views
 -----
 
-``make handoff`` collects these views in ``build/handoff`` with a SHA-1 manifest:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 30
-
-   * - View
-     - Content
-     - State
-   * - GDS
-     - ``trona_dpd`` with the four ``dpd_phase`` instances merged, and ``dpd_phase`` alone
-     - built
-   * - DEF
-     - the top's final placement and routing, with the supply straps
-     - built
-   * - LEF
-     - abstracts of ``trona_dpd`` and ``dpd_phase``
-     - built, see below
-   * - Liberty
-     - timing models of both levels at the slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V,
-       25 C) and fast (FF, 0.77 V, 0 C) corners, one corner a session, without input drivers
-     - built
-   * - Netlist
-     - Verilog of both levels after routing, with the scan chains stitched
-     - built
-   * - Chain file
-     - the ordered flops of every chain, described in *Trona-DPD hand-off*, section
-       *Chain file*
-     - written by ``make handoff``
-   * - SDC
-     - one file per mode (``func``, ``shift``, ``mbist``), the flow's file and the one the
-       views were written with
-     - built
-   * - SPEF
-     - parasitics of both levels
-     - left in each level's results folder, not collected
-
+``make handoff`` writes the views of both levels into ``build/handoff`` with a SHA-1
+manifest: GDS (the top with the four partitions merged), the LEF abstract, Liberty at the slow
+(SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C) corners, the routed
+netlist with the scan chains stitched, the routed DEF with the supply straps, SPEF at the three extraction corners, one resolved SDC
+for each mode (``func``, ``shift``, ``mbist``) and a chain file. Their formats, how the SDC is
+resolved and the checks that the hand-off makes are described in *Trona-DPD hand-off views*.
 The top's LEF, as written from run trona_dpd_route_6, marks M1 to M9 as obstruction over the
 whole outline, the keep-out included, and gives ``VDD`` and ``VSS`` only as short stubs on
 the west edge. The M9 straps that the chip grid must reach are in the DEF and the GDS, so

@@ -155,7 +155,7 @@ The flow stitches the chains after global placement. In a partition the scan flo
 into seven strips of equal count from west to east, and each strip is walked north in its
 west half and back south in its east half. At the top the ``clk`` flops are split by x from
 west to east and walked in 10 um columns. ``make handoff`` writes a chain file with the
-ordered flops of every chain, described in *Trona-DPD hand-off*, section *Chain file*. The
+ordered flops of every chain, described in *Trona-DPD hand-off views*, section *Chain file*. The
 pattern tool takes the order from it or from the netlist.
 
 Cells and polarity

@@ -75,6 +75,7 @@ main() {
   for design in dpd_phase trona_dpd; do
     copy "${results[$design]}/6_final.gds" "$out/$design/$design.gds"
     copy "${results[$design]}/6_final.v" "$out/$design/$design.v"
+    copy "${results[$design]}/6_final.def" "$out/$design/$design.def"
     copy "${views[$design]}/$design.lef" "$out/$design/$design.lef"
     for corner in $corners; do
       copy "${views[$design]}/${design}_$corner.lib" "$out/$design/${design}_$corner.lib"
@@ -211,7 +212,7 @@ main() {
 
   # Manifest
   for design in dpd_phase trona_dpd; do
-    local expected="$design.gds $design.v $design.lef ${design}_chains.txt"
+    local expected="$design.gds $design.def $design.v $design.lef ${design}_chains.txt"
     for corner in $corners; do
       expected="$expected ${design}_$corner.lib ${design}_$corner.spef"
     done
