@@ -150,13 +150,23 @@ design_files() {
   fi
 }
 
+# Chain counts of both levels, from the RTL package
+chain_counts() {
+  phase_chains=$(sed -n 's/^ *localparam int SCAN_CHAINS_PHASE = \([0-9]*\);.*/\1/p' "$ROOT/rtl/dpd_pkg.sv")
+  top_chains=$(sed -n 's/^ *localparam int SCAN_CHAINS_TOP = \([0-9]*\);.*/\1/p' "$ROOT/rtl/dpd_pkg.sv")
+  [ -n "$phase_chains" ] && [ -n "$top_chains" ] || fail "no chain counts in rtl/dpd_pkg.sv"
+  all_chains=$((top_chains + 4 * phase_chains))
+}
+
 # Testbench with the cell models, the SRAM models and the design files, into IMAGE
 compile_bench() {
   local image=$1
   shift
   prepare_cells "$run/cells"
   started=$SECONDS
-  if ! iverilog -g2012 -I "$GATESIM_HOME" -o "$image" "$@" \
+  chain_counts
+  if ! iverilog -g2012 -I "$GATESIM_HOME" -DPHASE_CHAINS=$phase_chains -DALL_CHAINS=$all_chains \
+       -o "$image" "$@" \
        "$run/cells/cells_R.v" "$run/cells/cells_L.v" "$run/cells/cells_SL.v" \
        "$ROOT/tb/models/fakeregfile_64x64.sv" "$ROOT/tb/models/fakeram_256x64.sv" \
        "$ROOT/tb/models/fakeram_256x128.sv" "${designs[@]}" > "$run/compile.log" 2>&1; then

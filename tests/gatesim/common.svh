@@ -52,7 +52,7 @@
   wire         apb_irq;
   wire         out_valid;
   wire [127:0] out_data;
-  wire [25:0]  test_so;
+  wire [`ALL_CHAINS-1:0] test_so;
 
   trona_dpd dut (
     .clk         (clk),
@@ -75,7 +75,7 @@
     .test_se     (1'b0),
     .test_mode   (1'b0),
     .test_mbist  (test_mbist),
-    .test_si     (26'd0),
+    .test_si     ('0),
     .test_so     (test_so)
   );
 `endif

@@ -13,11 +13,11 @@ module reset_tb;
   // No sample traffic, no APB access, test inputs low
 `ifdef GATESIM_PHASE
   localparam int CONTROLS = 7;
-  localparam int DATA = 32 + 5;
+  localparam int DATA = 32 + `PHASE_CHAINS;
   wire       out_valid;
   wire [5:0] mbist_fail;
   wire [31:0] out_data;
-  wire [4:0] test_so;
+  wire [`PHASE_CHAINS-1:0] test_so;
   wire [CONTROLS-1:0] controls = {mbist_fail, out_valid};
   wire [DATA-1:0] data = {test_so, out_data};
   string control_names [CONTROLS] = '{"out_valid", "mbist_fail[0]", "mbist_fail[1]",
@@ -51,18 +51,18 @@ module reset_tb;
     .out_data        (out_data),
     .test_se         (1'b0),
     .test_mbist      (1'b0),
-    .test_si         (5'd0),
+    .test_si         ('0),
     .test_so         (test_so)
   );
 
   task automatic report_data();
     $display("DATA out_data %0d of 32 bits unknown", unknown_bits(data[31:0]));
-    $display("DATA test_so %0d of 5 bits unknown%s", unknown_bits(data[36:32]),
-             unknown_list(data[36:32], 5));
+    $display("DATA test_so %0d of %0d bits unknown%s", unknown_bits(data[DATA-1:32]),
+             `PHASE_CHAINS, unknown_list(data[DATA-1:32], `PHASE_CHAINS));
   endtask
 `else
   localparam int CONTROLS = 4;
-  localparam int DATA = 128 + 32 + 26;
+  localparam int DATA = 128 + 32 + `ALL_CHAINS;
   wire [CONTROLS-1:0] controls = {apb_irq, apb_pslverr, apb_pready, out_valid};
   wire [DATA-1:0] data = {test_so, apb_prdata, out_data};
   string control_names [CONTROLS] = '{"out_valid", "apb_pready", "apb_pslverr", "apb_irq"};
@@ -70,8 +70,8 @@ module reset_tb;
   task automatic report_data();
     $display("DATA out_data %0d of 128 bits unknown", unknown_bits(data[127:0]));
     $display("DATA apb_prdata %0d of 32 bits unknown", unknown_bits(data[159:128]));
-    $display("DATA test_so %0d of 26 bits unknown%s", unknown_bits(data[185:160]),
-             unknown_list(data[185:160], 26));
+    $display("DATA test_so %0d of %0d bits unknown%s", unknown_bits(data[DATA-1:160]),
+             `ALL_CHAINS, unknown_list(data[DATA-1:160], `ALL_CHAINS));
   endtask
 `endif
 

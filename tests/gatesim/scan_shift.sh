@@ -52,12 +52,21 @@ defines() {
   grep -l -E "^\s*module\s+$1\b" "${netlists[@]}" 2>/dev/null | head -n 1
 }
 [ -n "$(defines dpd_phase)" ] || fail "no netlist defines module dpd_phase"
-phase_chains=$(sed -n 's/^ *localparam int SCAN_CHAINS_PHASE = \([0-9]*\);.*/\1/p' "$ROOT/rtl/dpd_pkg.sv")
-top_chains=$(sed -n 's/^ *localparam int SCAN_CHAINS_TOP = \([0-9]*\);.*/\1/p' "$ROOT/rtl/dpd_pkg.sv")
-[ -n "$phase_chains" ] && [ -n "$top_chains" ] || fail "no chain counts in rtl/dpd_pkg.sv"
+
+# Chain counts from the netlists' test_si ports
+chains_of() {
+  local width
+  width=$(awk -v module="$1" '$1 == "module" { inside = ($2 == module) }
+    inside && $1 == "input" && $NF ~ /^test_si;?$/ { print $2; exit }' "$(defines "$1")" \
+    | sed -n 's/^\[\([0-9]*\):0\]$/\1/p')
+  [ -n "$width" ] || fail "no test_si bus on module $1"
+  echo $((width + 1))
+}
+phase_chains=$(chains_of dpd_phase) || exit 1
 if [ -n "$(defines trona_dpd)" ]; then
   level=trona_dpd
-  chains=$((top_chains + 4 * phase_chains))
+  chains=$(chains_of trona_dpd) || exit 1
+  top_chains=$((chains - 4 * phase_chains))
   define=-DGATESIM_TOP
 else
   level=dpd_phase

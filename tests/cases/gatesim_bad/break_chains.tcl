@@ -33,7 +33,7 @@ proc chain_flops {block chain} {
 
 # Lengths before the edit
 set lengths {}
-for {set chain 0} {$chain < 5} {incr chain} {
+for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chain} {
   lappend lengths [llength [chain_flops $block $chain]]
 }
 puts "lengths [join $lengths ,]"
