@@ -37,3 +37,8 @@ trona_dpd_eco_2,2026-12-24,2383b5a (database of trona_dpd_route_6),trona_dpd,hol
 dpd_phase_route_3,2026-12-24,7467c7c,dpd_phase,6_final,-20.3 (global route),see signoff_7,9.8 (global route),0 (global route),0 (detailed router),22653,4727,53.3,outline 139.968 x 64.8 um for 53%; 7 chains of 244 to 245 flops; 1308 hold buffers
 dpd_phase_signoff_7,2026-12-24,7115336 (database of dpd_phase_route_3),dpd_phase,signoff,65.2,0,6.7,0,0 judged,24207 synthesized,9070 die,53.3,SIGNOFF PASS: 28 passed; die area 9069.9 um2 inside the 9000 to 9150 goal; figures recorded
 trona_dpd_route_7,2026-12-24,7467c7c,trona_dpd,5_2_route (stopped),1.0 (global route),0,14.1 (global route),0 (global route),30 after 47 passes (detailed router),not counted,58236 die,n/a,outline 341.28 x 170.64 um; port clocks chosen on global routes (worst 42.2 to -13.4 ps); router stuck on u_phase2 M5 pins under the top's M5 straps
+dpd_phase_route_4,2026-12-24,e7aa1c6 (make signoff from a clean checkout),dpd_phase,6_final,see signoff_8,0,see signoff_8,0 (global route),0 (detailed router),22647,4727,53.33,same outline and result as dpd_phase_route_3
+dpd_phase_signoff_8,2026-12-24,e7aa1c6,dpd_phase,signoff,65.2,0,6.7,0,0 judged,24207 synthesized,9070 die,53.33,SIGNOFF PASS: 28 passed; own final checks pass
+trona_dpd_route_8,2026-12-24,e7aa1c6 (make signoff from a clean checkout),trona_dpd,6_final,4.4 (global route),0,14.7 (global route),0 (global route),1 (detailed router: M7 spacing at the keep-out),13141,58236 die,n/a,port clocks chosen on global routes: worst 85.9 to -26.2 ps; 13 groups moved
+trona_dpd_signoff_8,2026-12-24,e7aa1c6,trona_dpd,signoff,28.0,0,-2.0,0,1 routing violation; DRC 0 judged,8694 synthesized,58236 die,n/a,SIGNOFF FAIL: 24 passed; open slack (hold -2.0 ps) and clocks (APB-side port skew 66.8 ps); failed routing (1 M7 spacing), ir (2.03%), record (new outline)
+trona_dpd_flat_4,2026-12-24,e7aa1c6,trona_dpd + 4 x dpd_phase,flat timing,-1.7,-1.7,-2.0,n/a,n/a,n/a,58236,n/a,FLAT FAIL: setup -1.7 ps on a u_phase3 boundary path; hold -2.0 ps on the top's scan path
