@@ -11,17 +11,21 @@ registers and one at-speed MBIST controller for all 27 SRAM macros. The design i
 
 ![trona_dpd final layout](doc/images/trona_dpd_final.png)
 
-The top's final layout (run `trona_dpd_route_6`): the four partitions (red) in a 2 x 2 block
-flush with the east edge, the spine between their pin edges with the thermal keep-out (black)
-east of the column channel, and the capture and staging macros (green) in the west region.
+The top's final layout (run `trona_dpd_route_8`, `make signoff` at e7aa1c6): the four
+partitions (red) in a 2 x 2 block flush with the east edge, the spine between their pin edges
+with the top's own cells and the thermal keep-out (black), the capture and staging macros
+(green) in the west region, and the clock wires.
 
-**The design is not signed off.** The partition passes sign-off (`SIGNOFF PASS`, run
-`dpd_phase_signoff_6`, 27 checks). The top is built to GDS, and its sign-off (run
-`trona_dpd_signoff_6`, `SIGNOFF OPEN`, 27 checks passed) is still open on two items that stand in
-`signoff/pending`: one scan hold path at the fast corner misses by 1.9 ps, and 40 output
-registers at the east end of the spine stand up to 72.1 ps from the mean clock arrival against
-43.4 ps. Figures come from the runs named, on the commit given, and rest on the typical-only
-Liberty of the SRAM macros.
+**Version 1.0 (tag `v1.0`) is not signed off.** One `make signoff` from a clean checkout
+(e7aa1c6, 6,662 s, run record `make_signoff_1`) gave `SIGNOFF PASS` for `dpd_phase` (28 checks,
+`dpd_phase_signoff_8`) at the 53% outline, 139.968 x 64.8 um, and `SIGNOFF FAIL` for `trona_dpd`
+(24 checks passed, `trona_dpd_signoff_8`) at 341.28 x 170.64 um. The top's open items stand in
+`signoff/pending`: hold -2.0 ps at FF on one scan path, port skew 66.8 ps on three APB-side
+registers against 43.4 ps, one M7 spacing violation at the keep-out, IR drop 2.03% against 2%,
+and figures not yet recorded for the new outline. Flat timing misses by 1.7 ps (setup) and
+2.0 ps (hold). Our own scripts pass: final checks at both levels, scan shift through all 36
+chains, four-state reset and MBIST (27 macros, 3,232 cycles). Release notes are in
+`doc/release.rst`. Figures rest on the typical-only Liberty of the SRAM macros.
 
 The RTL is frozen at commit e085426 (*Trona-DPD specification*, section *RTL freeze*); after
 it an RTL change needs a reason from a report, a review or a failing test.
