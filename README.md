@@ -118,30 +118,19 @@ The copy stays in the build folder.
 
 ## Open items
 
-- Top sign-off (`trona_dpd_signoff_6`) is open on two items, both in `signoff/pending`. One scan
-  path (`u_capture.east_data[33]` to `u_output_stage.out_data[37]/SI`) misses hold at the fast
-  corner by 1.9 ps, since its capture register hangs on a trunk that extraction reads later than
-  global route does. The output registers at the east end of the spine stand up to 72.1 ps after
-  the mean register arrival against 43.4 ps. The clock-tree stage puts them within 14 ps, but
-  their trunks run through the channel between the keep-out and the east partitions, and
-  extraction reads them 50 to 75 ps later. Those registers need a place nearer the register
-  tree or a clock source east of the keep-out.
-- The hold ECO stage (`make top-eco`) now routes without a crash, since it routes every signal
-  net again from its guides. On a copy of `trona_dpd_route_4` with a 5 ps margin the new routes
-  moved fast hold from -3.0 to -5.1 ps in our report, so the stage is not in the default chain.
-- The partitions' registers trail the top's by about 26 ps at the slow corner in flat timing,
-  because their clock trunks came out of routing later than the tree stage's estimate. Every
-  boundary path closes.
-- The partition stands at 51.0% utilization against 53%. The outlines that 53% gives
-  (139.968 x 65.34 um and 341.36 x 170.68 um) are derived in the specification, not built.
-- The chains are 9.9% apart against the 10% rule, one partition flop from failing it.
-- The sign-off flattener's names of the tables forced a path match in the memory models that
-  lets a named level end in the planted-fault name after an underscore. The models' own fault
-  option (`+mbist_fault`) crashes Icarus 13, so the gate-level MBIST bad cases force the
-  model's stuck bit directly.
-- The locked planned sizes (48,000 and 34,000 cells) are twice the specification's estimates;
-  both stand in `signoff/pending`. The top's own logic is about half its estimate and all
-  levels hold 88,878 cells against 113,000. No logic is added to reach a size.
-- The keep-out has no signal access for the thermal sensor; the integration notes say so.
+The open items of version 1.0 are the rows of `signoff/pending`, described with their causes in
+`doc/release.rst` and `runs/make_signoff_1.rst`. The target table above still gives the
+figures of the earlier outline (runs `trona_dpd_signoff_6` and `dpd_phase_signoff_6`) where the
+release notes give newer ones; the release notes are the current state. Further weaknesses:
+
+- The port clocks are chosen again on global routes only for the `in_` and `out_` port
+  registers; the APB port registers are not, and three of them miss.
+- The incremental hold ECO (`make top-eco`, run `trona_dpd_eco_2`) is not a stage of
+  `make signoff`, and the shift of hold from global route to extraction was not measured on
+  the final run.
+- `signoff run --release` was not run on the final databases.
+- The memory models' `+mbist_fault` option crashes Icarus 13; the gate-level MBIST cases force
+  the stuck bit directly.
+- The keep-out has no signal access for the thermal sensor.
 - Mutant survivors 90 and 97 (partition) and 100 (top) have no port-visible effect under legal
-  stimulus; the reasons stand beside the related checks in the bench.
+  stimulus.
