@@ -55,17 +55,16 @@ defines() {
 
 # Chain counts from the netlists' test_si ports
 chains_of() {
-  local width
-  width=$(awk -v module="$1" '$1 == "module" { inside = ($2 == module) }
+  local top
+  top=$(awk -v module="$1" '$1 == "module" { inside = ($2 == module) }
     inside && $1 == "input" && $NF ~ /^test_si;?$/ { print $2; exit }' "$(defines "$1")" \
     | sed -n 's/^\[\([0-9]*\):0\]$/\1/p')
-  [ -n "$width" ] || fail "no test_si bus on module $1"
-  echo $((width + 1))
+  [ -n "$top" ] && echo $((top + 1))
 }
-phase_chains=$(chains_of dpd_phase) || exit 1
+phase_chains=$(chains_of dpd_phase) || fail "no test_si bus on module dpd_phase"
 if [ -n "$(defines trona_dpd)" ]; then
   level=trona_dpd
-  chains=$(chains_of trona_dpd) || exit 1
+  chains=$(chains_of trona_dpd) || fail "no test_si bus on module trona_dpd"
   top_chains=$((chains - 4 * phase_chains))
   define=-DGATESIM_TOP
 else
