@@ -61,3 +61,10 @@ Flat timing (trona_dpd_flat_4)
 The setup miss is a boundary path of ``u_phase3``, whose registers trail the top's by 63.9 ps
 in the final check against 5.9 to 33.5 ps for the other copies. The hold miss is the top's
 scan path.
+
+Hand-off
+--------
+
+``make handoff`` in the same checkout, after the run: ``HANDOFF PASS``, 28 files with
+``MANIFEST.sha1`` in ``build/handoff``, 198 s. Each mode's resolved SDC reloaded within 0.5 ps
+of its source at both levels.
