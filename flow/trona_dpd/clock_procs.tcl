@@ -146,8 +146,18 @@ proc ::port_registers {} {
   # register behind a clock gate stays on it, since a tap of its own would drop the gating:
   # u_capture.ram_wdata[32], a chain's first flop, lost its enable that way and the final
   # netlist no longer matched synthesis (trona_dpd_signoff_9).
+  #
+  # The registers are ordered by name. A handle's text is its address, which differs from run to
+  # run, and ordered by it the groups took different names and creation order, so that the
+  # legalizer placed them differently each time (trona_dpd_route_10 against trona_dpd_route_11,
+  # the same commit and placement).
+  set by_name [dict create]
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
   set registers {}
-  foreach inst [lsort -unique $found] {
+  foreach name [lsort [dict keys $by_name]] {
+    set inst [dict get $by_name $name]
     if {[dict exists $clocked $inst] && ![clock_gated $inst]} {
       lappend registers $inst
     }
@@ -236,7 +246,22 @@ set ::port_trunk_count 0
 proc ::port_trunk {group tap span master} {
   set driver [dict get $group driver]
   set leaf [dict get $group leaf]
-  set net [[$leaf findITerm A] getNet]
+  port_trunk_remove $group
+  set driver_input [$driver findITerm A]
+  lassign $tap tap_net arrival x0 y0
+  $driver_input connect $tap_net
+  $driver setLocation $x0 $y0
+  set x1 [dict get $group x]
+  set y1 [dict get $group y]
+  set lane [blockage_lane $y0 $x0 $x1]
+  clock_trunk $driver [$leaf findITerm A] [list $x0 $y0 $x0 $lane $x1 $lane $x1 $y1] $span $master \
+    clkport_[incr ::port_trunk_count]
+}
+
+# Trunk of a group taken down, from its leaf buffer back to its driver, which is left unconnected
+proc ::port_trunk_remove {group} {
+  set driver [dict get $group driver]
+  set net [[[dict get $group leaf] findITerm A] getNet]
   while {$net ne "NULL"} {
     set source [net_driver $net]
     if {$source eq "" || $source eq $driver} {
@@ -252,14 +277,24 @@ proc ::port_trunk {group tap span master} {
   if {[$driver_input getNet] ne "NULL"} {
     $driver_input disconnect
   }
-  lassign $tap tap_net arrival x0 y0
-  $driver_input connect $tap_net
-  $driver setLocation $x0 $y0
-  set x1 [dict get $group x]
-  set y1 [dict get $group y]
-  set lane [blockage_lane $y0 $x0 $x1]
-  clock_trunk $driver [$leaf findITerm A] [list $x0 $y0 $x0 $lane $x1 $lane $x1 $y1] $span $master \
-    clkport_[incr ::port_trunk_count]
+}
+
+# Group undone: its registers back on the leaf nets they came from, its buffers and nets gone
+proc ::port_ungroup {group} {
+  set block [ord::get_db_block]
+  port_trunk_remove $group
+  foreach {inst net_name} [dict get $group origin] {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $net_name]
+  }
+  set leaf [dict get $group leaf]
+  set leaf_net [[$leaf findITerm Y] getNet]
+  if {$leaf_net ne "NULL"} {
+    odb::dbNet_destroy $leaf_net
+  }
+  odb::dbInst_destroy $leaf
+  odb::dbInst_destroy [dict get $group driver]
 }
 
 # Tap distance of a group in um
@@ -306,15 +341,17 @@ proc ::port_group {index insts leaf_master driver_master} {
   set leaf_net [odb::dbNet_create $block clknet_port_$index]
   $leaf_net setSigType CLOCK
   [$leaf findITerm Y] connect $leaf_net
+  set origin {}
   foreach inst $insts {
     set clock_pin [$inst findITerm CLK]
+    lappend origin $inst [[$clock_pin getNet] getName]
     $clock_pin disconnect
     $clock_pin connect $leaf_net
   }
   set driver [odb::dbInst_create $block $driver_master clkdrv_port_$index]
   $driver setPlacementStatus PLACED
   return [dict create index $index driver $driver leaf $leaf x $x y $y insts $insts tried {} \
-    offset 45.0 best {}]
+    offset 45.0 origin $origin]
 }
 
 # Delay from a group's tap to its registers beyond the trunk estimate, as measured
@@ -330,46 +367,98 @@ proc ::port_measured_offset {group corner units} {
 
 # Tap choice by measurement
 #
-# In each round every group takes the untried tap that its last measured delay from tap to
-# registers points to, the design is measured by the procedure named, and each group keeps in
-# the end the tap whose worst register lay nearest the mean at every corner.
-proc ::port_rounds {groups taps rounds means measure span master units} {
+# A round gives the untried tap that its last measured delay from tap to registers points to
+# to every group that has no tap yet or has a register more than the limit from the mean, and
+# the design is measured by the procedure named. Groups within the limit keep their trunks.
+# In the end the taps of the measured round whose worst port register lay nearest the mean
+# stand. The state on entry counts as such a round, with the groups that it lacked undone; its
+# worst register (entry_worst) is measured by the caller before the new groups take their
+# registers off the tree, since a register on a leaf without a driver is clocked by nothing.
+# Moving one group's trunk reroutes the others, so only a whole set of taps that was measured
+# together is kept: each group's own best, put together after the last round, ended one pass
+# 53.8 ps off where its first pass had ended 25.9 ps off (make_signoff_2).
+proc ::port_group_worst {group means} {
+  set worst 0.0
+  foreach inst [dict get $group insts] {
+    set worst [expr {max($worst, abs([port_offset $inst $means]))}]
+  }
+  return $worst
+}
+
+proc ::port_current_taps {groups} {
+  return [lmap group $groups {expr {[dict exists $group current] ? [dict get $group current] : ""}}]
+}
+
+proc ::port_rounds {groups taps rounds limit entry_worst means measure span master units} {
   set corner [lindex $means 0]
-  for {set round 0} {$round < $rounds && [llength $groups]} {incr round} {
+  set best_worst [expr {abs($entry_worst)}]
+  set best_taps [port_current_taps $groups]
+  set best_round entry
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved 0
     set updated {}
     foreach group $groups {
-      set tap [port_pick $group $taps [dict get $means $corner] $units]
-      if {$tap ne ""} {
-        port_trunk $group $tap $span $master
-        dict lappend group tried [lindex $tap 0]
-        dict set group current $tap
+      if {![dict exists $group current] || [port_group_worst $group $means] > $limit} {
+        set tap [port_pick $group $taps [dict get $means $corner] $units]
+        if {$tap ne ""} {
+          port_trunk $group $tap $span $master
+          dict lappend group tried [lindex $tap 0]
+          dict set group current $tap
+          incr moved
+        }
       }
       lappend updated $group
     }
     set groups $updated
+    if {!$moved} {
+      break
+    }
     set means [$measure]
     set updated {}
     foreach group $groups {
-      set worst 0.0
-      foreach inst [dict get $group insts] {
-        set worst [expr {max($worst, abs([port_offset $inst $means]))}]
-      }
-      dict set group offset [port_measured_offset $group $corner $units]
-      if {![llength [dict get $group best]] || $worst < [lindex [dict get $group best] 0]} {
-        dict set group best [list $worst [dict get $group current]]
+      if {[dict exists $group current]} {
+        dict set group offset [port_measured_offset $group $corner $units]
       }
       lappend updated $group
     }
     set groups $updated
+    set worst [expr {abs([lindex [port_worst $means] 1])}]
+    utl::info FLW 714 [format "port_rounds: round %d, %d groups moved, worst port register %.1f ps from the mean" \
+      $round $moved $worst]
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_taps [port_current_taps $groups]
+      set best_round $round
+    }
   }
+  set changed 0
+  set updated {}
+  foreach group $groups tap $best_taps {
+    if {$tap eq ""} {
+      port_ungroup $group
+      set changed 1
+      continue
+    }
+    if {[dict get $group current] ne $tap} {
+      port_trunk $group $tap $span $master
+      dict set group current $tap
+      set changed 1
+    }
+    lappend updated $group
+  }
+  set groups $updated
+  if {$changed} {
+    set means [$measure]
+  }
+  utl::info FLW 715 [format "port_rounds: taps of round %s kept, %.1f ps from the mean when measured, %.1f ps now" \
+    $best_round $best_worst [expr {abs([lindex [port_worst $means] 1])}]]
   foreach group $groups {
-    lassign [dict get $group best] worst tap
-    port_trunk $group $tap $span $master
+    set tap [dict get $group current]
     utl::info FLW 713 [format "port_clocks: %d registers of %s from %s (%.1f ps), worst %.1f ps from the mean" \
       [llength [dict get $group insts]] [[dict get $group leaf] getName] [[lindex $tap 0] getName] \
-      [lindex $tap 1] $worst]
+      [lindex $tap 1] [port_group_worst $group $means]]
   }
-  return [$measure]
+  return $means
 }
 
 # Worst port register against the mean

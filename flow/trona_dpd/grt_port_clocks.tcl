@@ -122,10 +122,11 @@ utl::info FLW 731 [format "grt_port_clocks: worst port register %s %.1f ps from 
 
 # Groups off the mean: those of the tree stage, and new ones for port registers on tree leaves
 #
-# Rebuilding every group's best trunk at the end reroutes the others too, and in
-# trona_dpd_route_9 a register that no group held ended 32.8 ps early. So the choice is made
-# again, up to PORT_CLOCK_PASSES times, while any port register stands off by more than the
-# limit.
+# Moving a group's trunk reroutes the others too, and in trona_dpd_route_9 a register that no
+# group held ended 32.8 ps early. So the choice is made again, up to PORT_CLOCK_PASSES times,
+# while any port register stands off by more than the limit. Each pass keeps the best set of
+# taps that it measured, its entry state included (port_rounds), so a pass never ends worse
+# than it began by more than the measurement after the set is rebuilt.
 set taps [port_taps [[$block findBTerm clk] getNet] $corner]
 for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
   if {$pass > 0 && abs($worst) <= $port_limit} {
@@ -156,12 +157,8 @@ for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
           lappend members [$iterm getInst]
         }
       }
-      set worst_now 0.0
-      foreach inst $members {
-        set worst_now [expr {max($worst_now, abs([port_offset $inst $means]))}]
-      }
       set group [dict create index $index driver $driver leaf $leaf x $x y $y insts $members \
-        tried [list $tap_net] current $tap best [list $worst_now $tap]]
+        tried [list $tap_net] current $tap]
       dict set group offset [port_measured_offset $group $corner $units]
     } else {
       set group [port_group $next_index $insts $leaf_master $driver_master]
@@ -171,7 +168,7 @@ for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
   }
   utl::info FLW 732 "grt_port_clocks: [llength $groups] groups more than $port_limit ps from the mean"
 
-  set means [port_rounds $groups $taps $::env(PORT_CLOCK_ROUNDS) $means port_measure_routed $span \
+  set means [port_rounds $groups $taps $::env(PORT_CLOCK_ROUNDS) $port_limit $worst $means port_measure_routed $span \
     $driver_master $units]
   lassign [port_worst $means] worst_inst worst
   utl::info FLW 733 [format "grt_port_clocks: worst port register %s %.1f ps from the mean after %d groups moved" \

@@ -36,13 +36,14 @@ utl::info FLW 711 [format "port_clocks: %d port registers, %d leaf nets with reg
   [llength $registers] [dict size $off_leaves] $port_limit $means]
 
 set taps [port_taps [[$block findBTerm clk] getNet] $corner]
+lassign [port_worst $means] - entry_worst
 set groups {}
 set index 0
 dict for {leaf insts} $off_leaves {
   lappend groups [port_group $index $insts $leaf_master $driver_master]
   incr index
 }
-set means [port_rounds $groups $taps $::env(PORT_CLOCK_ROUNDS) $means port_measure_placed $span \
+set means [port_rounds $groups $taps $::env(PORT_CLOCK_ROUNDS) $port_limit $entry_worst $means port_measure_placed $span \
   $driver_master $units]
 lassign [port_worst $means] worst_inst worst
 utl::info FLW 712 [format "port_clocks: %d leaf groups moved, worst port register %s %.1f ps from the mean" \
