@@ -48,6 +48,9 @@ proc ::clock_trunk {driver load waypoints span master prefix} {
   set source $driver
   for {set step 1} {$step <= $repeaters + 1} {incr step} {
     set net [odb::dbNet_create $block ${prefix}_net_$step]
+    if {$net eq "NULL"} {
+      utl::error FLW 716 "clock_trunk: net ${prefix}_net_$step exists already"
+    }
     $net setSigType CLOCK
     [$source findITerm Y] connect $net
     if {$step > $repeaters} {
@@ -254,8 +257,11 @@ proc ::port_trunk {group tap span master} {
   set x1 [dict get $group x]
   set y1 [dict get $group y]
   set lane [blockage_lane $y0 $x0 $x1]
+  # Trunks that an earlier stage built keep their names, so the count starts past them.
+  set block [ord::get_db_block]
+  while {[$block findNet clkport_[incr ::port_trunk_count]_net_1] ne "NULL"} {}
   clock_trunk $driver [$leaf findITerm A] [list $x0 $y0 $x0 $lane $x1 $lane $x1 $y1] $span $master \
-    clkport_[incr ::port_trunk_count]
+    clkport_$::port_trunk_count
 }
 
 # Trunk of a group taken down, from its leaf buffer back to its driver, which is left unconnected
