@@ -63,3 +63,6 @@ trona_dpd_release_11,2026-12-24,6f914bc with the feed table regenerated (databas
 trona_dpd_place_5,2026-12-24,6a1518a,trona_dpd,3_3_place_gp (failed),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,scan stitch stopped on invalid command name net_driver: the port register walk asked for clock gates without the shared clock procedures; fixed in ccc7990
 trona_dpd_cts_2,2026-12-24,ccc7990,trona_dpd,4_1_cts (failed),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,STA-0567: set_clock_uncertainty with -setup and -hold values in one command; split in 6f914bc
 trona_dpd_eco_4a,2026-12-24,uncommitted (database of trona_dpd_route_8),trona_dpd,ECO (copy; stopped),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,neighbour rule on every layer and clock nets picked 117 nets including clock trunks and leaves; stopped before routing and narrowed to M1 to M3 signal wires (trona_dpd_eco_4)
+trona_dpd_cts_3,2026-12-24,uncommitted before c595c2c (placement of trona_dpd_route_11),trona_dpd,4_1_cts (copy; stopped),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,first port_rounds judged its entry state without the new groups (14.0 ps: their registers had no clock yet) and undid every group (71.9 ps); entry worst now measured before grouping (c595c2c). Two such tree stages side by side at 8 threads gave the same rounds and an identical database
+trona_dpd_cts_4,2026-12-24,c595c2c (placement of trona_dpd_route_11),trona_dpd,4_1_cts (copy),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,port taps: 42 groups; round 5 of 8 kept at 18.3 ps (18.2 rebuilt); two runs side by side gave byte-identical 4_1_cts.odb
+trona_dpd_grt_2,2026-12-24,c595c2c (tree database of trona_dpd_cts_4),trona_dpd,5_1_grt (failed),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,port pass 1 (26 groups over 15 ps; worst 80.6 ps) stopped on dbNet_create NULL: trunk names counted from 1 again and met those that the tree stage had kept; fixed in 0e7d7ac. The first start of make_signoff_3 at c595c2c was stopped during the partition build
