@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Hold slack shift from global route to extraction, per endpoint at the fast corner."""
 import csv
+import os
 import statistics
 import sys
 
 
 def read(path):
     slacks = {}
+    if not os.path.isfile(path):
+        sys.exit(f"hold_shift: {path} is missing")
     with open(path, newline="") as handle:
         rows = csv.reader(handle)
         if next(rows, None) != ["endpoint", "slack_ps"]:
@@ -23,7 +26,7 @@ def read(path):
 
 
 if len(sys.argv) != 3:
-    sys.exit("usage: hold_shift.py 5_1_grt_hold.csv 6_0_eco_hold.csv")
+    sys.exit("usage: hold_shift.py 5_1_grt_hold.csv 6_final_hold.csv")
 routed = read(sys.argv[1])
 extracted = read(sys.argv[2])
 common = sorted(set(routed) & set(extracted))

@@ -133,10 +133,14 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.hash
 
 top-eco: $(TOP_STAMPS)/eco.done
 
-# Fast-corner hold of the closest endpoints at global route against extraction before the ECO
-top-hold-shift: $(TOP_STAMPS)/eco.done
-	scripts/hold_shift.py $(TOP_WORK)/reports/asap7/trona_dpd/base/5_1_grt_hold.csv \
-	  $(TOP_WORK)/reports/asap7/trona_dpd/eco/6_0_eco_hold.csv
+# Fast-corner hold of the closest endpoints at global route against the extracted final
+# database, one corner in the session
+TOP_HOLD_CSV := $(TOP_WORK)/reports/asap7/trona_dpd/base/6_final_hold.csv
+top-hold-shift: $(TOP_FINAL_DONE)
+	$(TOP_BACKEND_ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/scripts/extracted_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_final_hold HOLD_DB=$(TOP_RESULTS)/6_final.odb HOLD_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  HOLD_SPEF=$(TOP_RESULTS)/6_final.spef HOLD_CSV=$(TOP_HOLD_CSV)
+	scripts/hold_shift.py $(TOP_WORK)/reports/asap7/trona_dpd/base/5_1_grt_hold.csv $(TOP_HOLD_CSV)
 
 # The [power] table at the end of the top's sign-off configuration, from the final grid
 top-power-sources: $(TOP_FINAL_DONE)

@@ -38,6 +38,11 @@ class HoldShift(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("no endpoint,slack_ps header", result.stderr)
 
+    def test_missing_file(self):
+        result = run(CASES / "grt.csv", CASES / "absent.csv")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("absent.csv is missing", result.stderr)
+
 
 if __name__ == "__main__":
     unittest.main()

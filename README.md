@@ -133,8 +133,6 @@ databases pass all three. Further weaknesses:
   global route in `make_signoff_2`).
 - The ECO on the routed top (`make top-eco`) is not part of `make signoff`; the nets that it
   holds come back with rebuilt wires (run record `trona_dpd_route_9`).
-- `make top-hold-shift` reads the ECO's extraction, so the hold shift from global route to
-  extraction is measured only when the ECO runs (last in `trona_dpd_route_9`).
 - The memory models' `+mbist_fault` option crashes Icarus 13; the gate-level MBIST cases force
   the stuck bit directly.
 - The keep-out has no signal access for the thermal sensor.
