@@ -66,3 +66,6 @@ trona_dpd_eco_4a,2026-12-24,uncommitted (database of trona_dpd_route_8),trona_dp
 trona_dpd_cts_3,2026-12-24,uncommitted before c595c2c (placement of trona_dpd_route_11),trona_dpd,4_1_cts (copy; stopped),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,first port_rounds judged its entry state without the new groups (14.0 ps: their registers had no clock yet) and undid every group (71.9 ps); entry worst now measured before grouping (c595c2c). Two such tree stages side by side at 8 threads gave the same rounds and an identical database
 trona_dpd_cts_4,2026-12-24,c595c2c (placement of trona_dpd_route_11),trona_dpd,4_1_cts (copy),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,port taps: 42 groups; round 5 of 8 kept at 18.3 ps (18.2 rebuilt); two runs side by side gave byte-identical 4_1_cts.odb
 trona_dpd_grt_2,2026-12-24,c595c2c (tree database of trona_dpd_cts_4),trona_dpd,5_1_grt (failed),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,port pass 1 (26 groups over 15 ps; worst 80.6 ps) stopped on dbNet_create NULL: trunk names counted from 1 again and met those that the tree stage had kept; fixed in 0e7d7ac. The first start of make_signoff_3 at c595c2c was stopped during the partition build
+trona_dpd_route_12,2026-12-24,0e7d7ac (copy; global-route hook in an error wrapper; placement of trona_dpd_route_11),trona_dpd,6_final,30.8,0,6.7,0,0,8694 synthesized,58236 die,not measured,port taps measured as sets: tree stage 18.2 ps; global route 26.7 then 14.7 ps; 4386 hold buffers; run record trona_dpd_route_12
+trona_dpd_signoff_12,2026-12-24,0e7d7ac (copy; database of trona_dpd_route_12),trona_dpd,signoff,30.8,0,6.7,0,0,8694 synthesized,58236 die,not measured,every check passed; clocks and record failed only on pending rows with nothing under them (removed in 0684035); port skew 40.4 ps at FF on a gated port register; IR 1.75%; lock not applicable in the copy
+trona_dpd_flat_8,2026-12-24,0e7d7ac (copy; databases of trona_dpd_route_12 and dpd_phase_route_5),both,flat timing,30.8,0,4.9,n/a,n/a,n/a,n/a,n/a,FLAT PASS in 412 s; boundary hold +14.2 ps at worst (u_phase0 in at FF)
