@@ -162,7 +162,8 @@ sign-off SDC, with a ``BUFx4_ASAP7_75t_R`` driving ``clk``.
 
 These are figures of the final database of run trona_dpd_route_10 with its extracted
 parasitics and the partition views of dpd_phase_route_5, read with
-``scripts/phase_clock_arrival.tcl`` in one OpenROAD session a corner. The partitions'
+``scripts/phase_clock_arrival.tcl`` in one OpenROAD session a corner (now ``make
+top-clock-arrival``). The partitions'
 registers trail the top's by +31.0, +21.5, +21.6 and +6.0 ps at the slow corner and by +11.0,
 +17.8, +1.0 and +14.0 ps at the fast. Three of them miss the 12 ps that the global-route stage
 aims for at the slow corner.

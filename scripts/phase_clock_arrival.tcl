@@ -1,7 +1,9 @@
-# Clock arrival at the partitions' clk pins against the top's registers at one corner, run by openroad
+# Clock arrival at the partitions' clk pins against the top's registers at one corner
 #
-#   ARRIVAL_CORNER=slow ARRIVAL_DB=eco/6_final.odb ARRIVAL_PHASE_VIEWS=build/dpd_phase/views \
-#     openroad -no_init -exit scripts/phase_clock_arrival.tcl
+# Run by ORFS's run target with the top's backend configuration and one corner in CORNERS
+# (make top-clock-arrival), so that the Liberty is the flow's own list for that corner:
+#
+#   ARRIVAL_DB=.../6_final.odb ARRIVAL_PHASE_VIEWS=build/dpd_phase/views  (ARRIVAL_SPEF, ARRIVAL_SDC)
 
 set partitions {u_phase0 u_phase1 u_phase2 u_phase3}
 
@@ -25,15 +27,15 @@ proc readable {path what} {
 set db_path [readable [env_value ARRIVAL_DB ""] "database ARRIVAL_DB"]
 set spef_path [readable [env_value ARRIVAL_SPEF [file rootname $db_path].spef] "SPEF"]
 set sdc_path [readable [env_value ARRIVAL_SDC constraints/trona_dpd/func.sdc] "sign-off SDC"]
-set views [env_value ARRIVAL_PHASE_VIEWS ""]
-set platform [env_value PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set views [env_value ARRIVAL_PHASE_VIEWS [env_value PHASE_VIEWS ""]]
 
 # One corner a session. With both corners in one session the fast corner's mean read 7.8 ps
 # below sign-off's on the same database, and alone it read the same.
-set corner [env_value ARRIVAL_CORNER ""]
-if {$corner ni {slow fast}} {
-  stop "ARRIVAL_CORNER {$corner} is neither slow nor fast"
+set corners [env_value CORNERS ""]
+if {[llength $corners] != 1 || $corners ni {slow fast}} {
+  stop "CORNERS {$corners} is not one of slow and fast"
 }
+set corner $corners
 set process [dict get {slow SS fast FF} $corner]
 
 # The views' latency file holds one line, the partition's mean register arrival after its clk pin.
@@ -46,24 +48,14 @@ if {[llength $lines] != 1 ||
   stop "$path: line not understood: [lindex $lines 0]"
 }
 
-# Liberty
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib
-                 SIMPLE_%s_211120.lib.gz} {
-    set name asap7sc7p5t_[format $group ${vt}_${process}_nldm]
-    lappend libraries [readable $platform/lib/NLDM/$name "kit Liberty"]
-  }
-}
-foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram_256x128} {
-  lappend libraries [readable $platform/lib/NLDM/$macro.lib "memory Liberty"]
-}
-lappend libraries [readable $views/dpd_phase_$corner.lib "partition view"]
+# Liberty: the flow's list for the corner, the partition's view among it
 suppress_message STA 1212
 suppress_message ORD 2056
-define_corners $corner
-foreach library $libraries {
-  read_liberty $library
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner [lindex $corners 0]
+if {[lsearch -glob $::env([string toupper $corner]_LIB_FILES) */dpd_phase_$corner.lib] < 0} {
+  stop "the $corner Liberty list names no partition view"
 }
 
 # Design, sign-off constraints and parasitics

@@ -142,6 +142,15 @@ top-hold-shift: $(TOP_FINAL_DONE)
 	  HOLD_SPEF=$(TOP_RESULTS)/6_final.spef HOLD_CSV=$(TOP_HOLD_CSV)
 	scripts/hold_shift.py $(TOP_WORK)/reports/asap7/trona_dpd/base/5_1_grt_hold.csv $(TOP_HOLD_CSV)
 
+# Clock arrival at the partitions' clk pins against the top's registers on the extracted final
+# database, one corner a session
+top-clock-arrival: $(TOP_FINAL_DONE)
+	for corner in slow fast; do \
+	  $(TOP_BACKEND_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(ROOT)/scripts/phase_clock_arrival.tcl \
+	    RUN_LOG_NAME_STEM=clock_arrival_$$corner ARRIVAL_DB=$(TOP_RESULTS)/6_final.odb \
+	    ARRIVAL_SPEF=$(TOP_RESULTS)/6_final.spef ARRIVAL_SDC=$(ROOT)/constraints/trona_dpd/func.sdc || exit 1; \
+	done
+
 # The [power] table at the end of the top's sign-off configuration, from the final grid
 top-power-sources: $(TOP_FINAL_DONE)
 	POWER_DB=$(TOP_FINAL_RESULTS)/6_final.odb POWER_OUT=$(TOP_WORK)/power_sources.toml \
@@ -151,7 +160,7 @@ top-power-sources: $(TOP_FINAL_DONE)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report \
         top-route-report top-final-report top-image top-final-image top-views handoff top-clean top-eco top-power-sources \
-        top-hold-shift
+        top-hold-shift top-clock-arrival
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
