@@ -150,23 +150,23 @@ sign-off SDC, with a ``BUFx4_ASAP7_75t_R`` driving ``clk``.
      - Aimed at the ``clk`` pin
      - Measured at ``u_phase0`` to ``u_phase3``
    * - SS
-     - 487.0 ps
+     - 469.8 ps
      - 173.1 ps
-     - 313.9 ps
-     - 344.9, 335.3, 335.4, 319.8 ps
+     - 296.7 ps
+     - 316.2, 296.6, 311.1, 300.8 ps
    * - FF
-     - 312.0 ps
+     - 302.7 ps
      - 107.8 ps
-     - 204.2 ps
-     - 215.2, 222.0, 205.2, 218.1 ps
+     - 194.9 ps
+     - 198.2, 197.6, 191.6, 201.5 ps
 
-These are figures of the final database of run trona_dpd_route_10 with its extracted
-parasitics and the partition views of dpd_phase_route_5, read with
-``scripts/phase_clock_arrival.tcl`` in one OpenROAD session a corner (now ``make
-top-clock-arrival``). The partitions'
-registers trail the top's by +31.0, +21.5, +21.6 and +6.0 ps at the slow corner and by +11.0,
-+17.8, +1.0 and +14.0 ps at the fast. Three of them miss the 12 ps that the global-route stage
-aims for at the slow corner.
+These are figures of the final database of run trona_dpd_route_13 (make_signoff_3) with its
+extracted parasitics and the partition views of dpd_phase_route_6, read by ``make
+top-clock-arrival`` (``scripts/phase_clock_arrival.tcl``, one OpenROAD session a corner). The
+partitions' registers trail the top's by +19.5, -0.1, +14.4 and +4.1 ps at the slow corner and
+by +3.3, +2.7, -3.3 and +6.6 ps at the fast. Two of them miss the 12 ps that the global-route
+stage aims for at the slow corner, by 7.5 and 2.4 ps; extraction reads them later than the
+global routes did (+9.8 and -6.1 ps there).
 
 The views' latency is written without a driver on ``clk``, so it reads short. With a driver
 the partition's own report gives 195.9 ps at the slow corner and 116.8 ps at the fast
@@ -196,92 +196,91 @@ partition's ports other than ``clk``, into or out of it, for each copy. Slack is
    * - ``func``
      - SS
      - setup
-     - +265.6
-     - +108.9
-     - +279.0
-     - +128.0
+     - +263.4
+     - +86.3
+     - +261.3
+     - +146.1
    * - ``func``
      - SS
      - hold
-     - +58.0
-     - +115.4
-     - +51.3
-     - +87.1
+     - +63.1
+     - +112.9
+     - +66.8
+     - +61.6
    * - ``func``
      - FF
      - setup
-     - +423.5
-     - +310.9
-     - +454.4
-     - +316.4
+     - +422.4
+     - +286.3
+     - +386.3
+     - +335.5
    * - ``func``
      - FF
      - hold
-     - +11.8
-     - +41.0
-     - +7.3
-     - +45.3
+     - +14.2
+     - +50.1
+     - +17.4
+     - +27.5
    * - ``shift``
      - SS
      - setup
-     - +7,578.4
-     - +7,414.5
-     - +7,584.6
-     - +7,433.6
+     - +7,571.7
+     - +7,391.9
+     - +7,566.9
+     - +7,451.7
    * - ``shift``
      - SS
      - hold
-     - +58.0
-     - +115.4
-     - +51.3
-     - +87.1
+     - +63.1
+     - +112.9
+     - +66.8
+     - +61.6
    * - ``shift``
      - FF
      - setup
-     - +7,729.1
-     - +7,616.5
-     - +7,760.0
-     - +7,622.0
+     - +7,728.0
+     - +7,591.9
+     - +7,691.9
+     - +7,641.1
    * - ``shift``
      - FF
      - hold
-     - +11.8
-     - +41.0
-     - +7.3
-     - +45.3
+     - +14.2
+     - +50.1
+     - +17.4
+     - +27.5
    * - ``mbist``
      - SS
      - setup
-     - +265.6
-     - +108.9
-     - +279.0
-     - +128.0
+     - +263.4
+     - +86.3
+     - +261.3
+     - +146.1
    * - ``mbist``
      - SS
      - hold
-     - +58.0
-     - +115.4
-     - +51.3
-     - +87.1
+     - +63.1
+     - +112.9
+     - +66.8
+     - +61.6
    * - ``mbist``
      - FF
      - setup
-     - +423.5
-     - +310.9
-     - +454.4
-     - +316.4
+     - +422.4
+     - +286.3
+     - +386.3
+     - +335.5
    * - ``mbist``
      - FF
      - hold
-     - +11.8
-     - +41.0
-     - +7.3
-     - +45.3
+     - +14.2
+     - +50.1
+     - +17.4
+     - +27.5
 
-These are figures of run trona_dpd_flat_6, on the released databases of trona_dpd_route_11
-and dpd_phase_route_5, taken from ``build/flat/flat_timing.tsv``. Every boundary path closes
-in every mode at both corners. The tightest is hold into ``u_phase2`` at the fast corner
-(7.3 ps). Hold into ``u_phase0``, which missed by 7.8 ps before the top's repair asked 12 ps
-more at the partitions' ``clk`` pins (trona_dpd_flat_5), has 11.8 ps. The worst boundary
-setup is 108.9 ps, out of ``u_phase1`` at the slow corner. The closing run's own flat timing
-(trona_dpd_flat_7, on trona_dpd_route_10) is described in its run record.
+These are figures of run trona_dpd_flat_9 (make_signoff_3), on the databases of
+trona_dpd_route_13 and dpd_phase_route_6, taken from ``build/flat/flat_timing.tsv``. Every
+boundary path closes in every mode at both corners. The tightest is hold into ``u_phase0`` at
+the fast corner (14.2 ps), which missed by 7.8 ps before the top's repair asked 12 ps
+more at the partitions' ``clk`` pins (trona_dpd_flat_5). The worst boundary setup is
+86.3 ps, into ``u_phase1`` at the slow corner.

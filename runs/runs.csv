@@ -9,14 +9,14 @@ dpd_phase_place_4,2026-12-23,uncommitted after bd00927,dpd_phase,3_place,-117.8,
 trona_dpd_place_4,2026-12-23,5eea48a,trona_dpd,3_place,15.3,0,-4.5,0 (global route),not routed,9575,42796,70,six top chains of 323 and 324 flops (partition 342 and 343); worst path out_valid register to its pin; 9 nets over the slew limit
 dpd_phase_cts_1,2026-12-23,07b96dd,dpd_phase,4_cts,10.5,0,10.0,not routed,not routed,22310,4696,50.8,macro clocks on own buffers 41 to 52 ps ahead (slow) 22 to 29 (fast); 1059 hold buffers on 448 endpoints; skew 23.8 ps slow; a first try on leaf nets put macros 67 to 102 ps late and was stopped
 dpd_phase_route_1,2026-12-23,07b96dd,dpd_phase,6_final,6.3,0,7.6,0 (global route),0 (detailed router),22364,4707,50.9,extracted per corner; GDS written; global route repair from -89.9 ps on table inputs to +1.6; fast hold under the 10 ps margin; utilization under 53% since no macro-input hold buffers were needed
-dpd_phase_signoff_1,2026-12-23,8f3bafe,dpd_phase,signoff,71.7,0,7.6,0,0 (deck on 36 of 98 windows),22364,4707,50.9,SIGNOFF FAIL: 23 passed; structure unread inputs, test_so port buffers, gatesim fault hook names, IR 1.29% over 1%, no record row
+dpd_phase_signoff_1,2026-12-23,8f3bafe,dpd_phase,signoff,71.7,0,7.6,0,0 (deck on 36 of 98 windows),22364,4707,50.9,"SIGNOFF FAIL: 23 passed; structure unread inputs, test_so port buffers, gatesim fault hook names, IR 1.29% over 1%, no record row"
 dpd_phase_signoff_2,2026-12-23,e085426 (copy of the results),dpd_phase,signoff,71.3,0,7.9,0,0 (deck on 36 of 98 windows),20130 logic,9448 die,,SIGNOFF FAIL: 25 passed; slew 0.3214 ns over 0.32 on BIST compare nets; gatesim fault hook; IR 0.585%
 dpd_phase_route_2,2026-12-23,08f49a5,dpd_phase,6_final,16.5,0,8.1,0 (global route),0 (detailed router),22430,4711,51.0,narrowed tap bus; buffered scan ports; M5 pairs every 2.7 um; slew margin 20%; views one corner a session
 trona_dpd_route_1,2026-12-23,08f49a5,trona_dpd,6_final,5.6,0,-10.5,0 (global route),0 (detailed router),10817,42919,70.2,first top GDS; partitions on the port net with 3 delay stages ahead of the register tree; 719 hold buffers at the tree; 96 hold misses from partition outputs
 trona_dpd_signoff_1,2026-12-23,08f49a5,trona_dpd,signoff,5.6,0,-10.5,0,64 M6.W.3 markers,8692 synthesized,61250 die,70.2,SIGNOFF FAIL: 22 passed; structure and crossings unlisted; slew at partition clock buffers; hold; port skew 80 ps; IR; M6 pin width
 dpd_phase_signoff_3,2026-12-23,08f49a5,dpd_phase,signoff,70.6,0,8.1,0,0 judged (36 of 98 windows),24205 synthesized,9448 die,51.0,SIGNOFF FAIL only on five stale pending rows; figures recorded in runs/signoff.csv
 dpd_phase_signoff_4,2026-12-23,08f49a5,dpd_phase,signoff,70.6,0,8.1,0,0 judged (36 of 98 windows),24205 synthesized,9448 die,51.0,SIGNOFF PASS: 28 passed; IR 0.59%; power 49.9 mW
-dpd_phase_signoff_5,2026-12-24,8721938 (database of 08f49a5),dpd_phase,signoff,70.6,0,8.1,0,0 judged (36 of 98 windows),24205 synthesized,9448 die,51.0,SIGNOFF PASS: 28 passed, with the table models that Icarus compiles
+dpd_phase_signoff_5,2026-12-24,8721938 (database of 08f49a5),dpd_phase,signoff,70.6,0,8.1,0,0 judged (36 of 98 windows),24205 synthesized,9448 die,51.0,"SIGNOFF PASS: 28 passed, with the table models that Icarus compiles"
 trona_dpd_route_2,2026-12-24,8721938,trona_dpd,6_final,38.3,0,0.7,0 (global route),0 (detailed router),11579,42982,70.3,dense M8/M9 mesh; partition clocks at the port; port registers on own taps; hold ECO stage crashed in detailed route (exit 139) and is not used
 trona_dpd_signoff_2,2026-12-24,8721938,trona_dpd,signoff,31.7,0,-3.2,0,0 judged (126 of 630 windows),8692 synthesized,61250 die,70.3,SIGNOFF FAIL: 26 passed; hold -3.2 ps on 7 input paths; port skew 65.7 ps; clock slew 91 ps at TT; 2 repair buffers at 0.341 ns; IR 1.71%
 trona_dpd_flat_1,2026-12-24,8721938,trona_dpd + 4 x dpd_phase,flat timing,-24.1,-24.1,-39.1,n/a,n/a,88878,61250,n/a,FLAT FAIL: boundary paths setup +40.2 and hold +35.7 slow and -3.7 fast (3); top port paths miss against budgets from the all-register mean
@@ -27,10 +27,10 @@ trona_dpd_route_4,2026-12-24,8b783c6,trona_dpd,6_final,18.7,0,-3.0,0 (global rou
 trona_dpd_signoff_4,2026-12-24,44bf0da (database of 8b783c6),trona_dpd,signoff,22.3,0,-1.9,0,0 judged (126 of 630 windows),8692 synthesized,61250 die,70.3,SIGNOFF FAIL: 26 passed; hold -1.9 ps on in_data[50]; port skew 73.6 ps on 16 east output registers; electrical only on its stale pending row; IR 1.72%; 220.5 mW
 trona_dpd_route_5,2026-12-24,7f5a326,trona_dpd,6_final,4.0,0,-5.0 (with 10 ps added on the sample inputs),0 (global route),0 (detailed router),11462,42999,70.3,repair after the tree asks 10 ps more hold of the sample inputs; 944 hold buffers at the tree
 trona_dpd_signoff_5,2026-12-24,e8878ab (database of 7f5a326),trona_dpd,signoff,9.5,0,-1.8,0,0 judged (126 of 630 windows),8692 synthesized,61250 die,70.3,SIGNOFF FAIL: 26 passed; hold -1.8 ps on one scan path; port skew 72.1 ps on 40 east output registers; electrical only on its stale pending row (now removed); IR 1.72%; 220.6 mW
-trona_dpd_flat_2,2026-12-24,094e1cd,trona_dpd + 4 x dpd_phase,flat timing,8.8,0,-1.8,n/a,n/a,88878,61250,n/a,FLAT FAIL on one path: the scan hold path of trona_dpd_signoff_5 (-1.8 ps); every partition-boundary path closes (setup +8.8 ps, hold +6.3 ps at the fast corner)
-trona_dpd_route_6,2026-12-24,f2fcc89,trona_dpd,6_final,9.3,0,-1.9 (with 10 ps added on the sample inputs),0 (global route),0 (detailed router),11932,43033,70.4,hold repair to 15 ps at global route; 1,869 hold buffers
+trona_dpd_flat_2,2026-12-24,094e1cd,trona_dpd + 4 x dpd_phase,flat timing,8.8,0,-1.8,n/a,n/a,88878,61250,n/a,"FLAT FAIL on one path: the scan hold path of trona_dpd_signoff_5 (-1.8 ps); every partition-boundary path closes (setup +8.8 ps, hold +6.3 ps at the fast corner)"
+trona_dpd_route_6,2026-12-24,f2fcc89,trona_dpd,6_final,9.3,0,-1.9 (with 10 ps added on the sample inputs),0 (global route),0 (detailed router),11932,43033,70.4,"hold repair to 15 ps at global route; 1,869 hold buffers"
 trona_dpd_signoff_6,2026-12-24,f2fcc89,trona_dpd,signoff,14.4,0,-1.9,0,0 judged (126 of 630 windows),8692 synthesized,61250 die,70.4,SIGNOFF OPEN: 27 passed; hold -1.9 ps on one scan path; port skew 72.1 ps on 40 east output registers; IR 1.72%; 220.6 mW
-trona_dpd_flat_3,2026-12-24,f2fcc89,trona_dpd + 4 x dpd_phase,flat timing,13.9,0,-1.9,n/a,n/a,88878,61250,n/a,FLAT FAIL on one path: the scan hold path of trona_dpd_signoff_6 (-1.9 ps); every partition-boundary path closes (setup +13.9 ps, hold +6.9 ps at the fast corner)
+trona_dpd_flat_3,2026-12-24,f2fcc89,trona_dpd + 4 x dpd_phase,flat timing,13.9,0,-1.9,n/a,n/a,88878,61250,n/a,"FLAT FAIL on one path: the scan hold path of trona_dpd_signoff_6 (-1.9 ps); every partition-boundary path closes (setup +13.9 ps, hold +6.9 ps at the fast corner)"
 trona_dpd_eco_1,2026-12-24,28b7e58 (database of trona_dpd_route_4),trona_dpd,hold ECO (copy),20.4,0,-5.1,n/a,0 (detailed router),11257,42984,70.3,first try crashed in detailed route as on route_2; with every signal wire rerouted it completes but fast hold moved from -3.0 to -5.1 ps; stage kept out of the chain
 trona_dpd_cts_allowance_1,2026-12-24,uncommitted trial on 8b783c6,trona_dpd,4_1_cts (copy),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,port-register groups aimed ahead by 0.42 ps a micron of trunk: no tap early enough (east groups 77 to 88 ps off the target); change not kept (see trona_dpd_route_4)
 trona_dpd_eco_2,2026-12-24,2383b5a (database of trona_dpd_route_6),trona_dpd,hold ECO (copy),9.3,0,1.9,n/a,0 (detailed router; 3 nets routed again),11934,43033,70.4,incremental ECO: 2 hold buffers on the one failing scan endpoint (-1.9 to +21.2 ps); unchanged nets held as special for the router; 62 s at four threads; GDS and sign-off not run
@@ -40,7 +40,7 @@ trona_dpd_route_7,2026-12-24,7467c7c,trona_dpd,5_2_route (stopped),1.0 (global r
 dpd_phase_route_4,2026-12-24,e7aa1c6 (make signoff from a clean checkout),dpd_phase,6_final,see signoff_8,0,see signoff_8,0 (global route),0 (detailed router),22647,4727,53.33,same outline and result as dpd_phase_route_3
 dpd_phase_signoff_8,2026-12-24,e7aa1c6,dpd_phase,signoff,65.2,0,6.7,0,0 judged,24207 synthesized,9070 die,53.33,SIGNOFF PASS: 28 passed; own final checks pass
 trona_dpd_route_8,2026-12-24,e7aa1c6 (make signoff from a clean checkout),trona_dpd,6_final,4.4 (global route),0,14.7 (global route),0 (global route),1 (detailed router: M7 spacing at the keep-out),13141,58236 die,n/a,port clocks chosen on global routes: worst 85.9 to -26.2 ps; 13 groups moved
-trona_dpd_signoff_8,2026-12-24,e7aa1c6,trona_dpd,signoff,28.0,0,-2.0,0,1 routing violation; DRC 0 judged,8694 synthesized,58236 die,n/a,SIGNOFF FAIL: 24 passed; open slack (hold -2.0 ps) and clocks (APB-side port skew 66.8 ps); failed routing (1 M7 spacing), ir (2.03%), record (new outline)
+trona_dpd_signoff_8,2026-12-24,e7aa1c6,trona_dpd,signoff,28.0,0,-2.0,0,1 routing violation; DRC 0 judged,8694 synthesized,58236 die,n/a,"SIGNOFF FAIL: 24 passed; open slack (hold -2.0 ps) and clocks (APB-side port skew 66.8 ps); failed routing (1 M7 spacing), ir (2.03%), record (new outline)"
 trona_dpd_flat_4,2026-12-24,e7aa1c6,trona_dpd + 4 x dpd_phase,flat timing,-1.7,-1.7,-2.0,n/a,n/a,n/a,58236,n/a,FLAT FAIL: setup -1.7 ps on a u_phase3 boundary path; hold -2.0 ps on the top's scan path
 trona_dpd_eco_3,2026-12-24,uncommitted (database of trona_dpd_route_8),trona_dpd,ECO (copy),33.1,0,22.1 at the endpoint,n/a,1 (detailed router: M2 short),13143,58236 die,71.6,hold buffers on the one failing scan endpoint and net3967 routed again from a new global route: the M7 spacing is gone but the second buffer's net shorted on M2 to a held wire over it; 64 passes
 trona_dpd_eco_4,2026-12-24,c4c933f (database of trona_dpd_route_8),trona_dpd,ECO (copy),33.1,0,2.5,n/a,0 (detailed router; 93 nets routed again),13143,58236 die,71.6,signal wires on M1 to M3 within 1 um of the new cells routed again too; hold at the endpoint -2.0 to +20.8 ps; 9 minutes at four threads; GDS and sign-off not run
@@ -66,6 +66,11 @@ trona_dpd_eco_4a,2026-12-24,uncommitted (database of trona_dpd_route_8),trona_dp
 trona_dpd_cts_3,2026-12-24,uncommitted before c595c2c (placement of trona_dpd_route_11),trona_dpd,4_1_cts (copy; stopped),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,first port_rounds judged its entry state without the new groups (14.0 ps: their registers had no clock yet) and undid every group (71.9 ps); entry worst now measured before grouping (c595c2c). Two such tree stages side by side at 8 threads gave the same rounds and an identical database
 trona_dpd_cts_4,2026-12-24,c595c2c (placement of trona_dpd_route_11),trona_dpd,4_1_cts (copy),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,port taps: 42 groups; round 5 of 8 kept at 18.3 ps (18.2 rebuilt); two runs side by side gave byte-identical 4_1_cts.odb
 trona_dpd_grt_2,2026-12-24,c595c2c (tree database of trona_dpd_cts_4),trona_dpd,5_1_grt (failed),n/a,n/a,n/a,n/a,n/a,n/a,58236 die,n/a,port pass 1 (26 groups over 15 ps; worst 80.6 ps) stopped on dbNet_create NULL: trunk names counted from 1 again and met those that the tree stage had kept; fixed in 0e7d7ac. The first start of make_signoff_3 at c595c2c was stopped during the partition build
-trona_dpd_route_12,2026-12-24,0e7d7ac (copy; global-route hook in an error wrapper; placement of trona_dpd_route_11),trona_dpd,6_final,30.8,0,6.7,0,0,8694 synthesized,58236 die,not measured,port taps measured as sets: tree stage 18.2 ps; global route 26.7 then 14.7 ps; 4386 hold buffers; run record trona_dpd_route_12
-trona_dpd_signoff_12,2026-12-24,0e7d7ac (copy; database of trona_dpd_route_12),trona_dpd,signoff,30.8,0,6.7,0,0,8694 synthesized,58236 die,not measured,every check passed; clocks and record failed only on pending rows with nothing under them (removed in 0684035); port skew 40.4 ps at FF on a gated port register; IR 1.75%; lock not applicable in the copy
+trona_dpd_route_12,2026-12-24,0e7d7ac (copy; global-route hook in an error wrapper; placement of trona_dpd_route_11),trona_dpd,6_final,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,port taps measured as sets: tree stage 18.2 ps; global route 26.7 then 14.7 ps; 4386 hold buffers; run record trona_dpd_route_12
+trona_dpd_signoff_12,2026-12-24,0e7d7ac (copy; database of trona_dpd_route_12),trona_dpd,signoff,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,every check passed; clocks and record failed only on pending rows with nothing under them (removed in 0684035); port skew 40.4 ps at FF on a gated port register; IR 1.75%; lock not applicable in the copy
 trona_dpd_flat_8,2026-12-24,0e7d7ac (copy; databases of trona_dpd_route_12 and dpd_phase_route_5),both,flat timing,30.8,0,4.9,n/a,n/a,n/a,n/a,n/a,FLAT PASS in 412 s; boundary hold +14.2 ps at worst (u_phase0 in at FF)
+dpd_phase_route_6,2026-12-24,0e7d7ac (make signoff from a clean checkout; make_signoff_3),dpd_phase,6_final,see signoff_10,0,see signoff_10,0 (global route),0 (detailed router),22647,4727,53.33,views byte-identical to dpd_phase_route_5
+dpd_phase_signoff_10,2026-12-24,0e7d7ac,dpd_phase,signoff,65.2,0,6.7,0,0 judged,24207 synthesized,9070 die,53.33,SIGNOFF PASS: 28 passed (lock not applicable in the clone)
+trona_dpd_route_13,2026-12-24,0e7d7ac (make signoff from a clean checkout; make_signoff_3),trona_dpd,6_final,see signoff_13,0,see signoff_13,0 (global route),0 (detailed router),14667,58236 die,71.8,same final DEF and netlist as trona_dpd_route_12; 4386 hold buffers
+trona_dpd_signoff_13,2026-12-24,0e7d7ac (clone fast-forwarded to 0684035 before the top's sign-off; no stage input changed),trona_dpd,signoff,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 29 passed with signoff/pending empty; port skew 40.4 ps at FF; IR 1.75%
+trona_dpd_flat_9,2026-12-24,0e7d7ac,trona_dpd + 4 x dpd_phase,flat timing,30.8,0,4.9,n/a,n/a,n/a,58236,n/a,FLAT PASS in 401 s; boundary setup +86.3 ps and hold +14.2 ps at worst

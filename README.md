@@ -11,22 +11,21 @@ registers and one at-speed MBIST controller for all 27 SRAM macros. The design i
 
 ![trona_dpd final layout](doc/images/trona_dpd_final.png)
 
-The top's final layout (run `trona_dpd_route_11` at 6f914bc): the four partitions (red) in a
-2 x 2 block flush with the east edge, the spine between their pin edges with the top's own
-cells and the thermal keep-out (black), the capture and staging macros (green) in the west
-region, and the clock wires.
+The top's final layout (run `trona_dpd_route_13` of `make_signoff_3`): the four partitions
+(red) in a 2 x 2 block flush with the east edge, the spine between their pin edges with the
+top's own cells and the thermal keep-out (black), the capture and staging macros (green) in
+the west region, and the clock wires.
 
-**Version 1.1 (tag `v1.1`) is signed off on its released databases.** `signoff run --release`
-passed for `dpd_phase` (`dpd_phase_release_9`, 29 checks, 139.968 x 64.8 um, 53.33%) and for
-`trona_dpd` (`trona_dpd_release_11`, 341.28 x 170.64 um), built at commit 6f914bc, and flat
-timing passed on them (`trona_dpd_flat_6`). Our own scripts pass on them: final checks at both
-levels, scan shift through all 36 chains, four-state reset and MBIST (27 macros, 3,232
-cycles). `make handoff` gave HANDOFF PASS. The closing `make signoff` from a clean checkout of
-the same commit (run record `make_signoff_2`, 7,137 s) did not pass at the top: its clock tree
-and port tap choice, which do not repeat from run to run, left port skew 1.3 ps over 43.4 ps,
-setup 28.5 ps from the recorded figure and flat hold 0.6 ps short at FF. Those three stand in
-`signoff/pending`. Release notes are in `doc/release.rst`. Figures rest on the typical-only
-Liberty of the SRAM macros.
+**One `make signoff` from a clean checkout passes at both levels.** The closing run
+`make_signoff_3` built commit 0e7d7ac from an empty `build/` at 8 threads in 7,180 s, and
+gave SIGNOFF PASS for `dpd_phase` (`dpd_phase_signoff_10`, 139.968 x 64.8 um, 53.33%) and
+for `trona_dpd` (`trona_dpd_signoff_13`, 341.28 x 170.64 um) with `signoff/pending` empty,
+FLAT PASS (`trona_dpd_flat_9`), and our own scripts passed: final checks at both levels, scan
+shift through all 36 chains, four-state reset and MBIST (27 macros, 3,232 cycles). The
+commits after 0e7d7ac change no stage input. The top's flow now repeats exactly at a fixed
+thread count: the clean run's top is the same layout, DEF for DEF, as `trona_dpd_route_12`,
+built separately from the same commit. Release notes are in `doc/release.rst`. Figures rest
+on the typical-only Liberty of the SRAM macros.
 
 The RTL is frozen at commit e085426 (*Trona-DPD specification*, section *RTL freeze*); after
 it an RTL change needs a reason from a report, a review or a failing test.
@@ -38,22 +37,22 @@ it an RTL change needs a reason from a report, a review or a failing test.
 | Throughput | 4,000 samples per 1,000 cycles | 4,000 | bench `+test=workload`, sign-off bench check, 2d7df15 | met on RTL |
 | Latency | at most 16 cycles, constant | 13 | same | met on RTL |
 | Commit into all 24 tables | at most 256 cycles | 216 (from the APB select of the write, an upper bound) | same | met on RTL |
-| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists of both levels, from the rise of `test_mbist` to the interrupt, with the per-macro status read over APB (`make top-mbist-gatesim`); 3,242 by the bench's own count on RTL | `trona_dpd_route_11` and `trona_dpd_route_10` with `dpd_phase_route_5`, 6f914bc | met |
-| Setup at SS, 868 ps, partition | WNS >= 0 | +65.2 ps | `dpd_phase_release_9`, 6f914bc | met, signed off |
-| Hold at FF, partition | WNS >= 0 | +6.7 ps | `dpd_phase_release_9` | met, signed off |
-| Setup and hold, top | WNS >= 0 | setup +42.8 ps (SS), hold +9.3 ps (FF); the closing rebuild +14.3 and +8.5 ps | `trona_dpd_signoff_11` and `trona_dpd_release_11`; `trona_dpd_signoff_10`, 6f914bc | met, signed off |
-| Port skew, top | 43.4 ps (5% of the period) | 32.5 ps (SS), 36.2 ps (TT), 37.6 ps (FF); 44.7 ps (SS) in the closing rebuild | `trona_dpd_signoff_11`; `trona_dpd_signoff_10` | met on the released top, missed by 1.3 ps in the rebuild (`signoff/pending`) |
-| Clock slew, top | 60 ps at TT | 33.9 ps | `trona_dpd_signoff_11` | met |
-| Flat timing across both levels | closes in every mode at SS and FF | setup +42.8 ps, hold +0.8 ps; boundary setup +108.9 ps and hold +7.3 ps at worst; the rebuild missed hold by 0.6 ps into `u_phase0` | `trona_dpd_flat_6`; `trona_dpd_flat_7` | FLAT PASS on the released databases |
-| Static IR drop | 1% partition, 2% top | 0.59% partition; 1.75% at the top, fed by 16 um pads on a 50 um pitch | `dpd_phase_release_9`, `trona_dpd_ir_11` | met at both levels |
-| DRC, LVS | clean | clean at both levels in sign-off; 0 routing violations | `dpd_phase_release_9`, `trona_dpd_release_11` | met |
+| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists of both levels, from the rise of `test_mbist` to the interrupt, with the per-macro status read over APB (`make top-mbist-gatesim`); 3,242 by the bench's own count on RTL | `make_signoff_3` (`trona_dpd_route_13`, `dpd_phase_route_6`), 0e7d7ac | met |
+| Setup at SS, 868 ps, partition | WNS >= 0 | +65.2 ps | `dpd_phase_signoff_10`, 0e7d7ac | met, signed off |
+| Hold at FF, partition | WNS >= 0 | +6.7 ps | `dpd_phase_signoff_10` | met, signed off |
+| Setup and hold, top | WNS >= 0 | setup +30.8 ps (SS, `u_core_regs.addr[0]` to `response_rdata[14]`), hold +6.7 ps (FF, an MBIST compare register) | `trona_dpd_signoff_13`, 0e7d7ac | met, signed off |
+| Port skew, top | 43.4 ps (5% of the period) | 35.4 ps (SS), 39.2 ps (TT), 40.4 ps (FF), all on `u_capture.ram_wdata[34]`, a port register behind a clock gate | `trona_dpd_signoff_13` | met, 3.0 ps inside the limit |
+| Clock slew, top | 60 ps at TT | 33.3 ps | `trona_dpd_signoff_13` | met |
+| Flat timing across both levels | closes in every mode at SS and FF | setup +30.8 ps, hold +4.9 ps; boundary setup +86.3 ps and hold +14.2 ps at worst | `trona_dpd_flat_9` | FLAT PASS |
+| Static IR drop | 1% partition, 2% top | 0.59% partition; 1.75% at the top, fed by 16 um pads on a 50 um pitch | `dpd_phase_signoff_10`, `trona_dpd_signoff_13` | met at both levels |
+| DRC, LVS | clean | clean at both levels in sign-off; 0 routing violations | `dpd_phase_signoff_10`, `trona_dpd_signoff_13` | met |
 | Power | reported | 49.8 mW a partition; 221.7 mW for the block | same runs | reported |
-| Partition cells | 24,000 planned | 24,207 synthesized, 22,647 on the final database | `dpd_phase_route_5` | near the plan |
-| Top's own cells | 8,700 planned | 8,694 synthesized, 14,703 on the final database (4,420 hold buffers) | `trona_dpd_route_11` | as planned |
-| All cells | 104,700 planned | 88,878 on all levels in sign-off | `trona_dpd_signoff_10` | below the plan; no logic is added to reach a size |
+| Partition cells | 24,000 planned | 24,207 synthesized, 22,647 on the final database | `dpd_phase_route_6` | near the plan |
+| Top's own cells | 8,700 planned | 8,694 synthesized, 14,667 on the final database (4,386 hold buffers) | `trona_dpd_route_13` | as planned |
+| All cells | 104,700 planned | 88,878 on all levels in sign-off | `trona_dpd_signoff_13` | below the plan; no logic is added to reach a size |
 | SRAM macros | 27 | 24 `fakeregfile_64x64`, 1 `fakeram_256x64`, 2 `fakeram_256x128` | RTL | met |
-| Partition utilization | 53% on the final database | 53.33% (139.968 x 64.8 um, 9,069.9 um2 die; top 58,236 um2) | `dpd_phase_route_5`, `make phase-final-checks` | met, both die-area goals met |
-| SLVT share | at most 28% | 0.9% partition, 9.5% top | `make phase-final-checks`, `top-final-checks` | met |
+| Partition utilization | 53% on the final database | 53.33% (139.968 x 64.8 um, 9,069.9 um2 die; top 58,236 um2) | `dpd_phase_route_6`, `make phase-final-checks` | met, both die-area goals met |
+| SLVT share | at most 28% | 0.9% partition, 9.6% top | `make phase-final-checks`, `top-final-checks` in `make_signoff_3` | met |
 | Scan chains | at most 600 flops, within 10%, at most 40 at the top | 7 x 244 to 245 per partition, 8 x 234 at the top, 36 chains, 4.7% apart; every chain shifts at its stitched length in simulation | `make phase-gatesim`, `top-gatesim` | met |
 | Read data to first flop | at most 8 gates | 3 in the partition, 6 at the top | `make phase-final-checks`, `top-final-checks` | met |
 | Reset to known outputs | no control output unknown after reset (Icarus) | none unknown on RTL and on the netlists | `make rtl-reset-x`, `phase-gatesim`, `top-gatesim` | met |
@@ -113,7 +112,10 @@ collects the GDS, netlists, abstracts and per-corner Liberty views of both level
 its own and not part of `make signoff`: it buffers hold misses and routes again only the nets
 that change, but the nets it holds come back with wires that the router rebuilt without their
 patches (13,533 routing violations in `trona_dpd_signoff_9`). Every stage reruns when the hash
-of its inputs changes, and runs repeat exactly at a fixed thread count.
+of its inputs changes, and runs repeat exactly at a fixed thread count (`make_signoff_3` and
+`trona_dpd_route_12` wrote the same top DEF). `make top-clock-arrival` reads the partitions'
+clock arrival against the top's registers, and `make top-hold-shift` the hold shift from
+global route to extraction, on the final database.
 
 The flat timing script reads a run-time copy of the kit's sequential Liberty in which the clock
 gate's output arcs lose their conditions, because the installed OpenSTA drops the gate's clock
@@ -122,15 +124,20 @@ The copy stays in the build folder.
 
 ## Open items
 
-The open items are the rows of `signoff/pending`, each from the closing rebuild
-`make_signoff_2` and each within a few ps of its limit: port skew 44.7 ps against 43.4 ps, the
-setup figure 28.5 ps from the recorded one, and flat hold 0.6 ps short at FF. The released
-databases pass all three. Further weaknesses:
+`signoff/pending` is empty. Weaknesses that stand:
 
-- The clock tree and the global-route port tap choice do not repeat from run to run, so a
-  rebuild of the same commit can land on either side of the port skew limit. The second pass
-  of port taps keeps its result even when it ends worse than the first (-25.9 to -53.8 ps at
-  global route in `make_signoff_2`).
+- Port skew is 3.0 ps inside its limit at FF. The worst port register,
+  `u_capture.ram_wdata[34]`, is one of three behind a clock gate, which the flow leaves on
+  their gated branch; the flow moves the other 266 port registers (run record
+  `trona_dpd_route_12`).
+- The port tap search is coarse: moving one group's trunk can move the worst port register by
+  20 to 40 ps on the global routes, since trunks share the two gaps beside the keep-out. The
+  flow keeps the best set of taps that it measured.
+- Two partitions trail the top's registers at SS by more than the 12 ps that the global-route
+  stage aims for (+19.5 and +14.4 ps after extraction; *Trona-DPD budgets*, section *Clock
+  arrival at the partitions*).
+- The global-route and routing stages' database files differ in their bytes between two runs
+  that wrote the same guides, hold table, SDC and final DEF; what differs was not looked into.
 - The ECO on the routed top (`make top-eco`) is not part of `make signoff`; the nets that it
   holds come back with rebuilt wires (run record `trona_dpd_route_9`).
 - The memory models' `+mbist_fault` option crashes Icarus 13; the gate-level MBIST cases force
