@@ -142,13 +142,13 @@ of this page. The testbench runs are part of the sign-off's bench check.
        run fails if a partition has no load.
      - the top's ``ir`` check, which failed at 5.8% on a sparse grid in trona_dpd_signoff_1,
        passed first in trona_dpd_signoff_2 (1.71%, each partition at 49.9 mW) and last in
-       trona_dpd_ir_11 (1.75%)
+       trona_dpd_signoff_13 (1.75%)
 
 .. |run_apb| replace:: ``+test=apb``
 .. |run_mbist| replace:: ``+test=mbist_abort``
 .. |run_reset_core| replace:: ``+test=resets``
 .. |run_commit| replace:: ``+test=commit``
 .. |run_capture| replace:: ``+test=capture``
-.. |top_signoff| replace:: trona_dpd_release_11
-.. |top_route| replace:: trona_dpd_route_11
-.. |phase_route| replace:: dpd_phase_route_5
+.. |top_signoff| replace:: trona_dpd_signoff_13
+.. |top_route| replace:: trona_dpd_route_13
+.. |phase_route| replace:: dpd_phase_route_6

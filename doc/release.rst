@@ -1,10 +1,76 @@
 Trona-DPD releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is the same design as 1.1, built and signed off from a clean checkout by one
+``make signoff`` (run record make_signoff_3): a 341.28 x 170.64 um top, a 139.968 x 64.8 um
+partition placed four times, and 36 scan chains. The databases are built at commit 0e7d7ac;
+the commits after it up to the tag change no stage input. The hand-off views come from
+dpd_phase_route_6 and trona_dpd_route_13.
+
+=================== ======================= ===============================================
+Level               Run                     Result
+=================== ======================= ===============================================
+``dpd_phase``       dpd_phase_signoff_10    SIGNOFF PASS in ``make signoff``, 28 checks;
+                                            setup +65.2 ps (SS), hold +6.7 ps (FF), 53.33%
+                                            utilization, 9,069.9 um2 die, 49.8 mW
+                    dpd_phase_release_10    @PHASE_RELEASE@
+``trona_dpd``       trona_dpd_signoff_13    SIGNOFF PASS in ``make signoff``, 29 checks,
+                                            ``signoff/pending`` empty; setup +30.8 ps (SS),
+                                            hold +6.7 ps (FF), port skew 40.4 ps at worst,
+                                            IR 1.75%, 58,236 um2 die, 221.7 mW
+                    trona_dpd_release_13    @TOP_RELEASE@
+Flat timing         trona_dpd_flat_9        FLAT PASS: setup +30.8 ps, hold +4.9 ps;
+                                            boundary hold +14.2 ps at worst
+Own scripts         make_signoff_3          final checks, scan shift through 36 chains,
+                                            four-state reset and MBIST (3,232 cycles) pass
+Hand-off            make handoff            @HANDOFF@
+=================== ======================= ===============================================
+
+What changed since 1.1:
+
+- The top's flow repeats exactly at a fixed thread count. The port registers were ordered by
+  the text of their handles, an address that differs from run to run, so the port groups and
+  everything after them came out differently in each run. They are now ordered by name, and
+  the clean build's top has the same final DEF as a separate build of the same commit
+  (trona_dpd_route_12).
+- Port taps are kept as measured sets. A round moves only the groups without a tap or with a
+  register over the limit, and the measured round with the best worst register is rebuilt.
+  The pass that ended 53.8 ps off in make_signoff_2 can no longer end worse than it began.
+- ``make top-hold-shift`` reads the extracted final database instead of the ECO's, and ``make
+  top-clock-arrival`` gives the partitions' clock arrival against the top's registers.
+
+The design, its constraints and the partition are those of 1.1. The top's port clock trunks
+and hold buffers differ, and with them its figures: setup +30.8 ps against +42.8 ps in 1.1,
+port skew 40.4 ps against 37.6 ps.
+
+Open in 1.2
+~~~~~~~~~~~
+
+``signoff/pending`` is empty. Port skew is 3.0 ps inside its limit, set by a port register
+behind a clock gate that the flow does not move. The ECO on the routed database is not part
+of ``make signoff``. The README lists the rest.
+
+Rebuilding 1.2
+~~~~~~~~~~~~~~
+
+From a clean checkout, with the tools of the README installed:
+
+.. code-block:: text
+
+   make signoff PHASE_NUM_CORES=8 TOP_NUM_CORES=8
+   make handoff
+
+``make signoff`` took 7,180 s on 8 threads. Every stage reruns when the hash of its inputs
+changes, and both levels repeat exactly at a fixed thread count.
+
 Release 1.1
 -----------
 
-Release 1.1 is the four-phase predistortion actuator ``trona_dpd`` of one transmit channel, with
+Release 1.1 (tag ``v1.1``) is the four-phase predistortion actuator ``trona_dpd`` of one
+transmit channel, with
 its partition ``dpd_phase`` placed four times, in ASAP7 at 1.152 GHz: a 341.28 x 170.64 um top,
 a 139.968 x 64.8 um partition and 36 scan chains. It is built from commit 6f914bc, and its
 hand-off views come from the partition of dpd_phase_route_5 (the same database as
@@ -48,8 +114,8 @@ failed on port skew (44.7 ps against 43.4 ps) and on the record band (setup +14.
 ``signoff/pending``. The top's release run read an empty pending list. The ECO on the routed
 database is not part of ``make signoff``.
 
-Rebuilding
-~~~~~~~~~~
+Rebuilding 1.1
+~~~~~~~~~~~~~~
 
 From a clean checkout, with the tools of the README installed:
 
