@@ -48,7 +48,7 @@ final database, the slow-corner SPEF, clocks propagated) and written out with ``
 reference is then replaced by a number: the register's late clock arrival is added to a ``-max``
 delay and its early arrival to a ``-min`` delay, and both are subtracted for an output delay. For
 example, the top's ``in_data[5]`` has 347 ps outside the block, and with the reference register's
-late arrival of 521.5 ps it becomes ``set_input_delay 868.4550 -max`` (run trona_dpd_route_10). The numbers hold at SS
+late arrival of 500.8 ps it becomes ``set_input_delay 847.8225 -max`` (run trona_dpd_route_13). The numbers hold at SS
 only. At the fast corner the tree is quicker, so the fast-corner budgets must be taken from
 sign-off or resolved again.
 
@@ -70,8 +70,8 @@ Shift-mode timing therefore needs the kit's SEQ Liberty with the conditions remo
 Each written SDC is then read alone in a fresh OpenSTA session, with the handed-off netlist,
 SPEF and Liberty, and must load without a warning. Its worst setup and hold slack, and the worst
 setup and hold slack from every data input and to every output, must be within 0.5 ps of those
-given by the source constraints. On the released databases of runs dpd_phase_route_5 and
-trona_dpd_route_11 the results were:
+given by the source constraints. On the databases of make_signoff_3 (runs dpd_phase_route_6
+and trona_dpd_route_13) the results were:
 
 ============ ====== ============= ============== ============ ============= ======= ==========
 Level        Mode   Setup source  Setup written  Hold source  Hold written  Ports   Largest
@@ -80,9 +80,9 @@ Level        Mode   Setup source  Setup written  Hold source  Hold written  Port
 dpd_phase    func   65.19         65.19          17.01        17.01         379     0.01
 dpd_phase    shift  9197.19       9197.19        17.01        17.01         379     0.01
 dpd_phase    mbist  65.19         65.19          17.01        17.01         379     0.01
-trona_dpd    func   42.77         42.77          20.74        20.74         419     0.01
-trona_dpd    shift  4882.07       4882.07        20.74        20.74         419     0.00
-trona_dpd    mbist  42.77         42.77          20.74        20.74         419     0.01
+trona_dpd    func   30.81         30.81          37.42        37.42         419     0.01
+trona_dpd    shift  4881.86       4881.86        37.42        37.42         419     0.01
+trona_dpd    mbist  30.81         30.81          37.42        37.42         419     0.01
 ============ ====== ============= ============== ============ ============= ======= ==========
 
 These are slow-corner figures only. The fast corner is not part of this comparison.

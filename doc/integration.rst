@@ -104,10 +104,10 @@ sustained workload run:
 ======================== ========= ================== =====================
 Figure                   Limit     Measured           Run
 ======================== ========= ================== =====================
-IR drop, partition       1%        0.59%              dpd_phase_signoff_9
-IR drop, top             2%        1.75%              trona_dpd_ir_11
-Power, one partition               49.8 mW            dpd_phase_signoff_9
-Power, whole block                 221.6 mW           trona_dpd_signoff_10
+IR drop, partition       1%        0.59%              dpd_phase_signoff_10
+IR drop, top             2%        1.75%              trona_dpd_signoff_13
+Power, one partition               49.8 mW            dpd_phase_signoff_10
+Power, whole block                 221.7 mW           trona_dpd_signoff_13
 ======================== ========= ================== =====================
 
 The top's IR run loads each partition with its own measured power, which covers its cells,
@@ -133,14 +133,15 @@ clocked together.
 Corner       Mean register arrival, views  Mean register arrival, sign-off
              (no driver on ``clk``)        (``BUFx4_ASAP7_75t_R`` on ``clk``)
 ============ ============================= ==================================
-SS           470.8 ps                      486.7 ps
-TT           364.5 ps                      374.4 ps
-FF           304.6 ps                      311.6 ps
+SS           454.7 ps                      469.8 ps
+TT           352.9 ps                      362.5 ps
+FF           296.0 ps                      302.7 ps
 ============ ============================= ==================================
 
 The first column is what the Liberty views and ``views/trona_dpd_CORNER_latency.txt`` carry.
-These are figures of the released top, run trona_dpd_route_11, as ``make handoff`` wrote them.
-The second column is the top's sign-off view, from the report of run trona_dpd_signoff_11. The clock to each partition is described in *Trona-DPD budgets*, section
+These are figures of the top of make_signoff_3, run trona_dpd_route_13, as ``make handoff``
+wrote them. The second column is the top's sign-off view, from the report of run
+trona_dpd_signoff_13. The clock to each partition is described in *Trona-DPD budgets*, section
 *Clock arrival at the partitions*.
 
 Resets

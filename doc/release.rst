@@ -16,17 +16,21 @@ Level               Run                     Result
 ``dpd_phase``       dpd_phase_signoff_10    SIGNOFF PASS in ``make signoff``, 28 checks;
                                             setup +65.2 ps (SS), hold +6.7 ps (FF), 53.33%
                                             utilization, 9,069.9 um2 die, 49.8 mW
-                    dpd_phase_release_10    @PHASE_RELEASE@
+``dpd_phase``       dpd_phase_release_10    SIGNOFF PASS with ``--release``, 29 checks,
+                                            lock compared
 ``trona_dpd``       trona_dpd_signoff_13    SIGNOFF PASS in ``make signoff``, 29 checks,
                                             ``signoff/pending`` empty; setup +30.8 ps (SS),
                                             hold +6.7 ps (FF), port skew 40.4 ps at worst,
                                             IR 1.75%, 58,236 um2 die, 221.7 mW
-                    trona_dpd_release_13    @TOP_RELEASE@
+``trona_dpd``       trona_dpd_release_13    SIGNOFF PASS with ``--release``, 30 checks,
+                                            lock compared, against the figures recorded
+                                            from the same databases
 Flat timing         trona_dpd_flat_9        FLAT PASS: setup +30.8 ps, hold +4.9 ps;
                                             boundary hold +14.2 ps at worst
 Own scripts         make_signoff_3          final checks, scan shift through 36 chains,
                                             four-state reset and MBIST (3,232 cycles) pass
-Hand-off            make handoff            @HANDOFF@
+Hand-off            make handoff            HANDOFF PASS, 28 files, 218 s; each mode's SDC
+                                            within 0.01 ps of its source
 =================== ======================= ===============================================
 
 What changed since 1.1:

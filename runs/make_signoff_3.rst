@@ -70,7 +70,13 @@ Afterwards
 ----------
 
 From the project's root, with ``build/`` pointed at this run's build folder:
-``signoff run --record`` wrote the top's figures to ``runs/signoff.csv`` (trona_dpd_record_13),
-and ``signoff run --release`` ran at both levels with the lock compared (dpd_phase_release_10,
-trona_dpd_release_13). ``make top-clock-arrival`` and ``make top-hold-shift`` gave the figures
-in *Trona-DPD budgets* and in run record trona_dpd_route_12 again.
+
+- ``signoff run --record`` wrote the top's figures to ``runs/signoff.csv``
+  (trona_dpd_record_13, committed in ccf913c): setup +30.8 ps against +42.8 ps before, hold
+  +6.7 ps against +9.3 ps.
+- ``signoff run --release`` passed at both levels with the lock compared: dpd_phase_release_10
+  (29 checks) and trona_dpd_release_13 (30 checks, record equal to trona_dpd_record_13).
+- ``make handoff``: HANDOFF PASS, 28 files in 218 s, each mode's SDC within 0.01 ps of its
+  source.
+- ``make top-clock-arrival`` and ``make top-hold-shift`` gave the figures in *Trona-DPD
+  budgets* and in run record trona_dpd_route_12 again.

@@ -74,3 +74,6 @@ dpd_phase_signoff_10,2026-12-24,0e7d7ac,dpd_phase,signoff,65.2,0,6.7,0,0 judged,
 trona_dpd_route_13,2026-12-24,0e7d7ac (make signoff from a clean checkout; make_signoff_3),trona_dpd,6_final,see signoff_13,0,see signoff_13,0 (global route),0 (detailed router),14667,58236 die,71.8,same final DEF and netlist as trona_dpd_route_12; 4386 hold buffers
 trona_dpd_signoff_13,2026-12-24,0e7d7ac (clone fast-forwarded to 0684035 before the top's sign-off; no stage input changed),trona_dpd,signoff,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 29 passed with signoff/pending empty; port skew 40.4 ps at FF; IR 1.75%
 trona_dpd_flat_9,2026-12-24,0e7d7ac,trona_dpd + 4 x dpd_phase,flat timing,30.8,0,4.9,n/a,n/a,n/a,58236,n/a,FLAT PASS in 401 s; boundary setup +86.3 ps and hold +14.2 ps at worst
+trona_dpd_record_13,2026-12-24,f9547e5 (databases of make_signoff_3; the record committed in ccf913c),trona_dpd,signoff --record,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 29 passed; 17 figures written to runs/signoff.csv (setup 42.8 -> 30.8 ps; hold 9.3 -> 6.7 ps)
+dpd_phase_release_10,2026-12-24,f9547e5 (database of dpd_phase_route_6),dpd_phase,signoff --release,65.2,0,6.7,0,0 judged,24207 synthesized,9070 die,53.33,SIGNOFF PASS: 29 passed with the lock compared
+trona_dpd_release_13,2026-12-24,ccf913c (database of trona_dpd_route_13),trona_dpd,signoff --release,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed with the lock compared and signoff/pending empty; record equal to trona_dpd_record_13

@@ -24,7 +24,10 @@ FLAT PASS (`trona_dpd_flat_9`), and our own scripts passed: final checks at both
 shift through all 36 chains, four-state reset and MBIST (27 macros, 3,232 cycles). The
 commits after 0e7d7ac change no stage input. The top's flow now repeats exactly at a fixed
 thread count: the clean run's top is the same layout, DEF for DEF, as `trona_dpd_route_12`,
-built separately from the same commit. Release notes are in `doc/release.rst`. Figures rest
+built separately from the same commit. `signoff run --release` then passed on the same
+databases with the specification's lock compared (`dpd_phase_release_10`, 29 checks;
+`trona_dpd_release_13`, 30 checks), `make handoff` gave HANDOFF PASS, and these databases are
+release 1.2 (tag `v1.2`). Release notes are in `doc/release.rst`. Figures rest
 on the typical-only Liberty of the SRAM macros.
 
 The RTL is frozen at commit e085426 (*Trona-DPD specification*, section *RTL freeze*); after
