@@ -94,7 +94,7 @@ the partition through placement with our floorplan, scan and placed checks, the 
 our checks (floorplan, placed, final, gate-level and MBIST), the partition's placed views, the top's
 synthesis and floorplan with its checks, and `signoff run --early` at both levels. Its last
 line counts the steps that passed and failed. A run from a clean clone with an empty HOME
-passed 19 of 19 steps on 8d7d999 in 1,156 s.
+passed 19 of 19 steps on ccf913c in 1,332 s, beside a sign-off run on 8 threads.
 
 The whole build and sign-off is:
 
