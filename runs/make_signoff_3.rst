@@ -64,7 +64,8 @@ with the released build of 1.1:
 - the global-route stage printed the same rounds and wrote the same guides, hold table and SDC
   as trona_dpd_route_12, and the final DEF and netlist are the same files. The global-route and
   routing database files and the SPEF differ in their bytes; the SPEF's header carries the
-  date, and the databases were not looked into.
+  date, and a DEF written from either global-route database is the same file. What else
+  differs in the databases was not looked into.
 
 Afterwards
 ----------

@@ -29,7 +29,7 @@ Two tree stages from the same placement, side by side at 8 threads, wrote byte-i
 ``4_1_cts.odb`` (trona_dpd_cts_4), and the tree stage of the clean build make_signoff_3 wrote
 the same file again. The global-route stage of make_signoff_3 printed the same rounds and
 wrote the same guides, hold table and SDC as this run; its database file differs in its bytes,
-and what in it differs was not looked into.
+but a DEF written from either database is the same file.
 
 Tree and global route
 ---------------------

@@ -140,7 +140,8 @@ The copy stays in the build folder.
   stage aims for (+19.5 and +14.4 ps after extraction; *Trona-DPD budgets*, section *Clock
   arrival at the partitions*).
 - The global-route and routing stages' database files differ in their bytes between two runs
-  that wrote the same guides, hold table, SDC and final DEF; what differs was not looked into.
+  that wrote the same guides, hold table, SDC and final DEF. A DEF written from either
+  global-route database is the same file; what else differs was not looked into.
 - The ECO on the routed top (`make top-eco`) is not part of `make signoff`; the nets that it
   holds come back with rebuilt wires (run record `trona_dpd_route_9`).
 - The memory models' `+mbist_fault` option crashes Icarus 13; the gate-level MBIST cases force
