@@ -102,6 +102,12 @@ Not done here
 -------------
 
 - The three port registers behind clock gates are not balanced by the flow. The worst of them
-  sets the port skew, 3.0 ps inside the limit at FF.
+  sets the port skew, 3.0 ps inside the limit at FF. Read on the final database of
+  make_signoff_3 (trona_dpd_route_13) in one session a corner, against the mean register
+  arrival: ``u_capture.ram_wdata[34]`` -35.4 ps (SS) and -40.4 ps (FF) and
+  ``u_capture.ram_wdata[32]`` -34.1 and -39.1 ps, both on leaves of the clock gate
+  ``u_capture.u_west_gate``, and ``u_commit.mid_data[33]`` -10.4 and -23.4 ps on a leaf of
+  ``u_commit.mid_clk``. The gated branches run early, so a delay ahead of those two gates'
+  trees, or their leaves, would bring them towards the mean without dropping the gating.
 - Sign-off ran in the copy without the specification's lock beside it, so the lock check was
   not applicable.

@@ -131,8 +131,8 @@ The copy stays in the build folder.
 
 - Port skew is 3.0 ps inside its limit at FF. The worst port register,
   `u_capture.ram_wdata[34]`, is one of three behind a clock gate, which the flow leaves on
-  their gated branch; the flow moves the other 266 port registers (run record
-  `trona_dpd_route_12`).
+  their gated branch; the flow moves the other 266 port registers. The two behind
+  `u_capture.u_west_gate` run 34 to 40 ps early (run record `trona_dpd_route_12`).
 - The port tap search is coarse: moving one group's trunk can move the worst port register by
   20 to 40 ps on the global routes, since trunks share the two gaps beside the keep-out. The
   flow keeps the best set of taps that it measured.
