@@ -23,7 +23,7 @@ foreach name {HOLD_DB HOLD_SDC HOLD_SPEF} {
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 823 "extracted_hold: one corner a session, not {$::env(CORNERS)}"
 }
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
 # read_liberty.tcl unsets a variable named corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)

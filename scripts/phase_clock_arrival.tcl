@@ -3,7 +3,10 @@
 # Run by ORFS's run target with the top's backend configuration and one corner in CORNERS
 # (make top-clock-arrival), so that the Liberty is the flow's own list for that corner:
 #
-#   ARRIVAL_DB=.../6_final.odb ARRIVAL_PHASE_VIEWS=build/dpd_phase/views  (ARRIVAL_SPEF, ARRIVAL_SDC)
+#   ARRIVAL_DB=.../6_final.odb  (ARRIVAL_SPEF, ARRIVAL_SDC)
+#
+# The partition's latency file comes from PHASE_VIEWS, the folder whose Liberty views the
+# flow's list names, so that both come from one set of views.
 
 set partitions {u_phase0 u_phase1 u_phase2 u_phase3}
 
@@ -27,7 +30,7 @@ proc readable {path what} {
 set db_path [readable [env_value ARRIVAL_DB ""] "database ARRIVAL_DB"]
 set spef_path [readable [env_value ARRIVAL_SPEF [file rootname $db_path].spef] "SPEF"]
 set sdc_path [readable [env_value ARRIVAL_SDC constraints/trona_dpd/func.sdc] "sign-off SDC"]
-set views [env_value ARRIVAL_PHASE_VIEWS [env_value PHASE_VIEWS ""]]
+set views [env_value PHASE_VIEWS ""]
 
 # One corner a session. With both corners in one session the fast corner's mean read 7.8 ps
 # below sign-off's on the same database, and alone it read the same.
@@ -52,10 +55,11 @@ if {[llength $lines] != 1 ||
 suppress_message STA 1212
 suppress_message ORD 2056
 source $::env(SCRIPTS_DIR)/util.tcl
+# read_liberty.tcl unsets a variable named corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner [lindex $corners 0]
-if {[lsearch -glob $::env([string toupper $corner]_LIB_FILES) */dpd_phase_$corner.lib] < 0} {
-  stop "the $corner Liberty list names no partition view"
+if {[lsearch -exact $::env([string toupper $corner]_LIB_FILES) $views/dpd_phase_$corner.lib] < 0} {
+  stop "the $corner Liberty list does not name $views/dpd_phase_$corner.lib"
 }
 
 # Design, sign-off constraints and parasitics
