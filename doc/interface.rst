@@ -252,12 +252,13 @@ domain. Addresses are byte offsets from the block's base.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x5444, [15:8] version 0x01, [7:0] ``TAPS`` (3).
+     - [31:16] 0x5444, [15:8] version 0x02, [7:0] ``TAPS`` (3).
    * - 0x004
      - ``STATUS``
      - RO
      - [0] ``COPY_BUSY``, [1] ``ACTIVE_SET``, [2] ``LOADED_A``, [3] ``LOADED_B``,
-       [4] ``CAPTURE_ARMED``, [5] ``MBIST_BUSY``, [6] ``MBIST_DONE``, [7] ``MBIST_MODE``.
+       [4] ``CAPTURE_ARMED``, [5] ``MBIST_BUSY``, [6] ``MBIST_DONE``, [7] ``MBIST_MODE``,
+       [8] ``CAPTURE_WAIT``.
    * - 0x008
      - ``COMMIT``
      - WO
@@ -274,7 +275,7 @@ domain. Addresses are byte offsets from the block's base.
    * - 0x014
      - ``CAPTURE_CTRL``
      - WO
-     - [0] ``ARM``, [1] ``ABORT``.
+     - [0] ``ARM``, [1] ``ABORT``, [2] ``ON_COMMIT``.
    * - 0x018
      - ``CAPTURE_COUNT``
      - RO
@@ -298,7 +299,7 @@ domain. Addresses are byte offsets from the block's base.
      - RO
      - 2,048 samples. Sample s is lane s[1:0] of captured cycle s[10:2].
 
-Reads of a write-only register return zero. Writes to a read-only register are ignored.
+Release 1.2 reads version 0x01 and has no ``CAPTURE_WAIT`` or ``ON_COMMIT``. Reads of a write-only register return zero. Writes to a read-only register are ignored.
 Neither is an error. Accesses to other addresses end with ``apb_pslverr``.
 
 APB timing and errors
@@ -362,12 +363,32 @@ raises no ``CAPTURE_DONE``. ``ABORT`` clears
 ``ABORT`` while idle have no effect. Stored samples can be read through the window while
 ``CAPTURE_ARMED`` is clear, and samples beyond the count hold older contents.
 
+A capture can also start at a coefficient switch. Writing ``ARM`` with ``ON_COMMIT`` set clears
+``CAPTURE_COUNT`` and sets ``CAPTURE_ARMED`` and ``CAPTURE_WAIT``, but stores nothing yet. The
+first cycle stored is the output of the first valid cycle (``in_valid`` high) that enters the
+tap network after the next switch of ``ACTIVE_SET``, so it is the first ``out_valid`` cycle
+whose four samples were computed with the set that the switch selects. It leaves the block
+ten core cycles after the switch at the earliest, because the latency is constant.
+``CAPTURE_WAIT`` clears when that cycle is stored, and from there the capture runs as above:
+512 cycles, then ``CAPTURE_ARMED`` clears and ``CAPTURE_DONE`` is raised. Cycles that leave the
+block between the switch and that cycle were computed with the old set and are not stored.
+If no valid cycle enters between this switch and a later one, the first cycle stored is the
+first valid one after the later switch.
+
+The switch that the capture waits for is the next one after the ``ARM`` write. If a copy is
+running and has not switched yet, it is that copy's switch, and a ``COMMIT`` ignored while it
+runs changes nothing. A copy that has already switched and is in its guard has no switch left,
+so the capture waits for the next commit. ``ON_COMMIT`` without ``ARM``, or with ``ARM`` while
+armed, has no effect. ``ABORT`` while waiting clears ``CAPTURE_ARMED`` and ``CAPTURE_WAIT``,
+leaves ``CAPTURE_COUNT`` at 0 and raises no interrupt. The capture waits with no time limit,
+and the capture window answers with ``apb_pslverr`` meanwhile, as for any armed capture.
+
 MBIST
 -----
 
 A rising edge of ``test_mbist``, synchronized in the core domain, starts one MBIST run. The
 same edge aborts a copy and its guard (``COPY_BUSY`` clears and ``ACTIVE_SET`` stays),
-clears ``CAPTURE_ARMED`` (the count is kept), clears both loaded bits and all fail bits,
+clears ``CAPTURE_ARMED`` and ``CAPTURE_WAIT`` (the count is kept), clears both loaded bits and all fail bits,
 clears ``MBIST_DONE`` and sets ``MBIST_BUSY``. The run applies March C- to all 24 partition
 tables and to the staging and capture macros at the core clock. When it ends,
 ``MBIST_BUSY`` clears and ``MBIST_DONE`` and its interrupt are raised. It takes at most
@@ -430,8 +451,27 @@ Requests that meet
      - ``apb_pslverr``.
    * - ``ARM`` and a sample cycle in the same core cycle
      - The capture starts with the next valid cycle after the register write.
+   * - ``ARM`` with ``ON_COMMIT`` while a copy runs, before its switch
+     - The capture starts with the output of the first valid cycle after that copy's switch.
+   * - ``ARM`` with ``ON_COMMIT`` executed in the core cycle that ends with the switch
+     - The switch counts: the capture starts with the output of the first valid cycle after it.
+       One core cycle later, the capture waits for the next commit.
+   * - ``ARM`` with ``ON_COMMIT`` during a copy's guard, after its switch
+     - The capture waits for the switch of the next commit.
+   * - ``COMMIT`` ignored while a capture waits on a running copy
+     - No effect on the capture, which starts at the running copy's switch.
+   * - ``test_mbist`` rising while a capture waits, with or without a copy
+     - Copy aborted with no switch, ``CAPTURE_ARMED`` and ``CAPTURE_WAIT`` cleared,
+       ``CAPTURE_COUNT`` stays 0, no ``CAPTURE_DONE``.
+   * - ``ABORT`` while a capture waits
+     - ``CAPTURE_ARMED`` and ``CAPTURE_WAIT`` cleared, ``CAPTURE_COUNT`` stays 0, no interrupt.
+   * - ``rst_n`` while a capture waits
+     - Capture ended, ``CAPTURE_ARMED``, ``CAPTURE_WAIT`` and ``CAPTURE_COUNT`` cleared.
+   * - Capture read while a capture waits
+     - ``apb_pslverr``, as while armed.
    * - ``test_mbist`` rising during a copy, a capture or a guard
-     - Copy and guard aborted, capture disarmed, loaded bits cleared, MBIST runs.
+     - Copy and guard aborted, capture disarmed (``CAPTURE_WAIT`` too), loaded bits cleared,
+       MBIST runs.
    * - ``IRQ_STATUS`` write-1-to-clear and a new event on the same bit in the same cycle
      - The bit stays set.
    * - ``rst_n`` during an APB access

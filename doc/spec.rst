@@ -258,6 +258,15 @@ cycle the capture disarms and raises ``CAPTURE_DONE``. ``ABORT`` ends a capture 
 a stopped stream and keeps the count, so the stored samples can be read. Capture reads go
 through the core domain one sample at a time and get ``apb_pslverr`` while armed.
 
+From release 1.3 the firmware can also arm on commit (``ON_COMMIT``), so that the capture
+starts with the first output computed with the new coefficient set. The switch loads the
+tap register at stage 4 with the first new-set cycle, which reaches the output register at
+stage 13 nine edges later, since the pipeline never stalls. So ``u_capture`` holds its stores
+back from the arm until the switch, and then for those nine edges, with a 4-bit counter
+(``wait_count``). The switch itself is taken at the top as ``set_next`` against
+``active_set`` of ``u_commit``. The change was made as an ECO on the routed top of release
+1.2, described in the integration notes.
+
 APB and the clock crossing
 --------------------------
 
