@@ -282,6 +282,8 @@ final-check-cases:
 PHASE_STITCH_LOG := $(PHASE_WORK)/logs/asap7/dpd_phase/base/3_3_place_gp.log
 TOP_STITCH_LOG = $(TOP_WORK)/logs/asap7/trona_dpd/base/3_3_place_gp.log
 
+TOP_GATESIM_WORK = $(TOP_WORK)/gatesim
+
 .PHONY: phase-gatesim top-gatesim rtl-reset-x gatesim-cases
 phase-gatesim: $(PHASE_STAMPS)/final.done
 	GATESIM_WORK=$(PHASE_WORK)/gatesim tests/gatesim/scan_shift.sh --phase-lengths $(PHASE_STITCH_LOG) \
@@ -289,9 +291,9 @@ phase-gatesim: $(PHASE_STAMPS)/final.done
 	GATESIM_WORK=$(PHASE_WORK)/gatesim tests/gatesim/reset_x.sh $(PHASE_RESULTS)/6_final.odb
 
 top-gatesim: $(TOP_FINAL_DONE)
-	GATESIM_WORK=$(TOP_WORK)/gatesim tests/gatesim/scan_shift.sh --top-lengths $(TOP_STITCH_LOG) \
+	GATESIM_WORK=$(TOP_GATESIM_WORK) tests/gatesim/scan_shift.sh --top-lengths $(TOP_STITCH_LOG) \
 	  --phase-lengths $(PHASE_STITCH_LOG) $(TOP_FINAL_RESULTS)/6_final.odb $(PHASE_RESULTS)/6_final.odb
-	GATESIM_WORK=$(TOP_WORK)/gatesim tests/gatesim/reset_x.sh $(TOP_FINAL_RESULTS)/6_final.odb \
+	GATESIM_WORK=$(TOP_GATESIM_WORK) tests/gatesim/reset_x.sh $(TOP_FINAL_RESULTS)/6_final.odb \
 	  $(PHASE_RESULTS)/6_final.odb
 
 rtl-reset-x:
@@ -304,7 +306,7 @@ gatesim-cases: $(PHASE_STAMPS)/place.done
 # over APB, and its bad cases on the RTL
 .PHONY: top-mbist-gatesim mbist-cases
 top-mbist-gatesim: $(TOP_FINAL_DONE)
-	GATESIM_WORK=$(TOP_WORK)/gatesim tests/gatesim/mbist.sh $(TOP_FINAL_RESULTS)/6_final.odb \
+	GATESIM_WORK=$(TOP_GATESIM_WORK) tests/gatesim/mbist.sh $(TOP_FINAL_RESULTS)/6_final.odb \
 	  $(PHASE_RESULTS)/6_final.odb
 
 mbist-cases:

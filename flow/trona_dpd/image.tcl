@@ -19,6 +19,13 @@ gui::set_display_controls "Blockages/Placement" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 
+# Cells of an ECO, marked where TOP_IMAGE_MARK lists their name patterns
+if {[info exists ::env(TOP_IMAGE_MARK)]} {
+  foreach pattern $::env(TOP_IMAGE_MARK) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+
 gui::fit
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   -resolution 0.4 $::env(TOP_IMAGE)

@@ -50,8 +50,8 @@ TOP_ROUTE_IN := $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_port_clocks.tcl $(TOP_FLOW)
 # Hold repair at global route aims 22 ps over the limit. From global route to extraction the
 # fast-corner hold of 1,880 endpoints moved by -1.1 ps on average, by less than 14.1 ps at 99%
 # of them and by 21.2 ps at the worst, mostly input port registers (make top-hold-shift,
-# trona_dpd_route_9). The ECO on the routed database is not part of make signoff (below), so
-# global route covers the whole measured shift.
+# trona_dpd_route_9). Nothing after global route repairs hold, so its margin covers the whole
+# measured shift.
 TOP_GRT_HOLD_MARGIN := 22
 TOP_FINAL_IN := $(TOP_FLOW)/layer_rc.tcl
 
@@ -102,36 +102,9 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash $(PH
 	$(TOP_BACKEND_ORFS) do-finish do-gds
 	touch $@
 
-# The hand-off layout is the routed database. The ECO below is a stage of its own and not part
-# of make signoff: on the database of trona_dpd_route_9 it left the held nets with wires that
-# the router had rebuilt from their copies, without their patches, and sign-off read 13,533
-# routing violations and 2 wire ends missing from the GDS (trona_dpd_signoff_9).
+# The hand-off layout of release 1.2 is the routed database. ECOs on it follow in eco.mk.
 TOP_FINAL_RESULTS := $(TOP_RESULTS)
 TOP_FINAL_DONE := $(TOP_STAMPS)/final.done
-
-# ECO on the routed database, as the variant eco
-#
-# Hold buffers go in at the endpoints that miss hold on extracted parasitics, and the nets that
-# the router left with violations are routed again.
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/trona_dpd/eco
-# Flat timing read the partition-output hold paths up to 25 ps worse than the top's run on the
-# partition's views (run trona_dpd_route_1), so the ECO repairs to 15 ps.
-TOP_ECO_HOLD_MARGIN := 15
-TOP_ECO_HOLD_SELECT := 5
-TOP_ECO_IN := $(ROOT)/flow/common/eco_hold.tcl $(ROOT)/flow/common/report_corners.tcl
-$(eval $(call hash_rule,$(TOP_STAMPS)/eco.hash,$(call input_hash,$(TOP_ECO_IN),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_SELECT))))
-
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.hash
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/trona_dpd/eco $(TOP_WORK)/reports/asap7/trona_dpd/eco \
-	  $(TOP_WORK)/objects/asap7/trona_dpd/eco
-	$(TOP_BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_HOLD_SELECT=$(TOP_ECO_HOLD_SELECT) \
-	  ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/trona_dpd/base/5_route_drc.rpt
-	$(TOP_BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	touch $@
-
-top-eco: $(TOP_STAMPS)/eco.done
 
 # Fast-corner hold of the closest endpoints at global route against the extracted final
 # database, one corner in the session
@@ -159,7 +132,7 @@ top-power-sources: $(TOP_FINAL_DONE)
 	  open(sys.argv[1], 'w').write(t + open(sys.argv[2]).read())" $(ROOT)/signoff/trona_dpd.toml $(TOP_WORK)/power_sources.toml
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report \
-        top-route-report top-final-report top-image top-final-image top-views handoff top-clean top-eco top-power-sources \
+        top-route-report top-final-report top-image top-final-image top-views handoff top-clean top-power-sources \
         top-hold-shift top-clock-arrival
 
 top-synth: $(TOP_STAMPS)/synth.done
