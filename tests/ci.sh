@@ -26,6 +26,32 @@ step() {
   fi
 }
 
+# A step that runs beside the others, for the long ones that share nothing with them; its
+# result is counted by finish_steps.
+background=()
+step_beside() {
+  local name=$1
+  shift
+  ( step "$name" "$@" > "$out/$name.step" 2>&1 ) &
+  background+=("$name:$!")
+}
+
+finish_steps() {
+  local entry name
+  for entry in "${background[@]}"; do
+    name=${entry%%:*}
+    wait "${entry##*:}"
+    cat "$out/$name.step"
+    if grep -q "^PASS $name " "$out/$name.step"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+  background=()
+}
+
 # verdict of a partial sign-off run: its last line must say PARTIAL or PASS
 signoff_step() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PARTIAL|PASS)'
@@ -37,12 +63,17 @@ step taps_range tests/taps_range.sh
 step observe tests/observe/run.sh
 step reset_x make rtl-reset-x
 
-# function and line and branch coverage at both levels
+# function and line and branch coverage at both levels and of the top's ECO, beside the
+# partition's placement, which takes longest and shares nothing with them
+step_beside phase_place make ci-place
 step phase_function signoff_step signoff/dpd_phase.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_phase"
 step top_function signoff_step signoff/trona_dpd.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
+step eco_sources make eco-sources
+step eco_function signoff_step signoff/trona_dpd_capture_on_commit.toml --only lock,design,bench,coverage,mutants \
+  --out "$out/signoff_eco"
+finish_steps
 
-# partition through global placement, its checks and their bad cases
-step phase_place make ci-place
+# the partition's checks and their bad cases
 step check_cases make check-cases
 step final_check_cases make final-check-cases
 step gatesim_cases make gatesim-cases
