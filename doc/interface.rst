@@ -369,7 +369,7 @@ first cycle stored is the output of the first valid cycle (``in_valid`` high) th
 tap network after the next switch of ``ACTIVE_SET``, so it is the first ``out_valid`` cycle
 whose four samples were computed with the set that the switch selects. It leaves the block
 ten core cycles after the switch at the earliest, because the latency is constant.
-``CAPTURE_WAIT`` clears when that cycle is stored, and from there the capture runs as above:
+``CAPTURE_WAIT`` clears in the core cycle in which that cycle is stored, and from there the capture runs as above:
 512 cycles, then ``CAPTURE_ARMED`` clears and ``CAPTURE_DONE`` is raised. Cycles that leave the
 block between the switch and that cycle were computed with the old set and are not stored.
 If no valid cycle enters between this switch and a later one, the first cycle stored is the
@@ -456,6 +456,8 @@ Requests that meet
    * - ``ARM`` with ``ON_COMMIT`` executed in the core cycle that ends with the switch
      - The switch counts: the capture starts with the output of the first valid cycle after it.
        One core cycle later, the capture waits for the next commit.
+   * - ``ARM`` and ``ABORT`` in one ``CAPTURE_CTRL`` write
+     - ``ARM`` (with ``ON_COMMIT`` if set) takes effect while idle, ``ABORT`` while armed.
    * - ``ARM`` with ``ON_COMMIT`` during a copy's guard, after its switch
      - The capture waits for the switch of the next commit.
    * - ``COMMIT`` ignored while a capture waits on a running copy
