@@ -89,6 +89,11 @@ step top_checks make top-checks TOP_VIEWS=placed
 step top_check_cases make top-check-cases
 step top_early signoff_step signoff/trona_dpd.toml --early build/trona_dpd/results/asap7/trona_dpd/base/1_2_yosys.v
 
+# the top's ECO: synthesis of the patched RTL and its constraints
+step eco_synth make top-eco-synth TOP_VIEWS=placed
+step eco_early signoff_step signoff/trona_dpd_capture_on_commit.toml \
+  --early build/trona_dpd/results/asap7/trona_dpd/capture_on_commit/1_2_yosys.v
+
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
