@@ -42,13 +42,16 @@ endef
 
 # The ECO on the routed database
 #
-# Hold at the new endpoints is repaired to the same margin as the top's global route, since
-# nothing after this stage repairs it.
-ECO_HOLD_MARGIN := 22
-ECO_IN := $(ROOT)/flow/trona_dpd/eco_patch.tcl $(ROOT)/flow/common/eco_route.tcl \
+# Hold at the moved and new endpoints is repaired to 10 ps over the limit. The stage estimates
+# the new nets without wire, and their extracted wire can only add data-path delay, so the
+# margin covers coupling and the 4 to 6 ps by which flat timing reads hold worse. A hold
+# buffer must leave 20 ps of setup at the endpoint.
+ECO_HOLD_MARGIN := 10
+ECO_SETUP_MARGIN := 20
+ECO_IN := $(ROOT)/flow/trona_dpd/eco_patch.tcl $(ROOT)/flow/trona_dpd/eco_repair.tcl $(ROOT)/flow/common/eco_route.tcl \
           $(ROOT)/flow/common/eco_place.tcl $(ROOT)/flow/common/report_corners.tcl \
           $(ROOT)/scripts/eco_cones.py $(ROOT)/scripts/chain_trace.tcl
-$(eval $(call hash_rule,$(TOP_STAMPS)/eco.hash,$(call input_hash,$(ECO_IN),$(ECO_HOLD_MARGIN))))
+$(eval $(call hash_rule,$(TOP_STAMPS)/eco.hash,$(call input_hash,$(ECO_IN),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco_synth.done $(TOP_STAMPS)/eco.hash
 	rm -rf $(ECO_WORK) $(ECO_RESULTS)/6_* $(TOP_WORK)/logs/asap7/trona_dpd/$(ECO_NAME)/6_* \
@@ -61,7 +64,15 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco_synth.done $(
 	cat $(ECO_WORK)/plan.txt
 	$(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(ROOT)/flow/trona_dpd/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
-	  ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PLAN=$(ECO_WORK)/plan.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PLAN=$(ECO_WORK)/plan.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	for round in 1 2 3; do \
+	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(ROOT)/flow/trona_dpd/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_check_$$round ECO_REPAIR_STEP=check || exit 1; \
+	  grep -q . $(TOP_WORK)/reports/asap7/trona_dpd/$(ECO_NAME)/6_0_eco_repair_nets.txt || break; \
+	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(ROOT)/flow/trona_dpd/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_repair_$$round ECO_REPAIR_STEP=route || exit 1; \
+	done
 	$(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
 	touch $@
 
@@ -91,3 +102,24 @@ top-eco-image: $(TOP_STAMPS)/eco.done
 	TOP_IMAGE_DB=$(ECO_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_WORK)/trona_dpd_$(ECO_NAME).png \
 	  TOP_IMAGE_MARK="eco_* u_capture.wait_count*" QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
 	  $(TOP_FLOW)/image.tcl
+
+# Hand-off of release 1.3: the ECO's top, with the partition of release 1.2. The top's views
+# come from the ECO's database, one session a corner, and the files that go with them: GDS,
+# abstract, Liberty, netlist, SPEF at each corner, each mode's resolved SDC and the scan chains
+# of both levels, with a SHA-1 manifest.
+TOP_VIEWS_DIR := $(ECO_WORK)/views
+HANDOFF := $(ROOT)/build/handoff
+
+.PHONY: top-views handoff
+top-views: $(TOP_STAMPS)/eco.done $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/trona_dpd/views.sdc
+	rm -rf $(TOP_VIEWS_DIR)
+	for corner in $(PHASE_VIEW_CORNERS); do \
+	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) run CORNERS=$$corner VIEW_CORNERS="$(PHASE_VIEW_CORNERS)" \
+	    RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_ROUTED=1 \
+	    VIEW_SDC=$(ROOT)/constraints/trona_dpd/views.sdc VIEW_DIR=$(TOP_VIEWS_DIR) || exit 1; \
+	done
+
+handoff: top-views $(PHASE_STAMPS)/views.done
+	scripts/handoff.sh --out $(HANDOFF) --phase $(PHASE_RESULTS) --phase-views $(PHASE_VIEWS) \
+	  --top $(ECO_RESULTS) --top-views $(TOP_VIEWS_DIR)

@@ -132,7 +132,7 @@ top-power-sources: $(TOP_FINAL_DONE)
 	  open(sys.argv[1], 'w').write(t + open(sys.argv[2]).read())" $(ROOT)/signoff/trona_dpd.toml $(TOP_WORK)/power_sources.toml
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report \
-        top-route-report top-final-report top-image top-final-image top-views handoff top-clean top-power-sources \
+        top-route-report top-final-report top-image top-final-image top-clean top-power-sources \
         top-hold-shift top-clock-arrival
 
 top-synth: $(TOP_STAMPS)/synth.done
@@ -161,25 +161,6 @@ top-image: $(TOP_STAMPS)/place.done
 top-final-image: $(TOP_FINAL_DONE)
 	TOP_IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_WORK)/trona_dpd_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_FLOW)/image.tcl
-
-# Hand-off views of the top, one session a corner, and the files that go with them
-TOP_VIEWS_DIR := $(TOP_WORK)/views
-HANDOFF := $(ROOT)/build/handoff
-
-top-views: $(TOP_FINAL_DONE) $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/trona_dpd/views.sdc
-	rm -rf $(TOP_VIEWS_DIR)
-	for corner in $(PHASE_VIEW_CORNERS); do \
-	  $(TOP_BACKEND_ORFS) run CORNERS=$$corner VIEW_CORNERS="$(PHASE_VIEW_CORNERS)" \
-	    RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb VIEW_ROUTED=1 \
-	    VIEW_SDC=$(ROOT)/constraints/trona_dpd/views.sdc VIEW_DIR=$(TOP_VIEWS_DIR); \
-	done
-
-# GDS, abstract, Liberty, netlist, SPEF at each corner, resolved SDC of each mode and the scan
-# chains of both levels, with a SHA-1 manifest
-handoff: top-views $(PHASE_STAMPS)/views.done
-	scripts/handoff.sh --out $(HANDOFF) --phase $(PHASE_RESULTS) --phase-views $(PHASE_VIEWS) \
-	  --top $(TOP_FINAL_RESULTS) --top-views $(TOP_VIEWS_DIR)
 
 # Bad constraints and parasitics for the hand-off's checks, on a small netlist of their own
 .PHONY: handoff-cases
