@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started. Every finding below
 came with a concrete failing case, and the plan was changed for each. Findings R1 to R10 are
-from the first review and S1 and S2 from a second review of the plan. The last column
+from the first review, S1 and S2 from a second review of the plan, and E1 to E4 from a review
+of the capture-on-commit change of release 1.3 against its specification (*Trona-DPD
+interface*, section *Capture*). The last column
 names the test that covers the fix and the run in ``runs/`` where it last passed. Tests and
 runs are written as substitutions, so a renamed test or a newer run is changed once at the end
 of this page. The testbench runs are part of the sign-off's bench check.
@@ -144,6 +146,36 @@ of this page. The testbench runs are part of the sign-off's bench check.
        passed first in trona_dpd_signoff_2 (1.71%, each partition at 49.9 mW) and last in
        trona_dpd_signoff_13 (1.75%)
 
+   * - E1
+     - A capture is armed on commit, the switch comes while ``in_valid`` is low, and no valid
+       cycle enters before a second commit switches again. No output is ever computed with the
+       first switch's set, so "the first output under the new set" has no answer.
+     - low
+     - The specification defines the first stored cycle as the output of the first valid cycle
+       after the switch, and states that it is then the first valid one after the later
+       switch.
+     - not tested: the bench has no commit that switches twice without valid input between
+   * - E2
+     - ``ARM`` with ``ON_COMMIT`` "in the same cycle as the switch" is tied to no edge that a
+       test can see, so an RTL that drops this case passes a bench that misses the cycle by one.
+     - medium
+     - The core cycle that ends with the switch counts, one cycle later waits for the next
+       commit. The bench aligns ``pclk`` so that its writes execute a known number of core
+       cycles after the ``COMMIT``, and asserts both outcomes at adjacent cycles.
+     - |run_capture_commit| in |eco_signoff|
+   * - E3
+     - The specification gave no cycle at which ``CAPTURE_WAIT`` clears.
+     - low
+     - It clears in the core cycle in which the first cycle is stored.
+     - |run_capture_commit|, which allows two cycles, a looser check than the specification
+   * - E4
+     - A ``CAPTURE_CTRL`` write with both ``ARM`` and ``ABORT`` set was left open, here and
+       in release 1.2.
+     - low
+     - ``ARM`` takes effect while idle and ``ABORT`` while armed, as the two bits already did
+       alone.
+     - not tested
+
 .. |run_apb| replace:: ``+test=apb``
 .. |run_mbist| replace:: ``+test=mbist_abort``
 .. |run_reset_core| replace:: ``+test=resets``
@@ -152,3 +184,5 @@ of this page. The testbench runs are part of the sign-off's bench check.
 .. |top_signoff| replace:: trona_dpd_signoff_13
 .. |top_route| replace:: trona_dpd_route_13
 .. |phase_route| replace:: dpd_phase_route_6
+.. |run_capture_commit| replace:: ``+test=capture_commit``
+.. |eco_signoff| replace:: ECO_SIGNOFF_RUN

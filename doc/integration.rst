@@ -204,6 +204,34 @@ until the abstract carries them the chip's power router must take them from the 
 kit ships no layout for the three memory types, and the GDS holds them as cell references
 without layout. The state of sign-off for each view is in *Trona-DPD releases*.
 
+Late changes
+------------
+
+Release 1.3 is release 1.2 with one ECO on the routed top, capture on commit (*Trona-DPD
+interface*, section *Capture*). The RTL and bench of 1.2 stay in ``rtl/`` and ``tb/``, and the
+change is a set of patches in ``eco/capture_on_commit``, which ``make eco-sources`` applies to a
+copy under ``build/eco``. ``make top-eco`` then changes the routed database of 1.2 as a chip team
+would change a released block:
+
+#. The patched RTL is synthesized with the top's own settings, and ``scripts/eco_cones.py``
+   compares the patched netlist with the released one. Each register input whose function
+   changed, and each new register, is a root. Its cone is copied from the patched netlist,
+   down to signals that the released netlist already has, which are proved equal by SAT. The
+   gates of 1.2 that drove only the replaced cones are swept.
+#. The new cells go into free stretches of the rows, where no cell of 1.2 stands and no wire of
+   another net runs on M1 or M2, and every cell of 1.2 stays where it is. The new registers
+   take the clock net and scan enable of the nearest register on the same clock and join its
+   chain just ahead of it.
+#. Only the nets that were added or whose pins changed are routed, and the router sees every
+   other net as fixed shapes. Nets of the checker's violations that involve a routed net are
+   routed again. Then the fillers are put back, the database is written, and only then
+   extracted, since extraction drops the router's patches.
+
+The ECO's top has its own sign-off configuration, ``signoff/trona_dpd_capture_on_commit.toml``,
+which includes the same locked limits as the top and holds its layout to the routed top of 1.2
+in a ``[frozen]`` table. Its views replace the top's in the hand-off. The partition is
+unchanged.
+
 Estimates
 ---------
 

@@ -32,3 +32,20 @@ trona_dpd,setup_slack_ns,0.030808
 trona_dpd,synth_cells,8694
 trona_dpd,timed_endpoints,16879
 trona_dpd,wire_length_um,253747
+trona_dpd-capture_on_commit,bench_commit_cycles,216
+trona_dpd-capture_on_commit,bench_latency_cycles,13
+trona_dpd-capture_on_commit,bench_mbist_cycles,3242
+trona_dpd-capture_on_commit,bench_out_samples_per_kcycle,4000
+trona_dpd-capture_on_commit,cell_area_um2,1849.37
+trona_dpd-capture_on_commit,core_area_um2,58143.9
+trona_dpd-capture_on_commit,die_area_um2,58236
+trona_dpd-capture_on_commit,excepted_endpoints,1400
+trona_dpd-capture_on_commit,exceptions,15
+trona_dpd-capture_on_commit,hold_slack_ns,0.007132
+trona_dpd-capture_on_commit,max_delays_ns,10.868
+trona_dpd-capture_on_commit,period_ns,0.868
+trona_dpd-capture_on_commit,power_mw,221.693
+trona_dpd-capture_on_commit,setup_slack_ns,0.021785
+trona_dpd-capture_on_commit,synth_cells,8698
+trona_dpd-capture_on_commit,timed_endpoints,16903
+trona_dpd-capture_on_commit,wire_length_um,255833

@@ -100,6 +100,7 @@ eco-signoff: $(TOP_STAMPS)/eco.done
 .PHONY: top-eco-image
 top-eco-image: $(TOP_STAMPS)/eco.done
 	TOP_IMAGE_DB=$(ECO_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_WORK)/trona_dpd_$(ECO_NAME).png \
+	  TOP_IMAGE_ZOOM=$(TOP_WORK)/trona_dpd_$(ECO_NAME)_cells.png \
 	  TOP_IMAGE_MARK="eco_* u_capture.wait_count*" QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
 	  $(TOP_FLOW)/image.tcl
 
