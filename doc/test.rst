@@ -115,10 +115,15 @@ buffers only.
      - Lockup latch
    * - top 0
      - ``test_si[0]``, ``test_so[0]``
-     - 234
+     - 237 (234 in release 1.2)
      - ``pclk``, then ``clk``
      - ``scan_lockup_0`` (``DLLx1`` on ``pclk``) after the last ``pclk`` flop
-   * - top 1 to 7
+   * - top 1
+     - ``test_si[1]``, ``test_so[1]``
+     - 235 (234 in release 1.2)
+     - ``clk``
+     - none
+   * - top 2 to 7
      - ``test_si[n]``, ``test_so[n]``
      - 234
      - ``clk``
@@ -139,7 +144,9 @@ The top pins of partition chain k are ``test_si`` and ``test_so`` 8 + k for ``u_
 chain 2 of ``u_phase2`` is shifted in at ``test_si[24]`` and out at ``test_so[24]``, and
 holds 245 flops.
 
-The top has 1,872 scan flops, 234 a chain, and a partition has 1,711, which its seven chains
+In release 1.3 the ECO's four flops of ``u_capture.wait_count`` joined chain 0 (three) and
+chain 1 (one), each just ahead of the nearest register on its clock, so the order of the
+other flops is that of release 1.2. The top of release 1.2 has 1,872 scan flops, 234 a chain, and a partition has 1,711, which its seven chains
 take as 245, 245, 245, 244, 244, 244 and 244. That is 8,716 scan flops in all. The longest
 chain is 4.7% longer than the shortest, inside the specification's 10%, and a pattern takes 245
 shift cycles, 2.45 us at 100 MHz. The six flops of the reset synchronizers are the only flops

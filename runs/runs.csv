@@ -77,3 +77,18 @@ trona_dpd_flat_9,2026-12-24,0e7d7ac,trona_dpd + 4 x dpd_phase,flat timing,30.8,0
 trona_dpd_record_13,2026-12-24,f9547e5 (databases of make_signoff_3; the record committed in ccf913c),trona_dpd,signoff --record,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 29 passed; 17 figures written to runs/signoff.csv (setup 42.8 -> 30.8 ps; hold 9.3 -> 6.7 ps)
 dpd_phase_release_10,2026-12-24,f9547e5 (database of dpd_phase_route_6),dpd_phase,signoff --release,65.2,0,6.7,0,0 judged,24207 synthesized,9070 die,53.33,SIGNOFF PASS: 29 passed with the lock compared
 trona_dpd_release_13,2026-12-24,ccf913c (database of trona_dpd_route_13),trona_dpd,signoff --release,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed with the lock compared and signoff/pending empty; record equal to trona_dpd_record_13
+trona_dpd_eco_6,2026-12-25,uncommitted before e874f1b,trona_dpd,6_1_fill (ECO),not measured,not measured,not measured,0,0 router,21 gates added,58236 die,71.8,test patch (ID version only) with structural cone comparison; 1116 nets beside the new cells routed again; replaced
+trona_dpd_eco_7,2026-12-25,uncommitted before e874f1b,trona_dpd,detailed route (ECO),not measured,not measured,not measured,0,14 router,97 gates 4 registers,58236 die,71.8,capture-on-commit plan proved by SAT; legalizer placement; 14 M2 shorts to held wires after 7 of 64 iterations; stopped
+trona_dpd_eco_8,2026-12-25,uncommitted before e874f1b,trona_dpd,detailed route (ECO),not measured,not measured,not measured,0,11 router,97 gates 4 registers,58236 die,71.8,10 iterations left 11 M2 shorts between new nets and held wires over new cells; second route in the session stopped on DRT-0218
+trona_dpd_eco_9,2026-12-25,uncommitted before e874f1b,trona_dpd,detailed route (ECO),not measured,not measured,not measured,0,733 router at first,97 gates 4 registers,58236 die,71.8,248 nets with M1 or M2 wires over new cells routed again (457 nets); stopped: other nets must keep their wires
+trona_dpd_eco_10,2026-12-25,uncommitted before e874f1b,trona_dpd,6_1_fill (ECO),not measured,not measured,not measured,0,0 router,135 (incl. 34 hold buffers),58236 die,71.8,new cells in free row stretches (no cell and no M1 or M2 wire); 215 nets routed; 4.5 min
+trona_dpd_eco_11,2026-12-25,5b279c7,trona_dpd,6_final (ECO),-109.4,not measured,7.2,0,4 in sign-off,135 added 56 removed,58236 die,71.8,make top-eco; 34 hold buffers to 22 ps on an estimate without the new wires; setup -109.4 ps at irq_status[1]; 4 corner-spacing violations to held wires
+capture_on_commit_signoff_1,2026-12-25,5b279c7 (database of trona_dpd_eco_11),trona_dpd-capture_on_commit,signoff,-109.4,-212.6,7.2,0,4,135 added,58236 die,71.8,SIGNOFF FAIL: slack; routing (4 Corner_Spacing); drc (GDS removed by the next stage run during the check)
+trona_dpd_eco_12,2026-12-25,uncommitted before c0a1998,trona_dpd,6_final (ECO),not measured,not measured,not measured,0,0 router,121 added 56 removed,58236 die,71.8,setup guard on the same estimate; superseded before sign-off
+trona_dpd_eco_13,2026-12-25,uncommitted before c0a1998,trona_dpd,detailed route (ECO),not measured,not measured,not measured,0,1980 router,121 added,58236 die,71.8,checker over the routed area then a second route in the same session read stale data; stopped
+trona_dpd_eco_14,2026-12-25,uncommitted before c0a1998,trona_dpd,detailed route (ECO),not measured,not measured,not measured,0,not measured,not measured,58236 die,71.8,repair rounds in sessions of their own; stopped for the change of trona_dpd_eco_15
+trona_dpd_eco_15,2026-12-25,uncommitted before c0a1998,trona_dpd,6_0_eco (stopped),not measured,not measured,not measured,0,not routed,not measured,58236 die,71.8,every net estimated from the placement: the start's hold 84 ps off at response_rdata[8]; stopped on EST-0104 after removing a buffer
+trona_dpd_eco_16,2026-12-25,c0a1998,trona_dpd,6_final (ECO),21.8,0,7.1,0,0,101 added 56 removed,58236 die,71.8,new nets loaded with their bounding box's wire; no hold buffer; 181 nets then 3 repair rounds (9 + 1 + 1 nets); 11.5 min; files removed by a rebuild during its sign-off
+capture_on_commit_signoff_2,2026-12-25,c0a1998 (database of trona_dpd_eco_16),trona_dpd-capture_on_commit,signoff (interrupted),21.8,0,7.1,0,0,101 added,58236 die,71.8,slack; clocks and routing passed before the ECO's files were removed by a rebuild; stopped
+trona_dpd_eco_17,2026-12-25,c0a1998,trona_dpd,6_final (ECO),21.8,0,7.1,0,0,101 added 56 removed,58236 die,71.8,the same stage again; 11.7 min; own scripts: final checks; SCAN; RESET-X and MBIST (3232 cycles) pass
+capture_on_commit_record_3,2026-12-25,c0a1998 (database of trona_dpd_eco_17; record committed in 4b42546),trona_dpd-capture_on_commit,signoff --record,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed; frozen 10 of 10; 17 figures written to runs/signoff.csv

@@ -109,3 +109,47 @@ detailed route in the first session read stale data (eco_13). In eco_16 the firs
 9 nets and cleared them. Rounds 2 and 3 routed ``net5407`` again for a single-net
 end-of-line marker that came back each time; sign-off's routing check, which leaves out such
 markers at the checker's tile edges, passed.
+
+The hold ECO of release 1.1 (``flow/common/eco_hold.tcl``) is gone: its hold repair and held
+routing live on in ``eco_patch.tcl`` and ``flow/common/eco_route.tcl``. The run of
+trona_dpd_eco_17 was made before the stage copied ``6_1_fill.sdc`` to ``6_final.sdc``
+(403835a), so that file was copied by hand before the final checks read it.
+
+Result
+------
+
+Sign-off on trona_dpd_eco_17 (capture_on_commit_record_3, commit 4b42546 with the database
+of c0a1998)::
+
+    PASS  frozen       10 of 10 items passed, 53 s
+            note: placement: frozen.except allows 56 changes
+            note: clock_tree: frozen.except allows 4 changes
+    SIGNOFF PASS trona_dpd-capture_on_commit: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=====================  ===========================  ===========================
+figure                 release 1.2                  ECO (trona_dpd_eco_17)
+                       (trona_dpd_signoff_13)       (capture_on_commit_record_3)
+=====================  ===========================  ===========================
+cells added, moved     (start)                      101 added (97 gates, 4 flops),
+                                                    0 moved, 56 removed
+nets routed again      (start)                      240 by sign-off's count
+setup, SS              +30.8 ps                     +21.8 ps (same path,
+                                                    ``addr[0]`` to
+                                                    ``response_rdata[14]``)
+setup, FF              not recorded                 +198.1 ps
+hold, FF               +6.7 ps                      +7.1 ps
+hold, SS               not recorded                 +33.2 ps
+port skew SS, TT, FF   35.4, 39.2, 40.4 ps          36.4, 40.0, 41.2 ps
+                                                    (limit 43.4 ps)
+IR drop                1.75%                        1.75%
+routing violations     0                            0
+DRC, LVS               pass                         pass
+chains (top)           8 x 234                      237, 235, 6 x 234; 36 chains
+                                                    4.7% apart
+power                  221.7 mW                     221.7 mW
+=====================  ===========================  ===========================
+
+Our own scripts on trona_dpd_eco_17: final checks all pass (SLVT 9.7%, read depth 6, chains
+4.7% apart), scan shift through all 36 chains (SCAN PASS), four-state reset (RESET-X PASS)
+and MBIST of 27 macros in 3,232 cycles (MBIST PASS). Flat timing was not run on this database;
+it runs in ``make signoff`` (run record make_signoff_4).
