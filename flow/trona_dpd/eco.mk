@@ -20,8 +20,10 @@ eco-sources:
 # Synthesis of the patched RTL, as release 1.2's, into the ECO's flow variant
 ECO_RESULTS := $(TOP_WORK)/results/asap7/trona_dpd/$(ECO_NAME)
 ECO_WORK := $(TOP_WORK)/eco/$(ECO_NAME)
-ECO_RTL = $(filter-out $(ECO_SOURCES)/rtl/dpd_phase%.sv $(ECO_SOURCES)/rtl/dpd_table_ram.sv, \
-            $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
+# The patched copy does not exist yet when make expands this stage's recipe in a clean
+# checkout, so the file list is that of rtl/ (make_signoff_4), and a patch cannot add a file.
+ECO_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SOURCES)/rtl/%,$(filter-out $(ROOT)/rtl/dpd_phase%.sv \
+             $(ROOT)/rtl/dpd_table_ram.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv))))
 ECO_SYNTH_IN := $(ECO_PATCHES) $(TOP_SYNTH_IN)
 $(eval $(call hash_rule,$(TOP_STAMPS)/eco_synth.hash,$(call input_hash,$(ECO_SYNTH_IN),$(TOP_DONT_USE) $(TOP_NUM_CORES))))
 
