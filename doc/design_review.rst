@@ -185,4 +185,4 @@ of this page. The testbench runs are part of the sign-off's bench check.
 .. |top_route| replace:: trona_dpd_route_13
 .. |phase_route| replace:: dpd_phase_route_6
 .. |run_capture_commit| replace:: ``+test=capture_commit``
-.. |eco_signoff| replace:: ECO_SIGNOFF_RUN
+.. |eco_signoff| replace:: capture_on_commit_release_4

@@ -1,6 +1,62 @@
 Trona-DPD releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one ECO on the routed top: capture on commit (*Trona-DPD
+interface*, section *Capture*). ``CAPTURE_CTRL`` gains ``ON_COMMIT``, ``STATUS`` gains
+``CAPTURE_WAIT`` and ``ID`` reads version 0x02. A capture armed on commit stores from the
+output of the first valid cycle after the next coefficient switch, so the firmware captures
+the output under a new set from its first sample. ``ARM`` without ``ON_COMMIT`` behaves as in
+1.2. The partition is that of 1.2.
+
+The RTL and bench of 1.2 stay in ``rtl/`` and ``tb/``, and ``make`` still builds 1.2's
+databases. The change is made by patches in ``eco/capture_on_commit`` and by ``make top-eco``
+on the routed top of 1.2 (*Trona-DPD integration notes*, section *Late changes*). The ECO's
+top is signed off on its own configuration with the same locked limits.
+
+=================== ============================ ==========================================
+Level               Run                          Result
+=================== ============================ ==========================================
+ECO's top           capture_on_commit_record_3   SIGNOFF PASS, 30 checks, on trona_dpd_eco_17;
+                                                 setup +21.8 ps (SS), hold +7.1 ps (FF),
+                                                 port skew 41.2 ps at worst, IR 1.75%,
+                                                 221.7 mW; frozen against the top of 1.2:
+                                                 0 cells moved, 101 added, 56 removed,
+                                                 240 nets routed again
+ECO's top           capture_on_commit_release_4  SIGNOFF PASS with ``--release``, 31 checks,
+                                                 lock compared, against the figures recorded
+                                                 from the same database
+Own scripts         trona_dpd_eco_17             final checks, scan shift through 36
+                                                 chains, four-state reset and MBIST (3,232
+                                                 cycles) pass
+Clean build         make_signoff_4               CLEAN_RESULT
+=================== ============================ ==========================================
+
+The ECO adds 97 gates and the four flops of ``u_capture.wait_count``, which join the top's
+chains 0 and 1 (237 and 235 flops), and removes 56 gates of 1.2 that drove only the replaced
+logic. No hold buffer was needed. Setup fell from +30.8 ps to +21.8 ps on the path of 1.2's
+worst setup, whose nets now also drive the ECO's gates, and port skew rose by 0.8 ps.
+
+Open in 1.3
+~~~~~~~~~~~
+
+``signoff/pending`` is empty. The README lists the weaknesses that stand.
+
+Rebuilding 1.3
+~~~~~~~~~~~~~~
+
+From a clean checkout, with the tools of the README installed:
+
+.. code-block:: text
+
+   make signoff PHASE_NUM_CORES=8 TOP_NUM_CORES=8
+   make handoff
+
+``make signoff`` builds and signs off release 1.2, then applies the ECO and signs off its top.
+``make handoff`` writes the ECO's top with the partition of 1.2.
+
 Release 1.2
 -----------
 
@@ -53,9 +109,9 @@ port skew 40.4 ps against 37.6 ps.
 Open in 1.2
 ~~~~~~~~~~~
 
-``signoff/pending`` is empty. Port skew is 3.0 ps inside its limit, set by a port register
-behind a clock gate that the flow does not move. The ECO on the routed database is not part
-of ``make signoff``. The README lists the rest.
+``signoff/pending`` was empty. Port skew was 3.0 ps inside its limit, set by a port register
+behind a clock gate that the flow does not move. The ECO on the routed database was not part
+of ``make signoff``.
 
 Rebuilding 1.2
 ~~~~~~~~~~~~~~

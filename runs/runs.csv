@@ -92,3 +92,4 @@ trona_dpd_eco_16,2026-12-25,c0a1998,trona_dpd,6_final (ECO),21.8,0,7.1,0,0,101 a
 capture_on_commit_signoff_2,2026-12-25,c0a1998 (database of trona_dpd_eco_16),trona_dpd-capture_on_commit,signoff (interrupted),21.8,0,7.1,0,0,101 added,58236 die,71.8,slack; clocks and routing passed before the ECO's files were removed by a rebuild; stopped
 trona_dpd_eco_17,2026-12-25,c0a1998,trona_dpd,6_final (ECO),21.8,0,7.1,0,0,101 added 56 removed,58236 die,71.8,the same stage again; 11.7 min; own scripts: final checks; SCAN; RESET-X and MBIST (3232 cycles) pass
 capture_on_commit_record_3,2026-12-25,c0a1998 (database of trona_dpd_eco_17; record committed in 4b42546),trona_dpd-capture_on_commit,signoff --record,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed; frozen 10 of 10; 17 figures written to runs/signoff.csv
+capture_on_commit_release_4,2026-12-25,4b42546 (database of trona_dpd_eco_17),trona_dpd-capture_on_commit,signoff --release,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 31 passed with the lock compared and signoff/pending empty; record equal to capture_on_commit_record_3

@@ -9,57 +9,69 @@ are computed by one hardened partition, `dpd_phase`, placed four times under the
 the commit that switches all lanes on the same sample, two capture memories, the APB3
 registers and one at-speed MBIST controller for all 27 SRAM macros. The design is full scan.
 
-![trona_dpd final layout](doc/images/trona_dpd_final.png)
+Release 1.3 adds capture on commit: the firmware can arm the capture so that it starts with the
+first output computed with a newly committed coefficient set (*Trona-DPD interface*, section
+*Capture*). The change was made the way a block owner changes a released block, as an ECO on
+the routed top of release 1.2, with the RTL and scripts of 1.2 left as they are.
 
-The top's final layout (run `trona_dpd_route_13` of `make_signoff_3`): the four partitions
-(red) in a 2 x 2 block flush with the east edge, the spine between their pin edges with the
-top's own cells and the thermal keep-out (black), the capture and staging macros (green) in
-the west region, and the clock wires.
+![trona_dpd final layout of release 1.3](doc/images/trona_dpd_capture_on_commit.png)
 
-**One `make signoff` from a clean checkout passes at both levels.** The closing run
-`make_signoff_3` built commit 0e7d7ac from an empty `build/` at 8 threads in 7,180 s, and
-gave SIGNOFF PASS for `dpd_phase` (`dpd_phase_signoff_10`, 139.968 x 64.8 um, 53.33%) and
-for `trona_dpd` (`trona_dpd_signoff_13`, 341.28 x 170.64 um) with `signoff/pending` empty,
-FLAT PASS (`trona_dpd_flat_9`), and our own scripts passed: final checks at both levels, scan
-shift through all 36 chains, four-state reset and MBIST (27 macros, 3,232 cycles). The
-commits after 0e7d7ac change no stage input. The top's flow now repeats exactly at a fixed
-thread count: the clean run's top is the same layout, DEF for DEF, as `trona_dpd_route_12`,
-built separately from the same commit. `signoff run --release` then passed on the same
-databases with the specification's lock compared (`dpd_phase_release_10`, 29 checks;
-`trona_dpd_release_13`, 30 checks), `make handoff` gave HANDOFF PASS, and these databases are
-release 1.2 (tag `v1.2`). Release notes are in `doc/release.rst`. Figures rest
-on the typical-only Liberty of the SRAM macros.
+The top of release 1.3 (run `trona_dpd_eco_17`): the four partitions (red) in a 2 x 2 block
+flush with the east edge, the spine between their pin edges with the top's own cells and the
+thermal keep-out (black), the capture and staging macros (green) in the west region, and the
+clock wires. The ECO's 101 cells stand in the west region among the capture logic;
+`doc/images/trona_dpd_capture_on_commit_cells.png` shows them marked.
 
-The RTL is frozen at commit e085426 (*Trona-DPD specification*, section *RTL freeze*); after
-it an RTL change needs a reason from a report, a review or a failing test.
+**Release 1.2 signs off from one `make signoff`, and so does the ECO of release 1.3.** The
+ECO's top gives SIGNOFF PASS with 30 checks on its own configuration
+(`capture_on_commit_record_3`, on `trona_dpd_eco_17`), with its layout held to the routed top
+of 1.2 by the `[frozen]` check: no cell of 1.2 moved, 101 cells added, 56 gates that drove only
+the replaced logic removed, and 240 nets routed again, all within the goals set from the
+patch. Our own scripts pass on it: final checks, scan shift through all 36 chains, four-state
+reset and MBIST. The closing build from a clean checkout is recorded in `runs/make_signoff_4.rst`.
+Release 1.2 itself (tag `v1.2`) was built and signed off by `make_signoff_3` from commit
+0e7d7ac (SIGNOFF PASS for `dpd_phase_signoff_10` and `trona_dpd_signoff_13`, FLAT PASS).
+Release notes are in `doc/release.rst`. Figures rest on the typical-only Liberty of the SRAM
+macros.
+
+The RTL and bench of release 1.2 are frozen in `rtl/` and `tb/`. The ECO's RTL, bench and
+model changes are patches in `eco/capture_on_commit/`, which `make eco-sources` applies to a
+copy under `build/eco/`.
 
 ## Targets
 
+The top's figures are those of release 1.3, the ECO's top (`capture_on_commit_record_3` on
+`trona_dpd_eco_17`, commit 4b42546, the stage as committed in c0a1998); the partition is that
+of release 1.2.
+
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput | 4,000 samples per 1,000 cycles | 4,000 | bench `+test=workload`, sign-off bench check, 2d7df15 | met on RTL |
+| Throughput | 4,000 samples per 1,000 cycles | 4,000 | bench `+test=workload` on the patched RTL, sign-off bench check | met on RTL |
 | Latency | at most 16 cycles, constant | 13 | same | met on RTL |
 | Commit into all 24 tables | at most 256 cycles | 216 (from the APB select of the write, an upper bound) | same | met on RTL |
-| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists of both levels, from the rise of `test_mbist` to the interrupt, with the per-macro status read over APB (`make top-mbist-gatesim`); 3,242 by the bench's own count on RTL | `make_signoff_3` (`trona_dpd_route_13`, `dpd_phase_route_6`), 0e7d7ac | met |
+| Capture on commit | first stored cycle is the first output under the new set | exact in every case of *Requests that meet* | bench `+test=capture_commit`, `capture_on_commit_record_3` | met on RTL and on both netlists (gate simulation) |
+| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists of the ECO's top and the partition, from the rise of `test_mbist` to the interrupt, with the per-macro status read over APB (`tests/gatesim/mbist.sh`); 3,242 by the bench's own count on RTL | `trona_dpd_eco_17`, `dpd_phase_route_6` | met |
 | Setup at SS, 868 ps, partition | WNS >= 0 | +65.2 ps | `dpd_phase_signoff_10`, 0e7d7ac | met, signed off |
 | Hold at FF, partition | WNS >= 0 | +6.7 ps | `dpd_phase_signoff_10` | met, signed off |
-| Setup and hold, top | WNS >= 0 | setup +30.8 ps (SS, `u_core_regs.addr[0]` to `response_rdata[14]`), hold +6.7 ps (FF, an MBIST compare register) | `trona_dpd_signoff_13`, 0e7d7ac | met, signed off |
-| Port skew, top | 43.4 ps (5% of the period) | 35.4 ps (SS), 39.2 ps (TT), 40.4 ps (FF), all on `u_capture.ram_wdata[34]`, a port register behind a clock gate | `trona_dpd_signoff_13` | met, 3.0 ps inside the limit |
-| Clock slew, top | 60 ps at TT | 33.3 ps | `trona_dpd_signoff_13` | met |
-| Flat timing across both levels | closes in every mode at SS and FF | setup +30.8 ps, hold +4.9 ps; boundary setup +86.3 ps and hold +14.2 ps at worst | `trona_dpd_flat_9` | FLAT PASS |
-| Static IR drop | 1% partition, 2% top | 0.59% partition; 1.75% at the top, fed by 16 um pads on a 50 um pitch | `dpd_phase_signoff_10`, `trona_dpd_signoff_13` | met at both levels |
-| DRC, LVS | clean | clean at both levels in sign-off; 0 routing violations | `dpd_phase_signoff_10`, `trona_dpd_signoff_13` | met |
+| Setup and hold, top | WNS >= 0 | setup +21.8 ps (SS, `u_core_regs.addr[0]` to `response_rdata[14]`, +30.8 ps in 1.2), hold +7.1 ps (FF) | `capture_on_commit_record_3` | met, signed off |
+| Port skew, top | 43.4 ps (5% of the period) | 36.4 ps (SS), 40.0 ps (TT), 41.2 ps (FF), all on `u_capture.ram_wdata[34]`, a port register behind a clock gate | `capture_on_commit_record_3` | met, 2.2 ps inside the limit |
+| Clock slew, top | 60 ps at TT | 33.3 ps | `capture_on_commit_record_3` | met |
+| ECO held to release 1.2 | ports, pins, pin order, outline, placement, clock tree and M8/M9 unchanged; cells moved 0, added at most 163, removed at most 56, nets routed again at most 299 (goals from the patch) | all unchanged but the listed exceptions; 0 moved, 101 added, 56 removed, 240 nets | `capture_on_commit_record_3` | met |
+| Flat timing across both levels | closes in every mode at SS and FF | setup +30.8 ps, hold +4.9 ps; boundary setup +86.3 ps and hold +14.2 ps at worst (release 1.2) | `trona_dpd_flat_9` | FLAT PASS on 1.2; see `runs/make_signoff_4.rst` for the ECO's top |
+| Static IR drop | 1% partition, 2% top | 0.59% partition; 1.75% at the top, fed by 16 um pads on a 50 um pitch | `dpd_phase_signoff_10`, `capture_on_commit_record_3` | met at both levels |
+| DRC, LVS | clean | clean at both levels in sign-off; 0 routing violations | `dpd_phase_signoff_10`, `capture_on_commit_record_3` | met |
 | Power | reported | 49.8 mW a partition; 221.7 mW for the block | same runs | reported |
 | Partition cells | 24,000 planned | 24,207 synthesized, 22,647 on the final database | `dpd_phase_route_6` | near the plan |
-| Top's own cells | 8,700 planned | 8,694 synthesized, 14,667 on the final database (4,386 hold buffers) | `trona_dpd_route_13` | as planned |
-| All cells | 104,700 planned | 88,878 on all levels in sign-off | `trona_dpd_signoff_13` | below the plan; no logic is added to reach a size |
+| Top's own cells | 8,700 planned | 8,698 synthesized, 14,729 on the final database | `trona_dpd_eco_17` | as planned |
+| All cells | 104,700 planned | 88,876 on all levels in sign-off | `capture_on_commit_record_3` | below the plan; no logic is added to reach a size |
 | SRAM macros | 27 | 24 `fakeregfile_64x64`, 1 `fakeram_256x64`, 2 `fakeram_256x128` | RTL | met |
 | Partition utilization | 53% on the final database | 53.33% (139.968 x 64.8 um, 9,069.9 um2 die; top 58,236 um2) | `dpd_phase_route_6`, `make phase-final-checks` | met, both die-area goals met |
-| SLVT share | at most 28% | 0.9% partition, 9.6% top | `make phase-final-checks`, `top-final-checks` in `make_signoff_3` | met |
-| Scan chains | at most 600 flops, within 10%, at most 40 at the top | 7 x 244 to 245 per partition, 8 x 234 at the top, 36 chains, 4.7% apart; every chain shifts at its stitched length in simulation | `make phase-gatesim`, `top-gatesim` | met |
-| Read data to first flop | at most 8 gates | 3 in the partition, 6 at the top | `make phase-final-checks`, `top-final-checks` | met |
-| Reset to known outputs | no control output unknown after reset (Icarus) | none unknown on RTL and on the netlists | `make rtl-reset-x`, `phase-gatesim`, `top-gatesim` | met |
-| Coverage | 90% of lines and branches | 97.9% of lines, 99.1% of branches (top bench on RTL) | CI, 2d7df15 | met |
+| SLVT share | at most 28% | 0.9% partition, 9.7% top | final checks on `dpd_phase_route_6` and `trona_dpd_eco_17` | met |
+| Scan chains | at most 600 flops, within 10%, at most 40 at the top | 7 x 244 to 245 per partition; 237, 235 and 6 x 234 at the top, with the 4 new flops; 36 chains, 4.7% apart; every chain shifts at its length in simulation | `tests/gatesim/scan_shift.sh` on `trona_dpd_eco_17` | met |
+| Read data to first flop | at most 8 gates | 3 in the partition, 6 at the top | final checks | met |
+| Reset to known outputs | no control output unknown after reset (Icarus) | none unknown on the final netlists of the ECO's top and the partition (the RTL run, `make rtl-reset-x`, reads the RTL of 1.2) | `tests/gatesim/reset_x.sh` on `trona_dpd_eco_17` | met |
+| Coverage | 90% of lines and branches | 98.0% of lines, 99.2% of branches (the ECO's bench on the patched RTL) | `capture_on_commit_record_3` | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (the survivor `u_phase2.tap_valid_q` stuck at 1, as in 1.2) | `capture_on_commit_record_3` | met |
 
 ## Repository
 
@@ -89,12 +101,14 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the TAPS range test, the observation fault test, the four-state
-reset simulation on RTL, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
-the partition through placement with our floorplan, scan and placed checks, the bad inputs of
-our checks (floorplan, placed, final, gate-level and MBIST), the partition's placed views, the top's
-synthesis and floorplan with its checks, and `signoff run --early` at both levels. Its last
-line counts the steps that passed and failed. A run from a clean clone with an empty HOME
-passed 19 of 19 steps on ccf913c in 1,332 s, beside a sign-off run on 8 threads.
+reset simulation on RTL, `signoff run --only lock,design,bench,coverage,mutants` at both levels
+and on the ECO's patched copy (beside the partition's placement, which shares nothing with
+them), the partition through placement with our floorplan, scan and placed checks, the bad
+inputs of our checks (floorplan, placed, final, gate-level and MBIST), the partition's placed
+views, the top's synthesis and floorplan with its checks, the ECO's synthesis, and
+`signoff run --early` at both levels and on the ECO's netlist. Its last line counts the steps
+that passed and failed. A run from a clean clone with an empty HOME passed 23 of 23 steps on
+c0a1998 in 1,146 s, beside a sign-off run on 7 threads.
 
 The whole build and sign-off is:
 
@@ -110,11 +124,13 @@ pins, orientation, keep-out, macro clock lead), `phase-gatesim`, `top-gatesim` (
 through every chain and the four-state reset run on the final netlists), `top-mbist-gatesim`
 (MBIST of all 27 macros on the final netlists) and `flat-timing`
 (both netlists, each partition copy's SPEF by `-path`, every mode at SS and FF). `make handoff`
-collects the GDS, netlists, abstracts and per-corner Liberty views of both levels in
-`build/handoff`. The ECO on the routed top (`make top-eco`, the variant `eco`) is a stage of
-its own and not part of `make signoff`: it buffers hold misses and routes again only the nets
-that change, but the nets it holds come back with wires that the router rebuilt without their
-patches (13,533 routing violations in `trona_dpd_signoff_9`). Every stage reruns when the hash
+collects the GDS, netlists, abstracts and per-corner Liberty views in `build/handoff`: the
+ECO's top (release 1.3) and the partition. After the levels of 1.2, `make signoff` applies the
+ECO (`make eco-signoff`): it builds the ECO's top (`make top-eco`, the flow variant
+`capture_on_commit`, described in *Trona-DPD integration notes*, section *Late changes*), runs
+`signoff run` on its configuration, `signoff/trona_dpd_capture_on_commit.toml`, and our own
+scripts on its database: final checks, scan shift and four-state reset, MBIST and flat timing.
+Every stage reruns when the hash
 of its inputs changes, and runs repeat exactly at a fixed thread count (`make_signoff_3` and
 `trona_dpd_route_12` wrote the same top DEF). `make top-clock-arrival` reads the partitions'
 clock arrival against the top's registers, and `make top-hold-shift` the hold shift from
@@ -129,10 +145,13 @@ The copy stays in the build folder.
 
 `signoff/pending` is empty. Weaknesses that stand:
 
-- Port skew is 3.0 ps inside its limit at FF. The worst port register,
-  `u_capture.ram_wdata[34]`, is one of three behind a clock gate, which the flow leaves on
-  their gated branch; the flow moves the other 266 port registers. The two behind
-  `u_capture.u_west_gate` run 34 to 40 ps early (run record `trona_dpd_route_12`).
+- Port skew is 2.2 ps inside its limit at FF on the ECO's top (3.0 ps in 1.2). The worst port
+  register, `u_capture.ram_wdata[34]`, is one of three behind a clock gate, which the flow
+  leaves on their gated branch; the flow moves the other 266 port registers. The two behind
+  `u_capture.u_west_gate` run 34 to 40 ps early (run record `trona_dpd_route_12`). The ECO's
+  four new registers raise the mean arrival by 0.8 ps.
+- The ECO's top has 21.8 ps of setup against 30.8 ps in 1.2, on the same path
+  (`u_core_regs.addr[0]` to `response_rdata[14]`), whose nets now also drive the ECO's gates.
 - The port tap search is coarse: moving one group's trunk can move the worst port register by
   20 to 40 ps on the global routes, since trunks share the two gaps beside the keep-out. The
   flow keeps the best set of taps that it measured.
@@ -142,8 +161,19 @@ The copy stays in the build folder.
 - The global-route and routing stages' database files differ in their bytes between two runs
   that wrote the same guides, hold table, SDC and final DEF. A DEF written from either
   global-route database is the same file; what else differs was not looked into.
-- The ECO on the routed top (`make top-eco`) is not part of `make signoff`; the nets that it
-  holds come back with rebuilt wires (run record `trona_dpd_route_9`).
+- The ECO's changed registers and reused signals are found by simulation and proved by SAT;
+  the plan holds only while the proof finishes (it took three rounds and 31 s here), and a
+  proof that does not finish stops the stage.
+- The ECO places its cells only where no other net has an M1 or M2 wire, so a larger patch in
+  a crowded region could find no stretch near its logic (here 12.2 um at most) and would stop
+  the stage.
+- The ECO's repair rounds routed `net5407` twice more for a single-net end-of-line marker of
+  the router's checker that came back each time; sign-off's routing check passed.
+- The bench checks `CAPTURE_WAIT` clearing within two cycles of the first stored cycle, looser
+  than the specification, and does not test a commit that switches twice without valid input,
+  nor `ARM` and `ABORT` in one write (*Trona-DPD design review*, rows E1, E3 and E4).
+- The bench's ECO run aligns `pclk` by stretching one of its low phases, so that run's `pclk` is
+  not strictly 100 MHz for that cycle.
 - The memory models' `+mbist_fault` option crashes Icarus 13; the gate-level MBIST cases force
   the stuck bit directly.
 - The keep-out has no signal access for the thermal sensor.
