@@ -75,7 +75,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco_synth.done $(
 	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(ROOT)/flow/trona_dpd/eco_repair.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_repair_$$round ECO_REPAIR_STEP=route || exit 1; \
 	done
-	$(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(TOP_BACKEND_ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
 	touch $@
 
 .PHONY: top-eco top-eco-synth
