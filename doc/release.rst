@@ -31,7 +31,14 @@ ECO's top           capture_on_commit_release_4  SIGNOFF PASS with ``--release``
 Own scripts         trona_dpd_eco_17             final checks, scan shift through 36
                                                  chains, four-state reset and MBIST (3,232
                                                  cycles) pass
-Clean build         make_signoff_4               CLEAN_RESULT
+Flat timing         trona_dpd_flat_11            FLAT PASS: setup +21.8 ps, hold +4.9 ps;
+                                                 boundary hold +14.0 ps at worst
+Hand-off            make handoff                 HANDOFF PASS, 28 files, 188 s
+Clean build         make_signoff_4               1.2 rebuilt with the same final DEFs, SIGNOFF
+                                                 PASS at both levels, FLAT PASS; the ECO stage
+                                                 stopped twice (fixed in 9d8dcfa and 8506656),
+                                                 and ``make eco-signoff`` in the same build
+                                                 then passed (capture_on_commit_signoff_5)
 =================== ============================ ==========================================
 
 The ECO adds 97 gates and the four flops of ``u_capture.wait_count``, which join the top's

@@ -93,3 +93,13 @@ capture_on_commit_signoff_2,2026-12-25,c0a1998 (database of trona_dpd_eco_16),tr
 trona_dpd_eco_17,2026-12-25,c0a1998,trona_dpd,6_final (ECO),21.8,0,7.1,0,0,101 added 56 removed,58236 die,71.8,the same stage again; 11.7 min; own scripts: final checks; SCAN; RESET-X and MBIST (3232 cycles) pass
 capture_on_commit_record_3,2026-12-25,c0a1998 (database of trona_dpd_eco_17; record committed in 4b42546),trona_dpd-capture_on_commit,signoff --record,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed; frozen 10 of 10; 17 figures written to runs/signoff.csv
 capture_on_commit_release_4,2026-12-25,4b42546 (database of trona_dpd_eco_17),trona_dpd-capture_on_commit,signoff --release,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 31 passed with the lock compared and signoff/pending empty; record equal to capture_on_commit_record_3
+dpd_phase_route_7,2026-12-25,cfc1bd9 (make_signoff_4),dpd_phase,6_final,65.2,0,6.7,0,0,24207 synthesized,9070 die,53.33,the same final DEF as dpd_phase_route_6
+dpd_phase_signoff_11,2026-12-25,cfc1bd9 (make_signoff_4),dpd_phase,signoff,65.2,0,6.7,0,0,24207 synthesized,9070 die,53.33,SIGNOFF PASS: 28 passed
+trona_dpd_route_14,2026-12-25,cfc1bd9 (make_signoff_4),trona_dpd,6_final,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,the same final DEF as trona_dpd_route_13 (release 1.2)
+trona_dpd_signoff_14,2026-12-25,cfc1bd9 (make_signoff_4),trona_dpd,signoff,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 29 passed
+trona_dpd_flat_10,2026-12-25,4b42546 (make_signoff_4; databases of dpd_phase_route_7 and trona_dpd_route_14),trona_dpd,flat timing,30.8,0,4.9,0,not judged,88878,58236 die,71.8,FLAT PASS
+make_signoff_4,2026-12-25,cfc1bd9 pulled to 4b42546 after the top's sign-off,all,make signoff,30.8,0,6.7,0,0,88878,58236 die,71.8,1.2 levels and scripts pass; ECO stage stopped on an empty RTL list (fixed in 9d8dcfa)
+trona_dpd_eco_18,2026-12-25,9d8dcfa (make eco-signoff in make_signoff_4),trona_dpd,6_1_fill (ECO),not measured,not measured,not measured,0,0 router,101 added 56 removed,58236 die,71.8,stopped after the repair rounds: do-6_final.sdc copies 5_route.sdc (fixed in 8506656)
+trona_dpd_eco_19,2026-12-25,8506656 (make eco-signoff in make_signoff_4),trona_dpd,6_final (ECO),21.8,0,7.1,0,0,101 added 56 removed,58236 die,71.8,the same final DEF as trona_dpd_eco_17
+capture_on_commit_signoff_5,2026-12-25,8506656 (database of trona_dpd_eco_19),trona_dpd-capture_on_commit,signoff,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed; every figure equal to capture_on_commit_record_3; record compared
+trona_dpd_flat_11,2026-12-25,8506656 (databases of dpd_phase_route_7 and trona_dpd_eco_19),trona_dpd-capture_on_commit,flat timing,21.8,0,4.9,0,not judged,88876,58236 die,71.8,FLAT PASS; boundary setup +85.8 ps and hold +14.0 ps at worst

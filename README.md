@@ -28,7 +28,13 @@ ECO's top gives SIGNOFF PASS with 30 checks on its own configuration
 of 1.2 by the `[frozen]` check: no cell of 1.2 moved, 101 cells added, 56 gates that drove only
 the replaced logic removed, and 240 nets routed again, all within the goals set from the
 patch. Our own scripts pass on it: final checks, scan shift through all 36 chains, four-state
-reset and MBIST. The closing build from a clean checkout is recorded in `runs/make_signoff_4.rst`.
+reset and MBIST. A clean build from an empty `build/` (`make_signoff_4`) rebuilt release 1.2
+byte for byte (the same final DEFs as `dpd_phase_route_6` and `trona_dpd_route_13`), gave
+SIGNOFF PASS for both of its levels, FLAT PASS and every own script, and then stopped twice in
+the new ECO stage, on two faults that only a clean checkout shows (fixed in 9d8dcfa and
+8506656). `make eco-signoff` in the same build then made the same ECO layout, DEF for DEF, and
+SIGNOFF PASS with every figure equal (`capture_on_commit_signoff_5`), and our scripts passed on
+it. One uninterrupted `make signoff` of the final commit has not been run yet.
 Release 1.2 itself (tag `v1.2`) was built and signed off by `make_signoff_3` from commit
 0e7d7ac (SIGNOFF PASS for `dpd_phase_signoff_10` and `trona_dpd_signoff_13`, FLAT PASS).
 Release notes are in `doc/release.rst`. Figures rest on the typical-only Liberty of the SRAM
@@ -57,7 +63,7 @@ of release 1.2.
 | Port skew, top | 43.4 ps (5% of the period) | 36.4 ps (SS), 40.0 ps (TT), 41.2 ps (FF), all on `u_capture.ram_wdata[34]`, a port register behind a clock gate | `capture_on_commit_record_3` | met, 2.2 ps inside the limit |
 | Clock slew, top | 60 ps at TT | 33.3 ps | `capture_on_commit_record_3` | met |
 | ECO held to release 1.2 | ports, pins, pin order, outline, placement, clock tree and M8/M9 unchanged; cells moved 0, added at most 163, removed at most 56, nets routed again at most 299 (goals from the patch) | all unchanged but the listed exceptions; 0 moved, 101 added, 56 removed, 240 nets | `capture_on_commit_record_3` | met |
-| Flat timing across both levels | closes in every mode at SS and FF | setup +30.8 ps, hold +4.9 ps; boundary setup +86.3 ps and hold +14.2 ps at worst (release 1.2) | `trona_dpd_flat_9` | FLAT PASS on 1.2; see `runs/make_signoff_4.rst` for the ECO's top |
+| Flat timing across both levels | closes in every mode at SS and FF | setup +21.8 ps, hold +4.9 ps; boundary setup +85.8 ps and hold +14.0 ps at worst (ECO's top with the four partitions) | `trona_dpd_flat_11` in `make eco-signoff` of `make_signoff_4` | FLAT PASS |
 | Static IR drop | 1% partition, 2% top | 0.59% partition; 1.75% at the top, fed by 16 um pads on a 50 um pitch | `dpd_phase_signoff_10`, `capture_on_commit_record_3` | met at both levels |
 | DRC, LVS | clean | clean at both levels in sign-off; 0 routing violations | `dpd_phase_signoff_10`, `capture_on_commit_record_3` | met |
 | Power | reported | 49.8 mW a partition; 221.7 mW for the block | same runs | reported |
