@@ -236,17 +236,25 @@ def plan_change(old, new):
             return ("new", net_id(bit))
         if name not in gates:
             gates[name] = None
-            connections = []
-            for p, bits in sorted(cell["connections"].items()):
-                for i, b in enumerate(bits):
-                    pin_text = pin_name(p, i, cell)
-                    if cell["port_directions"][p] == "output":
-                        connections.append((pin_text, ("new", net_id(b))))
-                    else:
-                        connections.append((pin_text, net_for(b)))
-            gates[name] = (cell["type"], connections)
+            gates[name] = (cell["type"], connections_of(name))
             order.append(name)
         return ("new", net_id(bit))
+
+    # each pin of a patched cell with the signal it takes: a new net on an output, the nearest
+    # same-clock registers on a clock pin, and the signal's cone on any other input
+    def connections_of(name):
+        cell = new.cells[name]
+        connections = []
+        for p, bits in sorted(cell["connections"].items()):
+            for i, b in enumerate(bits):
+                pin_text = pin_name(p, i, cell)
+                if cell["port_directions"][p] == "output":
+                    connections.append((pin_text, ("new", net_id(b))))
+                elif STATE_PIN.match(p):
+                    connections.append((pin_text, ("clock", *clock_peers(name, b))))
+                else:
+                    connections.append((pin_text, net_for(b)))
+        return connections
 
     change["rewires"] = [(key, net_for(new_roots[key])) for key in changed]
 
@@ -262,20 +270,7 @@ def plan_change(old, new):
             sys.exit(f"eco_cones: no register of the released netlist shares the clock of {name}")
         return sorted(near or peers)
 
-    registers = []
-    for name in change["new_state"]:
-        cell = new.cells[name]
-        connections = []
-        for p, bits in sorted(cell["connections"].items()):
-            for i, b in enumerate(bits):
-                pin_text = pin_name(p, i, cell)
-                if cell["port_directions"][p] == "output":
-                    connections.append((pin_text, ("new", net_id(b))))
-                elif STATE_PIN.match(p):
-                    connections.append((pin_text, ("clock", *clock_peers(name, b))))
-                else:
-                    connections.append((pin_text, net_for(b)))
-        registers.append((name, cell["type"], connections))
+    registers = [(name, new.cells[name]["type"], connections_of(name)) for name in change["new_state"]]
     change.update(gates=gates, order=order, registers=registers)
     return change
 
