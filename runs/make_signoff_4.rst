@@ -57,3 +57,7 @@ cycles) and flat timing (trona_dpd_flat_11)::
     FLAT PASS
 
 ``make eco-signoff`` exited with status 0.
+
+After this run, 5811f3a merged two copies of a loop in ``scripts/eco_cones.py``, a stage input
+of the ECO. The stage at that commit (trona_dpd_eco_20, in the project's own build) wrote the
+same plan and the same final DEF as trona_dpd_eco_17 and trona_dpd_eco_19.

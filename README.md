@@ -22,7 +22,8 @@ thermal keep-out (black), the capture and staging macros (green) in the west reg
 clock wires. The ECO's 101 cells stand in the west region among the capture logic;
 `doc/images/trona_dpd_capture_on_commit_cells.png` shows them marked.
 
-**Release 1.2 signs off from one `make signoff`, and so does the ECO of release 1.3.** The
+**Release 1.2 signs off from one `make signoff`, and the ECO of release 1.3 signs off on its
+own configuration.** The
 ECO's top gives SIGNOFF PASS with 30 checks on its own configuration
 (`capture_on_commit_record_3`, on `trona_dpd_eco_17`), with its layout held to the routed top
 of 1.2 by the `[frozen]` check: no cell of 1.2 moved, 101 cells added, 56 gates that drove only
@@ -114,7 +115,7 @@ inputs of our checks (floorplan, placed, final, gate-level and MBIST), the parti
 views, the top's synthesis and floorplan with its checks, the ECO's synthesis, and
 `signoff run --early` at both levels and on the ECO's netlist. Its last line counts the steps
 that passed and failed. A run from a clean clone with an empty HOME passed 23 of 23 steps on
-c0a1998 in 1,146 s, beside a sign-off run on 7 threads.
+13c2d93 in 869 s, beside an ECO stage run on 8 threads.
 
 The whole build and sign-off is:
 
@@ -150,6 +151,10 @@ The copy stays in the build folder.
 ## Open items
 
 `signoff/pending` is empty. Weaknesses that stand:
+
+- One uninterrupted `make signoff` of the final commit, with the ECO, has not been run. In
+  `make_signoff_4` the ECO stage stopped twice on faults that only a clean checkout shows,
+  and passed in a second command in the same build (run record `make_signoff_4`).
 
 - Port skew is 2.2 ps inside its limit at FF on the ECO's top (3.0 ps in 1.2). The worst port
   register, `u_capture.ram_wdata[34]`, is one of three behind a clock gate, which the flow
