@@ -102,7 +102,7 @@ proc restore_guides {net guides} {
 # Detailed routing of the nets without a wire, every wired net held. Returns the router's
 # violation count and the nets routed. A violation against a held wire cannot be mended by
 # more iterations, so the caller routes the nets that it names again instead.
-proc route_changed {block drc_report {end_iter 10}} {
+proc route_changed {block drc_report} {
   set changed {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -128,7 +128,7 @@ proc route_changed {block drc_report {end_iter 10}} {
   }
   utl::info FLW 817 "eco_route: [llength $held] nets held as special"
 
-  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   utl::info FLW 818 "eco_route: detailed route left $violations violations"
 

@@ -44,10 +44,9 @@ endef
 
 # The ECO on the routed database
 #
-# Hold at the moved and new endpoints is repaired to 10 ps over the limit. The stage estimates
-# the new nets without wire, and their extracted wire can only add data-path delay, so the
-# margin covers coupling and the 4 to 6 ps by which flat timing reads hold worse. A hold
-# buffer must leave 20 ps of setup at the endpoint.
+# Hold at the moved and new endpoints is repaired to 10 ps over the limit, on the start's SPEF
+# and the new nets' estimated wire load, which covers coupling and the 4 to 6 ps by which flat
+# timing reads hold worse. A hold buffer must leave 20 ps of setup at the endpoint.
 ECO_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 20
 ECO_IN := $(ROOT)/flow/trona_dpd/eco_patch.tcl $(ROOT)/flow/trona_dpd/eco_repair.tcl $(ROOT)/flow/common/eco_route.tcl \

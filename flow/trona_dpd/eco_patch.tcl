@@ -297,7 +297,7 @@ utl::info FLW 854 [format "eco_patch: %d cells placed, %.1f um from their neighb
 
 # Clock, scan enable and chain of each new register, from the nearest register of the start
 # on the same clock. The new register goes into that register's chain just ahead of it.
-proc distance {a b} {
+proc separation {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
@@ -311,7 +311,7 @@ foreach entry $registers {
     if {$peer eq "NULL" || [$peer findITerm SI] eq "NULL" || [[$peer findITerm SI] getNet] eq "NULL"} {
       continue
     }
-    if {$nearest eq "" || [distance $inst $peer] < [distance $inst $nearest]} {
+    if {$nearest eq "" || [separation $inst $peer] < [separation $inst $nearest]} {
       set nearest $peer
     }
   }
@@ -413,8 +413,8 @@ for {set chain 0} {$chain < $::env(TOP_SCAN_CHAINS)} {incr chain} {
 
 # Routing of the nets whose pins changed
 #
-# Every other net keeps its wires. Where the router leaves a violation, the nets that it names
-# are routed again, at most twice.
+# Every other net keeps its wires. The checker's violations on the routed nets are repaired
+# afterwards, in sessions of their own (eco_repair.tcl).
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
