@@ -104,4 +104,4 @@ trona_dpd_eco_19,2026-12-25,8506656 (make eco-signoff in make_signoff_4),trona_d
 capture_on_commit_signoff_5,2026-12-25,8506656 (database of trona_dpd_eco_19),trona_dpd-capture_on_commit,signoff,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed; every figure equal to capture_on_commit_record_3; record compared
 trona_dpd_flat_11,2026-12-25,8506656 (databases of dpd_phase_route_7 and trona_dpd_eco_19),trona_dpd-capture_on_commit,flat timing,21.8,0,4.9,0,not judged,88876,58236 die,71.8,FLAT PASS; boundary setup +85.8 ps and hold +14.0 ps at worst
 trona_dpd_eco_20,2026-12-25,5811f3a,trona_dpd,6_final (ECO),not measured,not measured,not measured,0,0 router,101 added 56 removed,58236 die,71.8,the stage at HEAD after the eco_cones.py clean-up: the same plan and the same final DEF as trona_dpd_eco_17 and eco_19; 10.2 min
-trona_dpd_eco_21,2026-12-25,uncommitted before the clean-up commit after 4e2eea5 (same content),trona_dpd,6_final (ECO),not measured,not measured,not measured,0,0 router,101 added 56 removed,58236 die,71.8,comments and names only changed in the stage; the same final DEF as trona_dpd_eco_17; 8.7 min
+trona_dpd_eco_21,2026-12-25,7b1819b,trona_dpd,6_final (ECO),not measured,not measured,not measured,0,0 router,101 added 56 removed,58236 die,71.8,comments and names only changed in the stage; the same final DEF as trona_dpd_eco_17; 8.7 min
