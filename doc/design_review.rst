@@ -154,7 +154,9 @@ of this page. The testbench runs are part of the sign-off's bench check.
      - The specification defines the first stored cycle as the output of the first valid cycle
        after the switch, and states that it is then the first valid one after the later
        switch.
-     - not tested: the bench has no commit that switches twice without valid input between
+     - |run_capture_commit|: two commits switch with the stream stopped between them, and the
+       first stored cycle is the first valid output after the second, compared sample by
+       sample with the model
    * - E2
      - ``ARM`` with ``ON_COMMIT`` "in the same cycle as the switch" is tied to no edge that a
        test can see, so an RTL that drops this case passes a bench that misses the cycle by one.
@@ -166,15 +168,19 @@ of this page. The testbench runs are part of the sign-off's bench check.
    * - E3
      - The specification gave no cycle at which ``CAPTURE_WAIT`` clears.
      - low
-     - It clears in the core cycle in which the first cycle is stored.
-     - |run_capture_commit|, which allows two cycles, a looser check than the specification
+     - The first cycle is stored at the edge that ends the core cycle in which it leaves, and
+       ``CAPTURE_WAIT`` clears and ``CAPTURE_COUNT`` becomes 1 at that edge. This follows the
+       rule for ``ARM`` and a sample cycle in one core cycle.
+     - |run_capture_commit|: reads of ``STATUS`` and ``CAPTURE_COUNT`` executed in that core
+       cycle and in the next
    * - E4
      - A ``CAPTURE_CTRL`` write with both ``ARM`` and ``ABORT`` set was left open, here and
        in release 1.2.
      - low
      - ``ARM`` takes effect while idle and ``ABORT`` while armed, as the two bits already did
        alone.
-     - not tested
+     - |run_capture_commit|: both bits, with and without ``ON_COMMIT``, while idle, storing
+       and waiting
 
 .. |run_apb| replace:: ``+test=apb``
 .. |run_mbist| replace:: ``+test=mbist_abort``

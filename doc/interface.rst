@@ -369,9 +369,12 @@ first cycle stored is the output of the first valid cycle (``in_valid`` high) th
 tap network after the next switch of ``ACTIVE_SET``, so it is the first ``out_valid`` cycle
 whose four samples were computed with the set that the switch selects. It leaves the block
 ten core cycles after the switch at the earliest, because the latency is constant.
-``CAPTURE_WAIT`` clears in the core cycle in which that cycle is stored, and from there the capture runs as above:
-512 cycles, then ``CAPTURE_ARMED`` clears and ``CAPTURE_DONE`` is raised. Cycles that leave the
-block between the switch and that cycle were computed with the old set and are not stored.
+That cycle is stored at the clock edge that ends the core cycle in which it leaves, and at the
+same edge ``CAPTURE_WAIT`` clears and ``CAPTURE_COUNT`` becomes 1. A read executed in that core
+cycle still shows ``CAPTURE_WAIT`` set and a count of 0, and one a cycle later shows it clear
+and a count of 1. From there the capture runs as above: 512 cycles, then ``CAPTURE_ARMED``
+clears and ``CAPTURE_DONE`` is raised. Cycles that leave the block between the switch and that
+cycle were computed with the old set and are not stored.
 If no valid cycle enters between this switch and a later one, the first cycle stored is the
 first valid one after the later switch.
 

@@ -127,7 +127,7 @@
    endtask
  
    // Poll until COPY_BUSY clears, then settle the model if the data never showed the switch
-@@ -1745,6 +1769,405 @@
+@@ -1745,6 +1769,596 @@
      wait_clk(40);
    endtask
  
@@ -217,7 +217,7 @@
 +
 +  // Ends the capture with ABORT once the stream has stopped after the switch, and reads back
 +  // every stored sample
-+  task automatic expect_capture_from_switch(input string what);
++  task automatic expect_capture_from_switch(input string what, input logic [31:0] abort_data = 32'h2);
 +    int stored;
 +    int waited;
 +
@@ -234,7 +234,7 @@
 +    stored = valid_out_count - switch_out_count;
 +    expect_reg(ADDR_STATUS, capture_status(1, 0), {what, ": STATUS while storing"});
 +    expect_reg(ADDR_CAPTURE_COUNT, stored, {what, ": CAPTURE_COUNT on a stopped stream"});
-+    write_reg(ADDR_CAPTURE_CTRL, 32'h2);
++    write_reg(ADDR_CAPTURE_CTRL, abort_data);
 +    expect_reg(ADDR_STATUS, quiet_status(0, 0), {what, ": STATUS after ABORT"});
 +    expect_capture(switch_out_count, stored);
 +  endtask
@@ -256,6 +256,33 @@
 +    commit_irq(4'h0);
 +  endtask
 +
++  // Reads `address` while an ARM on commit waits, `cycles` core cycles after the COMMIT
++  task automatic probe_first_store(input logic [13:0] address, input int cycles, output logic [31:0] value);
++    logic [31:0] status;
++
++    traffic = TONE;
++    write_reg(ADDR_CAPTURE_CTRL, 32'h5);
++    start_commit();
++    irq_settle();
++    access_aligned(0, address, '0, cycles);
++    value = apb_last_rdata;
++    traffic = IDLE;
++    wait_copy(status);
++    write_reg(ADDR_CAPTURE_CTRL, 32'h2);
++    expect_reg(ADDR_STATUS, quiet_status(0, 0), "STATUS after ABORT of a store probe");
++    commit_irq(4'h0);
++  endtask
++
++  // COMMIT at the clk phase of the last one, `cycles` core cycles after it
++  task automatic start_commit_aligned(input int cycles);
++    irq_hold();
++    open_commit();
++    write_aligned(ADDR_COMMIT, 32'h1, cycles);
++    commit_select_edge = apb_select_edge;
++    commit_setup_edge = apb_setup_edge;
++    commit_setup_time = apb_setup_time;
++  endtask
++
 +  task automatic test_capture_commit();
 +    logic [31:0] status;
 +    logic [31:0] count;
@@ -270,6 +297,9 @@
 +    int stop_count;
 +    int polls;
 +    bit caught;
++    int store_offset;
++    int first_input;
++    string what;
 +
 +    // First set on the tone's entries
 +    load_tone_set(1);
@@ -527,13 +557,174 @@
 +    expect_reg(ADDR_STATUS, quiet_status(0, 0), "STATUS after a commit that followed MBIST");
 +    expect_reg(ADDR_CAPTURE_COUNT, 32'h0, "CAPTURE_COUNT after a commit that followed MBIST");
 +    commit_irq(4'h0);
++
++    // First store placed by a plain ARM
++    // A plain ARM executed in core cycle C stores from the output of cycle C + 1. Written at a
++    // known count after a COMMIT, it gives the core cycle that stores the first new-set output.
++    load_tone_set();
++    traffic = TONE;
++    wait_clk(20);
++    start_commit();
++    irq_settle();
++    stop_at_switch();
++    window.arm_select_count = valid_out_count;
++    write_aligned(ADDR_CAPTURE_CTRL, 32'h1, boundary - 20);
++    window.arm_complete_count = valid_out_count;
++    polls = 0;
++    while (!switch_seen) begin
++      wait_clk(1);
++      polls = polls + 1;
++      if (polls > 1000) fail("plain ARM before the switch: the switch never showed at the output");
++    end
++    if (!switch_exact) fail("plain ARM before the switch: both sets give the cycle before the switch");
++    wait_clk(LATENCY + 4);
++    read_reg(ADDR_CAPTURE_COUNT, count);
++    write_reg(ADDR_CAPTURE_CTRL, 32'h2);
++    check_capture(window, '{0, 1}, int'(count), start);
++    if (start > switch_out_count) fail("plain ARM before the switch started after the first new-set cycle");
++    store_offset = boundary - 20 + 1 + switch_out_count - start;
++    $display("capture on commit: the first new-set cycle is stored %0d core cycles after the switch cycle",
++             store_offset - boundary);
++    wait_copy(status);
++    commit_irq(4'h0);
++
++    // CAPTURE_WAIT clears with the first store
++    // The first new-set cycle is stored at the end of the core cycle in which it leaves, the edge
++    // at which CAPTURE_COUNT steps to 1. A read executed in that cycle still shows CAPTURE_WAIT and
++    // a count of 0, and one a cycle later shows CAPTURE_WAIT clear and a count of 1.
++    for (int offset = 0; offset < 2; offset++) begin
++      probe_first_store(ADDR_STATUS, store_offset + offset, status);
++      if (!status[CAPTURE_ARMED] || status[CAPTURE_WAIT] !== (offset == 0))
++        fail($sformatf("STATUS %08h read %0d cycles after the core cycle that stores the first new-set cycle",
++                       status, offset));
++      probe_first_store(ADDR_CAPTURE_COUNT, store_offset + offset, count);
++      if (count !== offset)
++        fail($sformatf("CAPTURE_COUNT %0d read %0d cycles after the core cycle that stores the first new-set cycle",
++                       count, offset));
++    end
++
++    // ARM with ABORT while idle starts a plain capture
++    traffic = TONE;
++    wait_clk(20);
++    window.arm_select_count = valid_out_count;
++    write_reg(ADDR_CAPTURE_CTRL, 32'h3 | {$urandom} & 32'hFFFF_FFF8);
++    window.arm_complete_count = valid_out_count;
++    traffic = IDLE;
++    wait_clk(LATENCY + 4);
++    stop_count = valid_out_count;
++    expect_reg(ADDR_STATUS, capture_status(1, 0), "STATUS after ARM with ABORT while idle");
++    read_reg(ADDR_CAPTURE_COUNT, count);
++    stored = int'(count);
++    if (stored < 1) fail("ARM with ABORT while idle stored nothing before the stream stopped");
++
++    // ARM with ABORT and ON_COMMIT while storing
++    write_reg(ADDR_CAPTURE_CTRL, 32'h7);
++    expect_reg(ADDR_STATUS, quiet_status(0, 0), "STATUS after ARM with ABORT and ON_COMMIT while storing");
++    expect_reg(ADDR_CAPTURE_COUNT, stored, "CAPTURE_COUNT after ARM with ABORT and ON_COMMIT while storing");
++    expect_irq_status(irq_status, "IRQ_STATUS after ARM with ABORT and ON_COMMIT while storing");
++    check_capture(window, '{0, 1}, stored, start);
++    if (stored != stop_count - start)
++      fail($sformatf("ARM with ABORT: CAPTURE_COUNT %0d, but %0d valid cycles left after it started", stored,
++                     stop_count - start));
++    expect_capture(start, stored);
++    for (int lane = 0; lane < 4; lane++) kept[lane] = out_history[start % HISTORY_DEPTH][32*lane +: 32];
++
++    // ARM with ABORT and ON_COMMIT while idle, then ARM with ABORT while waiting
++    for (int on_commit = 0; on_commit < 2; on_commit++) begin
++      write_reg(ADDR_CAPTURE_CTRL, 32'h7);
++      expect_reg(ADDR_STATUS, capture_status(1, 1), "STATUS after ARM with ABORT and ON_COMMIT while idle");
++      expect_reg(ADDR_CAPTURE_COUNT, 32'h0, "CAPTURE_COUNT after ARM with ABORT and ON_COMMIT while idle");
++      what = on_commit ? "ARM with ABORT and ON_COMMIT while waiting" : "ARM with ABORT while waiting";
++      write_reg(ADDR_CAPTURE_CTRL, on_commit ? 32'h7 : 32'h3);
++      expect_reg(ADDR_STATUS, quiet_status(0, 0), {"STATUS after ", what});
++      expect_reg(ADDR_CAPTURE_COUNT, 32'h0, {"CAPTURE_COUNT after ", what});
++      expect_irq_status(irq_status, {"IRQ_STATUS after ", what});
++    end
++
++    load_tone_set();
++    traffic = TONE;
++    wait_clk(20);
++    start_commit();
++    irq_settle();
++    wait_copy(status);
++    if (!switch_seen) fail("commit after ARM with ABORT while waiting not seen in the output");
++    wait_clk(3 * LATENCY);
++    expect_reg(ADDR_STATUS, quiet_status(0, 0), "STATUS after the switch with the wait ended by ARM with ABORT");
++    expect_reg(ADDR_CAPTURE_COUNT, 32'h0, "CAPTURE_COUNT after the switch with the wait ended by ARM with ABORT");
++    commit_irq(4'h0);
++    for (int lane = 0; lane < 4; lane++)
++      apb_post(0, CAPTURE_BASE + 14'(4 * lane), '0, CHECK_VALUE, kept[lane],
++               "capture sample after ARM with ABORT while waiting", 0);
++
++    // ARM with ABORT and ON_COMMIT starts at the switch, ARM with ABORT while storing stops it
++    write_reg(ADDR_CAPTURE_CTRL, 32'h7);
++    load_tone_set();
++    traffic = TONE;
++    wait_clk(20);
++    start_commit();
++    irq_settle();
++    stop_at_switch();
++    expect_capture_from_switch("ARM with ABORT and ON_COMMIT", 32'h3);
++    expect_reg(ADDR_CAPTURE_COUNT, valid_out_count - switch_out_count,
++               "CAPTURE_COUNT after ARM with ABORT while storing");
++    commit_irq(4'h0);
++
++    // Two switches with no valid input between
++    // The reference commit gives its first new-set input edge as a count from the COMMIT setup
++    // edge. The next two COMMIT writes keep its clk phase, so their switches fall on the same
++    // count. The stream stops with the last input before the first switch and resumes with the
++    // first input after the second.
++    load_tone_set();
++    traffic = TONE;
++    wait_clk(20);
++    start_commit();
++    irq_settle();
++    wait_copy(status);
++    if (!switch_seen || !switch_exact) fail("reference commit: switch not placed in the output");
++    first_input = switch_out_edge - (LATENCY - 1) - commit_setup_edge;
++    commit_irq(4'h0);
++
++    load_tone_set();
++    write_reg(ADDR_CAPTURE_CTRL, 32'h5);
++    start_commit_aligned(clk_edge - commit_setup_edge + 40);
++    irq_settle();
++    if (clk_edge >= commit_setup_edge + first_input - 1)
++      fail("first of two commits: COMMIT completed after its switch");
++    wait (clk_edge >= commit_setup_edge + first_input - 1);
++    traffic = IDLE;
++    wait_copy(status);
++    if (switch_seen) fail("first of two commits: an output left with the new set after the stream stopped");
++    expect_reg(ADDR_STATUS, capture_status(1, 1), "STATUS between two switches with no valid input");
++    expect_reg(ADDR_CAPTURE_COUNT, 32'h0, "CAPTURE_COUNT between two switches with no valid input");
++    commit_irq(4'h0);
++
++    load_tone_set();
++    start_commit_aligned(clk_edge - commit_setup_edge + 40);
++    irq_settle();
++    if (clk_edge >= commit_setup_edge + first_input - 1)
++      fail("second of two commits: COMMIT completed after its switch");
++    wait (clk_edge >= commit_setup_edge + first_input - 1);
++    traffic = TONE;
++    wait (clk_edge >= commit_setup_edge + first_input + 7);
++    traffic = IDLE;
++    wait_clk(LATENCY + 4);
++    if (!switch_seen || switch_out_edge != commit_setup_edge + first_input + LATENCY - 1)
++      fail("second of two commits: the first valid input after the switch did not leave with the new set");
++    expect_reg(ADDR_STATUS, capture_status(1, 0), "STATUS after two switches and 8 valid cycles");
++    expect_reg(ADDR_CAPTURE_COUNT, 32'd8, "CAPTURE_COUNT after two switches and 8 valid cycles");
++    if (valid_out_count - switch_out_count != 8) fail("two switches: not 8 valid cycles after the second");
++    write_reg(ADDR_CAPTURE_CTRL, 32'h2);
++    expect_reg(ADDR_STATUS, quiet_status(0, 0), "STATUS after ABORT of the capture after two switches");
++    expect_capture(switch_out_count, 8);
++    wait_copy(status);
++    commit_irq(4'h0);
 +    wait_clk(40);
 +  endtask
 +
    // Run
  
    initial begin
-@@ -1766,6 +2189,7 @@
+@@ -1766,6 +2380,7 @@
      bench_ready = 0;
      clk_edge = 0;
      pclk_count = 0;
@@ -541,7 +732,7 @@
      core_live = 0;
      history = '0;
      judge_from_edge = 1 << 30;
-@@ -1783,6 +2207,9 @@
+@@ -1783,6 +2398,9 @@
      commit_target = 1;
      switch_seen = 0;
      switch_out_edge = -1;
@@ -551,7 +742,7 @@
      commit_select_edge = 0;
      active_set = 0;
      loaded[0] = 0;
-@@ -1821,9 +2248,10 @@
+@@ -1821,9 +2439,10 @@
      plant_expectation();
  
      // Watchdog on simulated time
@@ -563,7 +754,7 @@
          fail("watchdog");
        end
      join_none
-@@ -1835,7 +2263,8 @@
+@@ -1835,7 +2454,8 @@
      judge_from_edge = clk_edge;
  
      case (test_name)
@@ -573,7 +764,7 @@
        default: fail({"unknown test ", test_name});
      endcase
    end
-@@ -1909,5 +2338,13 @@
+@@ -1909,5 +2529,13 @@
        end_test();
      end
    end

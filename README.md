@@ -180,9 +180,11 @@ The copy stays in the build folder.
   the stage.
 - The ECO's repair rounds routed `net5407` twice more for a single-net end-of-line marker of
   the router's checker that came back each time; sign-off's routing check passed.
-- The bench checks `CAPTURE_WAIT` clearing within two cycles of the first stored cycle, looser
-  than the specification, and does not test a commit that switches twice without valid input,
-  nor `ARM` and `ABORT` in one write (*Trona-DPD design review*, rows E1, E3 and E4).
+- In the bench's case of two switches with no valid input between (*Trona-DPD design review*,
+  row E1), the sample read-back, the count and the switch-placement checks were not seen to
+  fail on a fault of their own, because the fault that stores from the first switch is caught
+  earlier, by the `STATUS` read between the switches. The read-back is the routine that the
+  other captures use.
 - The bench's ECO run aligns `pclk` by stretching one of its low phases, so that run's `pclk` is
   not strictly 100 MHz for that cycle.
 - The memory models' `+mbist_fault` option crashes Icarus 13; the gate-level MBIST cases force
