@@ -39,12 +39,22 @@ Clean build         make_signoff_4               1.2 rebuilt with the same final
                                                  stopped twice (fixed in 9d8dcfa and 8506656),
                                                  and ``make eco-signoff`` in the same build
                                                  then passed (capture_on_commit_signoff_5)
+Clean build         make_signoff_5               one uninterrupted ``make signoff`` of 237f91d:
+                                                 the same three final DEFs, SIGNOFF PASS for
+                                                 the partition (29 checks), the top of 1.2 (30)
+                                                 and the ECO's top (31, ``frozen`` included),
+                                                 lock compared, and every own script passes
 =================== ============================ ==========================================
 
 The ECO adds 97 gates and the four flops of ``u_capture.wait_count``, which join the top's
 chains 0 and 1 (237 and 235 flops), and removes 56 gates of 1.2 that drove only the replaced
 logic. No hold buffer was needed. Setup fell from +30.8 ps to +21.8 ps on the path of 1.2's
 worst setup, whose nets now also drive the ECO's gates, and port skew rose by 0.8 ps.
+
+Tag ``v1.3`` is on 13c2d93, the commit whose ECO stage was signed off with ``--release``. The
+commits from there to 237f91d merge a repeated loop of the ECO's plan script and mend
+comments and names in its stage; they write the same plan and the same final DEF
+(trona_dpd_eco_20 and trona_dpd_eco_21), and make_signoff_5 ran at 237f91d.
 
 Open in 1.3
 ~~~~~~~~~~~

@@ -105,3 +105,12 @@ capture_on_commit_signoff_5,2026-12-25,8506656 (database of trona_dpd_eco_19),tr
 trona_dpd_flat_11,2026-12-25,8506656 (databases of dpd_phase_route_7 and trona_dpd_eco_19),trona_dpd-capture_on_commit,flat timing,21.8,0,4.9,0,not judged,88876,58236 die,71.8,FLAT PASS; boundary setup +85.8 ps and hold +14.0 ps at worst
 trona_dpd_eco_20,2026-12-25,5811f3a,trona_dpd,6_final (ECO),not measured,not measured,not measured,0,0 router,101 added 56 removed,58236 die,71.8,the stage at HEAD after the eco_cones.py clean-up: the same plan and the same final DEF as trona_dpd_eco_17 and eco_19; 10.2 min
 trona_dpd_eco_21,2026-12-25,7b1819b,trona_dpd,6_final (ECO),not measured,not measured,not measured,0,0 router,101 added 56 removed,58236 die,71.8,comments and names only changed in the stage; the same final DEF as trona_dpd_eco_17; 8.7 min
+dpd_phase_route_8,2026-12-25,237f91d (make_signoff_5),dpd_phase,6_final,65.2,0,6.7,0,0,24207 synthesized,9070 die,53.33,the same final DEF as dpd_phase_route_6; 25 min to the views at 8 threads
+trona_dpd_route_15,2026-12-25,237f91d (make_signoff_5),trona_dpd,6_final,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,the same final DEF and netlist as trona_dpd_route_13 (release 1.2); 46 min at 8 threads
+dpd_phase_signoff_12,2026-12-25,237f91d (make_signoff_5),dpd_phase,signoff,65.2,0,6.7,0,0,24207 synthesized,9070 die,53.33,SIGNOFF PASS: 29 passed; lock compared
+trona_dpd_signoff_15,2026-12-25,237f91d (make_signoff_5),trona_dpd,signoff,30.8,0,6.7,0,0,8694 synthesized,58236 die,71.8,SIGNOFF PASS: 30 passed; lock compared
+trona_dpd_flat_12,2026-12-25,237f91d (make_signoff_5; databases of dpd_phase_route_8 and trona_dpd_route_15),trona_dpd,flat timing,30.8,0,4.9,0,not judged,88878,58236 die,71.8,FLAT PASS; boundary hold +14.2 ps at worst
+trona_dpd_eco_22,2026-12-25,237f91d (make_signoff_5),trona_dpd,6_final (ECO),21.8,0,7.1,0,0,101 added 56 removed,58236 die,71.8,the same final DEF as trona_dpd_eco_17; three repair rounds (9 nets then net5407 twice); 12 min with synthesis
+capture_on_commit_signoff_6,2026-12-25,237f91d (make_signoff_5; database of trona_dpd_eco_22),trona_dpd-capture_on_commit,signoff,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 31 passed; lock and record compared; frozen 0 moved 101 added 56 removed 240 nets
+trona_dpd_flat_13,2026-12-25,237f91d (make_signoff_5; databases of dpd_phase_route_8 and trona_dpd_eco_22),trona_dpd-capture_on_commit,flat timing,21.8,0,4.9,0,not judged,88876,58236 die,71.8,FLAT PASS; boundary setup +85.8 ps and hold +14.0 ps at worst
+make_signoff_5,2026-12-25,237f91d,all,make signoff,21.8,0,6.7,0,0,88876,58236 die,71.8,one uninterrupted make signoff from a clean clone: SIGNOFF PASS at all three levels and every own script; exit 0 in 9427 s

@@ -22,20 +22,17 @@ thermal keep-out (black), the capture and staging macros (green) in the west reg
 clock wires. The ECO's 101 cells stand in the west region among the capture logic;
 `doc/images/trona_dpd_capture_on_commit_cells.png` shows them marked.
 
-**Release 1.2 signs off from one `make signoff`, and the ECO of release 1.3 signs off on its
-own configuration.** The
-ECO's top gives SIGNOFF PASS with 30 checks on its own configuration
-(`capture_on_commit_record_3`, on `trona_dpd_eco_17`), with its layout held to the routed top
-of 1.2 by the `[frozen]` check: no cell of 1.2 moved, 101 cells added, 56 gates that drove only
-the replaced logic removed, and 240 nets routed again, all within the goals set from the
-patch. Our own scripts pass on it: final checks, scan shift through all 36 chains, four-state
-reset and MBIST. A clean build from an empty `build/` (`make_signoff_4`) rebuilt release 1.2
-byte for byte (the same final DEFs as `dpd_phase_route_6` and `trona_dpd_route_13`), gave
-SIGNOFF PASS for both of its levels, FLAT PASS and every own script, and then stopped twice in
-the new ECO stage, on two faults that only a clean checkout shows (fixed in 9d8dcfa and
-8506656). `make eco-signoff` in the same build then made the same ECO layout, DEF for DEF, and
-SIGNOFF PASS with every figure equal (`capture_on_commit_signoff_5`), and our scripts passed on
-it. One uninterrupted `make signoff` of the final commit has not been run yet.
+**Releases 1.2 and 1.3 sign off from one `make signoff`.** On a clean clone of 237f91d, one
+uninterrupted `make signoff` (`make_signoff_5`, 2 h 37 min at 8 threads) rebuilt the partition,
+the top of release 1.2 and the ECO's top, each with the same final DEF as before, and gave
+SIGNOFF PASS at all three levels with the lock compared: `dpd_phase_signoff_12` (29 checks),
+`trona_dpd_signoff_15` (30) and `capture_on_commit_signoff_6` (31, with `frozen` and the
+record). Our own scripts passed on both tops: final checks, scan shift through all 36 chains,
+four-state reset, MBIST and flat timing. The ECO's layout is held to the routed top of 1.2 by
+the `[frozen]` check: no cell of 1.2 moved, 101 cells added, 56 gates that drove only the
+replaced logic removed, and 240 nets routed again, all within the goals set from the patch.
+The commit after that run, dcc92cc, adds bench cases to the ECO's patch and changes no RTL or
+flow file; CI passed 23 of 23 steps on it in 1,165 s.
 Release 1.2 itself (tag `v1.2`) was built and signed off by `make_signoff_3` from commit
 0e7d7ac (SIGNOFF PASS for `dpd_phase_signoff_10` and `trona_dpd_signoff_13`, FLAT PASS).
 Release notes are in `doc/release.rst`. Figures rest on the typical-only Liberty of the SRAM
@@ -49,7 +46,8 @@ copy under `build/eco/`.
 
 The top's figures are those of release 1.3, the ECO's top (`capture_on_commit_record_3` on
 `trona_dpd_eco_17`, commit 4b42546, the stage as committed in c0a1998); the partition is that
-of release 1.2.
+of release 1.2. The clean build `make_signoff_5` (commit 237f91d) read every one of these
+figures again, at all three levels.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -64,7 +62,7 @@ of release 1.2.
 | Port skew, top | 43.4 ps (5% of the period) | 36.4 ps (SS), 40.0 ps (TT), 41.2 ps (FF), all on `u_capture.ram_wdata[34]`, a port register behind a clock gate | `capture_on_commit_record_3` | met, 2.2 ps inside the limit |
 | Clock slew, top | 60 ps at TT | 33.3 ps | `capture_on_commit_record_3` | met |
 | ECO held to release 1.2 | ports, pins, pin order, outline, placement, clock tree and M8/M9 unchanged; cells moved 0, added at most 163, removed at most 56, nets routed again at most 299 (goals from the patch) | all unchanged but the listed exceptions; 0 moved, 101 added, 56 removed, 240 nets | `capture_on_commit_record_3` | met |
-| Flat timing across both levels | closes in every mode at SS and FF | setup +21.8 ps, hold +4.9 ps; boundary setup +85.8 ps and hold +14.0 ps at worst (ECO's top with the four partitions) | `trona_dpd_flat_11` in `make eco-signoff` of `make_signoff_4` | FLAT PASS |
+| Flat timing across both levels | closes in every mode at SS and FF | setup +21.8 ps, hold +4.9 ps; boundary setup +85.8 ps and hold +14.0 ps at worst (ECO's top with the four partitions) | `trona_dpd_flat_13` in `make_signoff_5` (the same figures as `trona_dpd_flat_11`) | FLAT PASS |
 | Static IR drop | 1% partition, 2% top | 0.59% partition; 1.75% at the top, fed by 16 um pads on a 50 um pitch | `dpd_phase_signoff_10`, `capture_on_commit_record_3` | met at both levels |
 | DRC, LVS | clean | clean at both levels in sign-off; 0 routing violations | `dpd_phase_signoff_10`, `capture_on_commit_record_3` | met |
 | Power | reported | 49.8 mW a partition; 221.7 mW for the block | same runs | reported |
@@ -115,7 +113,8 @@ inputs of our checks (floorplan, placed, final, gate-level and MBIST), the parti
 views, the top's synthesis and floorplan with its checks, the ECO's synthesis, and
 `signoff run --early` at both levels and on the ECO's netlist. Its last line counts the steps
 that passed and failed. A run from a clean clone with an empty HOME passed 23 of 23 steps on
-13c2d93 in 869 s, beside an ECO stage run on 8 threads.
+dcc92cc in 1,165 s, beside the last hour of `make_signoff_5` (its own scripts and the ECO's
+synthesis at 8 threads), and on 13c2d93 in 869 s.
 
 The whole build and sign-off is:
 
@@ -151,10 +150,6 @@ The copy stays in the build folder.
 ## Open items
 
 `signoff/pending` is empty. Weaknesses that stand:
-
-- One uninterrupted `make signoff` of the final commit, with the ECO, has not been run. In
-  `make_signoff_4` the ECO stage stopped twice on faults that only a clean checkout shows,
-  and passed in a second command in the same build (run record `make_signoff_4`).
 
 - Port skew is 2.2 ps inside its limit at FF on the ECO's top (3.0 ps in 1.2). The worst port
   register, `u_capture.ram_wdata[34]`, is one of three behind a clock gate, which the flow
