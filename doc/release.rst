@@ -44,6 +44,9 @@ Clean build         make_signoff_5               one uninterrupted ``make signof
                                                  the partition (29 checks), the top of 1.2 (30)
                                                  and the ECO's top (31, ``frozen`` included),
                                                  lock compared, and every own script passes
+ECO, new bench      capture_on_commit_signoff_7  ``make eco-signoff`` at dcc92cc in the same
+                                                 build: the same DEF, SIGNOFF PASS with 31
+                                                 checks, own scripts pass; HANDOFF PASS
 =================== ============================ ==========================================
 
 The ECO adds 97 gates and the four flops of ``u_capture.wait_count``, which join the top's

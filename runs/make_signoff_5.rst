@@ -74,3 +74,30 @@ The bench of this run is that of 237f91d. The commit after it, dcc92cc, changes 
 bench patch (review rows E1, E3 and E4) and documents. The patch is an input of the ECO's
 synthesis stamp, so ``make eco-signoff`` at dcc92cc in the same build ran the ECO stage again;
 that run is described below.
+
+The ECO again at dcc92cc
+------------------------
+
+The clone was then fast-forwarded to dcc92cc and ``make eco-signoff`` ran in the same build.
+Nothing of 1.2 was built again. The ECO's synthesis, plan, patch and the same three repair
+rounds ran (trona_dpd_eco_23, 13 minutes) and wrote the same final DEF. Sign-off with the new
+bench passed, with every figure equal to those above (capture_on_commit_signoff_7)::
+
+    PASS  bench        16 of 16 items passed, 305 s
+    PASS  gatesim      24 of 24 items passed, 449 s
+    PASS  frozen       10 of 10 items passed, 54 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS trona_dpd-capture_on_commit: 31 passed; not applicable: antenna, rebuilt, faults
+
+Our scripts passed on it: final checks, SCAN PASS, RESET-X PASS, MBIST PASS (27 macros, 3,232
+cycles) and FLAT PASS (trona_dpd_flat_14, setup +21.8 ps, hold +4.9 ps). The command took
+2,804 s and exited with status 0.
+
+Hand-off
+--------
+
+``make handoff`` then ran in the same build at dcc92cc: HANDOFF PASS, 28 files in 218 s, with
+the ECO's top of trona_dpd_eco_23 and the partition of dpd_phase_route_8.
+
+``signoff run --release`` was not run again: capture_on_commit_release_4 compared the lock and
+the record on the same DEF, and capture_on_commit_signoff_6 and _7 compared both here.

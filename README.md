@@ -32,7 +32,10 @@ four-state reset, MBIST and flat timing. The ECO's layout is held to the routed 
 the `[frozen]` check: no cell of 1.2 moved, 101 cells added, 56 gates that drove only the
 replaced logic removed, and 240 nets routed again, all within the goals set from the patch.
 The commit after that run, dcc92cc, adds bench cases to the ECO's patch and changes no RTL or
-flow file; CI passed 23 of 23 steps on it in 1,165 s.
+flow file. `make eco-signoff` at dcc92cc in the same build made the same ECO layout again and
+gave SIGNOFF PASS with 31 checks and the new bench (`capture_on_commit_signoff_7`), our scripts
+passed on it, and `make handoff` gave HANDOFF PASS with 28 files; CI passed 23 of 23 steps on
+it in 1,165 s.
 Release 1.2 itself (tag `v1.2`) was built and signed off by `make_signoff_3` from commit
 0e7d7ac (SIGNOFF PASS for `dpd_phase_signoff_10` and `trona_dpd_signoff_13`, FLAT PASS).
 Release notes are in `doc/release.rst`. Figures rest on the typical-only Liberty of the SRAM
@@ -113,8 +116,8 @@ inputs of our checks (floorplan, placed, final, gate-level and MBIST), the parti
 views, the top's synthesis and floorplan with its checks, the ECO's synthesis, and
 `signoff run --early` at both levels and on the ECO's netlist. Its last line counts the steps
 that passed and failed. A run from a clean clone with an empty HOME passed 23 of 23 steps on
-dcc92cc in 1,165 s, beside the last hour of `make_signoff_5` (its own scripts and the ECO's
-synthesis at 8 threads), and on 13c2d93 in 869 s.
+dcc92cc in 1,165 s, beside the end of `make_signoff_5` and the ECO stage of its rerun at
+dcc92cc (8 threads), and on 13c2d93 in 869 s.
 
 The whole build and sign-off is:
 
