@@ -116,8 +116,8 @@ inputs of our checks (floorplan, placed, final, gate-level and MBIST), the parti
 views, the top's synthesis and floorplan with its checks, the ECO's synthesis, and
 `signoff run --early` at both levels and on the ECO's netlist. Its last line counts the steps
 that passed and failed. A run from a clean clone with an empty HOME passed 23 of 23 steps on
-dcc92cc in 1,165 s, beside the end of `make_signoff_5` and the ECO stage of its rerun at
-dcc92cc (8 threads), and on 13c2d93 in 869 s.
+2a2e943 in 984 s on an idle machine, on dcc92cc in 1,165 s beside the end of `make_signoff_5`
+and the ECO stage of its rerun (8 threads), and on 13c2d93 in 869 s.
 
 The whole build and sign-off is:
 
