@@ -215,10 +215,8 @@
 +    join_none
 +  endtask
 +
-+  // Ends the capture with ABORT once the stream has stopped after the switch, and reads back
-+  // every stored sample
-+  task automatic expect_capture_from_switch(input string what, input logic [31:0] abort_data = 32'h2);
-+    int stored;
++  // Waits for the first output of the new set, which must differ from the old set's
++  task automatic wait_switch_out(input string what);
 +    int waited;
 +
 +    waited = 0;
@@ -227,8 +225,16 @@
 +      waited = waited + 1;
 +      if (waited > 1000) fail({what, ": the switch never showed at the output"});
 +    end
-+    traffic = IDLE;
 +    if (!switch_exact) fail({what, ": both sets give the cycle before the switch, so it can't be placed"});
++  endtask
++
++  // Ends the capture with ABORT once the stream has stopped after the switch, and reads back
++  // every stored sample
++  task automatic expect_capture_from_switch(input string what, input logic [31:0] abort_data = 32'h2);
++    int stored;
++
++    wait_switch_out(what);
++    traffic = IDLE;
 +    wait_clk(LATENCY + 4);
 +
 +    stored = valid_out_count - switch_out_count;
@@ -570,13 +576,7 @@
 +    window.arm_select_count = valid_out_count;
 +    write_aligned(ADDR_CAPTURE_CTRL, 32'h1, boundary - 20);
 +    window.arm_complete_count = valid_out_count;
-+    polls = 0;
-+    while (!switch_seen) begin
-+      wait_clk(1);
-+      polls = polls + 1;
-+      if (polls > 1000) fail("plain ARM before the switch: the switch never showed at the output");
-+    end
-+    if (!switch_exact) fail("plain ARM before the switch: both sets give the cycle before the switch");
++    wait_switch_out("plain ARM before the switch");
 +    wait_clk(LATENCY + 4);
 +    read_reg(ADDR_CAPTURE_COUNT, count);
 +    write_reg(ADDR_CAPTURE_CTRL, 32'h2);
