@@ -101,3 +101,9 @@ the ECO's top of trona_dpd_eco_23 and the partition of dpd_phase_route_8.
 
 ``signoff run --release`` was not run again: capture_on_commit_release_4 compared the lock and
 the record on the same DEF, and capture_on_commit_signoff_6 and _7 compared both here.
+
+After this run, ae708fc merged a polling loop that the bench patch of dcc92cc had copied into
+one task. The bench's ``capture_commit`` run printed the same log, and ``signoff run --only
+lock,design,bench,coverage,mutants,gatesim`` on the ECO's database of the project's own build
+passed all six checks (bench 16 of 16, gatesim 24 of 24, the same coverage and mutant figures).
+The ECO's layout stages were not run again at that commit.

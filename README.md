@@ -35,7 +35,9 @@ The commit after that run, dcc92cc, adds bench cases to the ECO's patch and chan
 flow file. `make eco-signoff` at dcc92cc in the same build made the same ECO layout again and
 gave SIGNOFF PASS with 31 checks and the new bench (`capture_on_commit_signoff_7`), our scripts
 passed on it, and `make handoff` gave HANDOFF PASS with 28 files; CI passed 23 of 23 steps on
-it in 1,165 s.
+it in 1,165 s. ae708fc then made a loop that the new cases had copied into one bench task; the
+run's log is unchanged and the bench, gate-level, coverage and mutant checks passed again
+(`capture_on_commit_function_8`).
 Release 1.2 itself (tag `v1.2`) was built and signed off by `make_signoff_3` from commit
 0e7d7ac (SIGNOFF PASS for `dpd_phase_signoff_10` and `trona_dpd_signoff_13`, FLAT PASS).
 Release notes are in `doc/release.rst`. Figures rest on the typical-only Liberty of the SRAM
