@@ -220,7 +220,6 @@ ci:
 	tests/ci.sh
 
 -include $(ROOT)/flow/trona_dpd/rules.mk
--include $(ROOT)/flow/trona_dpd/eco.mk
 
 # trona_dpd floorplan checks
 #
@@ -338,8 +337,7 @@ flat-timing-cases: $(PHASE_STAMPS)/final.done $(TOP_FINAL_DONE)
 # Whole sign-off
 #
 # Every level is built to GDS and its views, and signoff runs on each, the partition first,
-# since the top's levels check reads the partition's verdict, and then our own scripts. The
-# ECOs on the routed top follow, with their own sign-off and scripts (flow/trona_dpd/eco.mk).
+# since the top's levels check reads the partition's verdict, and then our own scripts.
 # Every step runs even when an earlier one fails, and the target fails if any does.
 SIGNOFF_CORES ?= 8
 
@@ -351,5 +349,4 @@ signoff: $(PHASE_STAMPS)/views.done $(TOP_FINAL_DONE)
 	for target in phase-final-checks top-final-checks phase-gatesim top-gatesim top-mbist-gatesim flat-timing; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "FAIL eco-signoff"; status=1; }; \
 	exit $$status

@@ -1,6 +1,9 @@
 // Output capture: stores the next 512 valid output cycles after an arm in the two capture
-// macros, macro 0 first, and serves APB reads one sample at a time while disarmed. The
-// write path has a register at the east output and one next to the macros at the west edge.
+// macros, macro 0 first, and serves APB reads one sample at a time while disarmed. An arm on
+// commit holds the stores back until the next set switch, then for the nine cycles that the
+// first new-set sample takes from the tap register to the output register, so the first
+// cycle stored is computed with the new set. The write path has a register at the east
+// output and one next to the macros at the west edge.
 module dpd_capture
   import dpd_pkg::*;
 (
@@ -12,9 +15,12 @@ module dpd_capture
   input  logic [DATA_WIDTH-1:0] out_data,
 
   input  logic                  arm,
+  input  logic                  on_commit,
+  input  logic                  set_switch,
   input  logic                  abort,
   input  logic                  mbist_start,
   output logic                  armed,
+  output logic                  waiting,
   output logic [9:0]            count,
   output logic                  done,
   output logic                  write_pending,
@@ -33,6 +39,14 @@ module dpd_capture
 
   localparam logic [9:0] LAST_CYCLE = 10'(CAPTURE_CYCLES - 1);
 
+  // The switch edge loads the tap register (stage 4) with the first new-set cycle, and
+  // LATENCY - 4 edges later it is in the output register. The count stops at 1, which lets
+  // stores through, so it is loaded with one more than that.
+  localparam logic [3:0] WAIT_SWITCH = 4'd15;
+  localparam logic [3:0] WAIT_OUTPUT = 4'(LATENCY - 4 + 1);
+
+  logic [3:0]            wait_count;
+  logic                  armed_valid;
   logic                  store;
   logic                  east_valid;
   logic [8:0]            east_addr;
@@ -48,7 +62,9 @@ module dpd_capture
   logic [1:0]            macro_lane;
   logic [DATA_WIDTH-1:0] macro_rdata;
 
-  assign store = armed & out_valid;
+  assign armed_valid = armed & out_valid;
+  assign store = armed_valid & ~|wait_count[3:1];
+  assign waiting = |wait_count;
   assign done = store && count == LAST_CYCLE && !abort && !mbist_start;
   assign write_pending = east_valid;
 
@@ -71,6 +87,23 @@ module dpd_capture
     end
   end
 
+  // wait for the set switch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (arm && on_commit) begin
+      wait_count <= set_switch ? WAIT_OUTPUT : WAIT_SWITCH;
+    end else if (abort || mbist_start || store) begin
+      wait_count <= '0;
+    end else if (wait_count == WAIT_SWITCH) begin
+      if (set_switch) begin
+        wait_count <= WAIT_OUTPUT;
+      end
+    end else if (wait_count > 4'd1) begin
+      wait_count <= wait_count - 4'd1;
+    end
+  end
+
   // east register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,9 +117,12 @@ module dpd_capture
     east_addr <= count[8:0];
   end
 
+  // The east gate is enabled by armed_valid and not by store, to keep the release 1.2 gate
+  // as it is. It also loads east_data while a capture waits, which nothing reads because
+  // east_valid stays low.
   dpd_clock_gate u_east_gate (
     .clk         (clk),
-    .enable      (store),
+    .enable      (armed_valid),
     .test_enable (test_se),
     .gated_clk   (east_clk)
   );

@@ -21,6 +21,7 @@ module dpd_core_regs
   input  logic                   active_set,
   input  logic [1:0]             loaded,
   input  logic                   capture_armed,
+  input  logic                   capture_wait,
   input  logic                   capture_write_pending,
   input  logic [9:0]             capture_count,
   input  logic                   mbist_busy,
@@ -35,6 +36,7 @@ module dpd_core_regs
 
   output logic                   commit_start,
   output logic                   capture_arm,
+  output logic                   capture_on_commit,
   output logic                   capture_abort,
 
   output logic                   staging_valid,
@@ -201,6 +203,7 @@ module dpd_core_regs
   assign commit_start = register_write && index == COMMIT && wdata[0] && !copy_busy;
   assign commit_ignored = register_write && index == COMMIT && wdata[0] && copy_busy;
   assign capture_arm = register_write && index == CAPTURE_CTRL && wdata[0] && !capture_armed;
+  assign capture_on_commit = wdata[2];
   assign capture_abort = register_write && index == CAPTURE_CTRL && wdata[1] && capture_armed;
   assign irq_clear = (register_write && index == IRQ_STATUS) ? wdata[3:0] : '0;
 
@@ -225,9 +228,9 @@ module dpd_core_regs
   always_comb begin
     register_rdata = '0;
     case (index)
-      ID: register_rdata = {16'h5444, 8'h01, 8'(TAPS)};
-      STATUS: register_rdata = {24'd0, mbist_mode, mbist_done, mbist_busy, capture_armed,
-                                loaded, active_set, copy_busy};
+      ID: register_rdata = {16'h5444, 8'h02, 8'(TAPS)};
+      STATUS: register_rdata = {23'd0, capture_wait, mbist_mode, mbist_done, mbist_busy,
+                                capture_armed, loaded, active_set, copy_busy};
       IRQ_STATUS: register_rdata = {28'd0, irq_status};
       IRQ_ENABLE: register_rdata = {28'd0, irq_enable};
       CAPTURE_COUNT: register_rdata = {22'd0, capture_count};

@@ -320,10 +320,12 @@ module trona_dpd
   logic                   active_set;
   logic [1:0]             loaded;
   logic                   capture_armed;
+  logic                   capture_wait;
   logic                   capture_write_pending;
   logic [9:0]             capture_count;
   logic                   capture_done;
   logic                   capture_arm;
+  logic                   capture_on_commit;
   logic                   capture_abort;
   logic                   mbist_start;
   logic                   mbist_busy;
@@ -355,6 +357,7 @@ module trona_dpd
     .active_set            (active_set),
     .loaded                (loaded),
     .capture_armed         (capture_armed),
+    .capture_wait          (capture_wait),
     .capture_write_pending (capture_write_pending),
     .capture_count         (capture_count),
     .mbist_busy            (mbist_busy),
@@ -367,6 +370,7 @@ module trona_dpd
     .mbist_finished        (mbist_finished),
     .commit_start          (commit_start),
     .capture_arm           (capture_arm),
+    .capture_on_commit     (capture_on_commit),
     .capture_abort         (capture_abort),
     .staging_valid         (staging_valid),
     .staging_write         (staging_write),
@@ -444,6 +448,9 @@ module trona_dpd
   logic [DATA_WIDTH-1:0] capture_wdata;
   logic [DATA_WIDTH-1:0] capture0_rdata;
   logic [DATA_WIDTH-1:0] capture1_rdata;
+  logic                  set_switch;
+
+  assign set_switch = set_next ^ active_set;
 
   dpd_capture u_capture (
     .clk           (clk),
@@ -452,9 +459,12 @@ module trona_dpd
     .out_valid     (out_valid),
     .out_data      (out_data),
     .arm           (capture_arm),
+    .on_commit     (capture_on_commit),
+    .set_switch    (set_switch),
     .abort         (capture_abort),
     .mbist_start   (mbist_start),
     .armed         (capture_armed),
+    .waiting       (capture_wait),
     .count         (capture_count),
     .done          (capture_done),
     .write_pending (capture_write_pending),

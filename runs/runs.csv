@@ -118,3 +118,4 @@ trona_dpd_eco_23,2026-12-25,dcc92cc (make eco-signoff in the build of make_signo
 capture_on_commit_signoff_7,2026-12-25,dcc92cc (database of trona_dpd_eco_23),trona_dpd-capture_on_commit,signoff,21.8,0,7.1,0,0,8698 synthesized,58236 die,71.8,SIGNOFF PASS: 31 passed with the bench of dcc92cc (gatesim 24 of 24); lock and record compared; every figure equal to capture_on_commit_signoff_6
 trona_dpd_flat_14,2026-12-25,dcc92cc (databases of dpd_phase_route_8 and trona_dpd_eco_23),trona_dpd-capture_on_commit,flat timing,21.8,0,4.9,0,not judged,88876,58236 die,71.8,FLAT PASS; boundary setup +85.8 ps and hold +14.0 ps at worst
 capture_on_commit_function_8,2026-12-25,ae708fc (database of trona_dpd_eco_21),trona_dpd-capture_on_commit,signoff --only lock design bench coverage mutants gatesim,not measured,not measured,not measured,0,not judged,8698 synthesized,58236 die,71.8,6 passed after the bench's switch wait became one task; capture_commit log unchanged
+trona_dpd_function_1,2026-12-25,uncommitted before the fold commit (RTL and bench of release 1.3 in rtl/ and tb/),trona_dpd,signoff --only lock design bench coverage mutants,not measured,not measured,not measured,not routed,not judged,not synthesized,not measured,not measured,"5 passed: lock, design, bench 16 of 16 with capture_commit, coverage 98.0% lines and 99.2% branches, mutants 30 of 30 and 19 of 20 control (survivor u_phase2.tap_valid_q)"

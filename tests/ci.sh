@@ -63,14 +63,11 @@ step taps_range tests/taps_range.sh
 step observe tests/observe/run.sh
 step reset_x make rtl-reset-x
 
-# function and line and branch coverage at both levels and of the top's ECO, beside the
+# function and line and branch coverage at both levels, beside the
 # partition's placement, which takes longest and shares nothing with them
 step_beside phase_place make ci-place
 step phase_function signoff_step signoff/dpd_phase.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_phase"
 step top_function signoff_step signoff/trona_dpd.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
-step eco_sources make eco-sources
-step eco_function signoff_step signoff/trona_dpd_capture_on_commit.toml --only lock,design,bench,coverage,mutants \
-  --out "$out/signoff_eco"
 finish_steps
 
 # the partition's checks and their bad cases
@@ -88,11 +85,6 @@ step top_floorplan make top-floorplan TOP_VIEWS=placed
 step top_checks make top-checks TOP_VIEWS=placed
 step top_check_cases make top-check-cases
 step top_early signoff_step signoff/trona_dpd.toml --early build/trona_dpd/results/asap7/trona_dpd/base/1_2_yosys.v
-
-# the top's ECO: synthesis of the patched RTL and its constraints
-step eco_synth make top-eco-synth TOP_VIEWS=placed
-step eco_early signoff_step signoff/trona_dpd_capture_on_commit.toml \
-  --early build/trona_dpd/results/asap7/trona_dpd/capture_on_commit/1_2_yosys.v
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

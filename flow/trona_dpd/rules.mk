@@ -102,7 +102,6 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash $(PH
 	$(TOP_BACKEND_ORFS) do-finish do-gds
 	touch $@
 
-# The hand-off layout of release 1.2 is the routed database. ECOs on it follow in eco.mk.
 TOP_FINAL_RESULTS := $(TOP_RESULTS)
 TOP_FINAL_DONE := $(TOP_STAMPS)/final.done
 
@@ -161,6 +160,26 @@ top-image: $(TOP_STAMPS)/place.done
 top-final-image: $(TOP_FINAL_DONE)
 	TOP_IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_WORK)/trona_dpd_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_FLOW)/image.tcl
+
+# Hand-off: the top's views from its final database, one session a corner, and the files that
+# go with them: GDS, abstract, Liberty, netlist, SPEF at each corner, each mode's resolved SDC
+# and the scan chains of both levels, with a SHA-1 manifest
+TOP_VIEWS_DIR := $(TOP_WORK)/views
+HANDOFF := $(ROOT)/build/handoff
+
+.PHONY: top-views handoff
+top-views: $(TOP_FINAL_DONE) $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/trona_dpd/views.sdc
+	rm -rf $(TOP_VIEWS_DIR)
+	for corner in $(PHASE_VIEW_CORNERS); do \
+	  $(TOP_BACKEND_ORFS) run CORNERS=$$corner VIEW_CORNERS="$(PHASE_VIEW_CORNERS)" \
+	    RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb VIEW_ROUTED=1 \
+	    VIEW_SDC=$(ROOT)/constraints/trona_dpd/views.sdc VIEW_DIR=$(TOP_VIEWS_DIR) || exit 1; \
+	done
+
+handoff: top-views $(PHASE_STAMPS)/views.done
+	scripts/handoff.sh --out $(HANDOFF) --phase $(PHASE_RESULTS) --phase-views $(PHASE_VIEWS) \
+	  --top $(TOP_FINAL_RESULTS) --top-views $(TOP_VIEWS_DIR)
 
 # Bad constraints and parasitics for the hand-off's checks, on a small netlist of their own
 .PHONY: handoff-cases

@@ -79,7 +79,7 @@ mkdir -p "$run"
 lengths_of() {
   local given=$1
   if [ -f "$given" ]; then
-    grep -oE '(scan_stitch|eco_patch): chain [0-9]+ (holds|has) [0-9]+ flops' "$given" \
+    grep -oE 'scan_stitch: chain [0-9]+ (holds|has) [0-9]+ flops' "$given" \
       | awk '{length_of[$3] = $5} END {for (chain = 0; chain in length_of; chain++) printf "%s%s", (chain ? "," : ""), length_of[chain]}'
   else
     echo "$given"

@@ -22,30 +22,14 @@ thermal keep-out (black), the capture and staging macros (green) in the west reg
 clock wires. The ECO's 101 cells stand in the west region among the capture logic;
 `doc/images/trona_dpd_capture_on_commit_cells.png` shows them marked.
 
-**Releases 1.2 and 1.3 sign off from one `make signoff`.** On a clean clone of 237f91d, one
-uninterrupted `make signoff` (`make_signoff_5`, 2 h 37 min at 8 threads) rebuilt the partition,
-the top of release 1.2 and the ECO's top, each with the same final DEF as before, and gave
-SIGNOFF PASS at all three levels with the lock compared: `dpd_phase_signoff_12` (29 checks),
-`trona_dpd_signoff_15` (30) and `capture_on_commit_signoff_6` (31, with `frozen` and the
-record). Our own scripts passed on both tops: final checks, scan shift through all 36 chains,
-four-state reset, MBIST and flat timing. The ECO's layout is held to the routed top of 1.2 by
-the `[frozen]` check: no cell of 1.2 moved, 101 cells added, 56 gates that drove only the
-replaced logic removed, and 240 nets routed again, all within the goals set from the patch.
-The commit after that run, dcc92cc, adds bench cases to the ECO's patch and changes no RTL or
-flow file. `make eco-signoff` at dcc92cc in the same build made the same ECO layout again and
-gave SIGNOFF PASS with 31 checks and the new bench (`capture_on_commit_signoff_7`), our scripts
-passed on it, and `make handoff` gave HANDOFF PASS with 28 files; CI passed 23 of 23 steps on
-it in 1,165 s. ae708fc then made a loop that the new cases had copied into one bench task; the
-run's log is unchanged and the bench, gate-level, coverage and mutant checks passed again
-(`capture_on_commit_function_8`).
-Release 1.2 itself (tag `v1.2`) was built and signed off by `make_signoff_3` from commit
-0e7d7ac (SIGNOFF PASS for `dpd_phase_signoff_10` and `trona_dpd_signoff_13`, FLAT PASS).
-Release notes are in `doc/release.rst`. Figures rest on the typical-only Liberty of the SRAM
-macros.
-
-The RTL and bench of release 1.2 are frozen in `rtl/` and `tb/`. The ECO's RTL, bench and
-model changes are patches in `eco/capture_on_commit/`, which `make eco-sources` applies to a
-copy under `build/eco/`.
+Capture on commit is now part of `rtl/` and `tb/`, and the top is being built again from that
+RTL as release 1.4. Release 1.3's ECO layout, its patches and its sign-off configuration are
+no longer on this branch: they build from commit 237f91d, where one uninterrupted `make
+signoff` (`make_signoff_5`) rebuilt the partition, the top of release 1.2 and the ECO's top
+with the same final DEFs as before and gave SIGNOFF PASS at all three levels with the lock
+compared (*Trona-DPD release notes*, release 1.3). The partition's RTL and flow are unchanged
+from release 1.2. Until the top of release 1.4 is signed off, the figures below are those of
+release 1.3.
 
 ## Targets
 
@@ -112,14 +96,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, the TAPS range test, the observation fault test, the four-state
 reset simulation on RTL, `signoff run --only lock,design,bench,coverage,mutants` at both levels
-and on the ECO's patched copy (beside the partition's placement, which shares nothing with
-them), the partition through placement with our floorplan, scan and placed checks, the bad
-inputs of our checks (floorplan, placed, final, gate-level and MBIST), the partition's placed
-views, the top's synthesis and floorplan with its checks, the ECO's synthesis, and
-`signoff run --early` at both levels and on the ECO's netlist. Its last line counts the steps
-that passed and failed. A run from a clean clone with an empty HOME passed 23 of 23 steps on
-2a2e943 in 984 s on an idle machine, on dcc92cc in 1,165 s beside the end of `make_signoff_5`
-and the ECO stage of its rerun (8 threads), and on 13c2d93 in 869 s.
+(beside the partition's placement, which shares nothing with them), the partition through
+placement with our floorplan, scan and placed checks, the bad inputs of our checks (floorplan,
+placed, final, gate-level and MBIST), the partition's placed views, the top's synthesis and
+floorplan with its checks, and `signoff run --early` at both levels. Its last line counts the
+steps that passed and failed.
 
 The whole build and sign-off is:
 
@@ -135,13 +116,8 @@ pins, orientation, keep-out, macro clock lead), `phase-gatesim`, `top-gatesim` (
 through every chain and the four-state reset run on the final netlists), `top-mbist-gatesim`
 (MBIST of all 27 macros on the final netlists) and `flat-timing`
 (both netlists, each partition copy's SPEF by `-path`, every mode at SS and FF). `make handoff`
-collects the GDS, netlists, abstracts and per-corner Liberty views in `build/handoff`: the
-ECO's top (release 1.3) and the partition. After the levels of 1.2, `make signoff` applies the
-ECO (`make eco-signoff`): it builds the ECO's top (`make top-eco`, the flow variant
-`capture_on_commit`, described in *Trona-DPD integration notes*, section *Late changes*), runs
-`signoff run` on its configuration, `signoff/trona_dpd_capture_on_commit.toml`, and our own
-scripts on its database: final checks, scan shift and four-state reset, MBIST and flat timing.
-Every stage reruns when the hash
+collects the GDS, netlists, abstracts and per-corner Liberty views of the top and the
+partition in `build/handoff`. Every stage reruns when the hash
 of its inputs changes, and runs repeat exactly at a fixed thread count (`make_signoff_3` and
 `trona_dpd_route_12` wrote the same top DEF). `make top-clock-arrival` reads the partitions'
 clock arrival against the top's registers, and `make top-hold-shift` the hold shift from
