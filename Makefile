@@ -271,8 +271,7 @@ phase-final-checks: $(PHASE_STAMPS)/final.done
 
 top-final-checks: $(TOP_FINAL_DONE) $(PHASE_STAMPS)/views.done
 	CHECK_DB=$(TOP_FINAL_RESULTS)/6_final.odb CHECK_SDC=$(TOP_FINAL_RESULTS)/6_final.sdc \
-	  CHECK_PHASE_DB=$(PHASE_RESULTS)/6_final.odb CHECK_LIBS=$(PHASE_VIEWS)/dpd_phase_slow.lib \
-	  CHECK_PHASE_LATENCY=$(PHASE_VIEWS)/dpd_phase_slow_latency.txt $(FINAL_CHECK)
+	  CHECK_PHASE_DB=$(PHASE_RESULTS)/6_final.odb CHECK_LIBS=$(PHASE_VIEWS)/dpd_phase_slow.lib $(FINAL_CHECK)
 
 final-check-cases:
 	tests/cases/final_bad/run.sh $(PHASE_WORK)/final_cases

@@ -4,10 +4,7 @@
 # of the slow one.
 #
 #   HOLD_DB     routed database           HOLD_SPEF  its extraction
-#   HOLD_SDC    the flow's constraints    HOLD_CSV   endpoint,slack_ps, written at the end only
-#
-# The file is written under another name and renamed when complete, so a run that stops leaves
-# no table behind it.
+#   HOLD_SDC    the flow's constraints    HOLD_CSV   endpoint,slack_ps
 
 foreach name {HOLD_DB HOLD_SDC HOLD_SPEF HOLD_CSV} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -33,18 +30,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(HOLD_SPEF)
 
-set partial $::env(HOLD_CSV).partial
-set hold_file [open $partial w]
-puts $hold_file "endpoint,slack_ps"
-set count 0
-foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
-                -endpoint_path_count 1 -slack_max 50] {
-  puts $hold_file "[get_full_name [$path pin]],[format %.2f [sta::time_sta_ui [$path slack]]]"
-  incr count
-}
-close $hold_file
-if {!$count} {
-  utl::error FLW 824 "extracted_hold: no endpoint within 50 ps of hold at $corner"
-}
-file rename -force $partial $::env(HOLD_CSV)
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+set count [write_hold_table $::env(HOLD_CSV) $corner]
 utl::info FLW 825 "extracted_hold: $count endpoints at $corner in $::env(HOLD_CSV)"

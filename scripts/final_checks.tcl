@@ -1,8 +1,7 @@
 # Checks of a final database against the floorplan, read path, scan and clock targets, run by openroad
 #
 #   CHECK_DB=6_final.odb CHECK_SDC=6_final.sdc openroad -no_init -exit scripts/final_checks.tcl
-#   CHECK_DB=... CHECK_SDC=... CHECK_PHASE_DB=dpd_phase/6_final.odb \
-#     CHECK_PHASE_LATENCY=views/dpd_phase_slow_latency.txt CHECK_LIBS=views/dpd_phase_slow.lib ...
+#   CHECK_DB=... CHECK_SDC=... CHECK_PHASE_DB=dpd_phase/6_final.odb CHECK_LIBS=views/dpd_phase_slow.lib
 
 set utilization_target 53.0
 set utilization_tolerance 0.5
@@ -19,6 +18,7 @@ set keep_out_y 0.50
 set grid_floor M8
 set pin_edge_keep_out 36.0
 set edge_tolerance 0.5
+set hold_buffer_limit 2000
 
 source [file join [file dirname [info script]] check_result.tcl]
 
@@ -135,6 +135,22 @@ foreach inst [$block getInsts] {
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 result slvt [expr {$cells > 0 && $share <= $slvt_limit}] \
   [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" $slvt $cells $share $slvt_limit]
+
+# Hold buffers at the top, from repair (hold*) and from the hold ECO (eco_hold*)
+if {$top} {
+  set limit [expr {[env_value CHECK_HOLD_BUFFER_LIMIT] ne "" ? [env_value CHECK_HOLD_BUFFER_LIMIT] : $hold_buffer_limit}]
+  set hold_buffers 0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(eco_)?hold[0-9_]} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      incr hold_buffers
+      set master [$inst getMaster]
+      set hold_area [expr {$hold_area + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+    }
+  }
+  result hold_buffers [expr {$hold_buffers <= $limit}] \
+    [format "%d hold buffers (%.1f um2), at most %d" $hold_buffers $hold_area $limit]
+}
 
 # Read data depth
 #
@@ -459,8 +475,8 @@ if {$top} {
 # Clock insertion
 #
 # Clocks are propagated on the SPEF that the flow wrote beside the database, or on a fresh
-# extraction. The macro clock pins must arrive ahead of the mean register clock. At the top a
-# partition's registers trail its clk pin by the partition's own mean arrival.
+# extraction. The macro clock pins must arrive ahead of the mean register clock. The
+# partitions' lag behind the top's registers is read by make top-clock-arrival.
 proc clock_ps {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -533,20 +549,6 @@ set clock_error [catch {
     lappend clock_faults "no macro clock pin"
   }
 
-  set lags {}
-  if {$top} {
-    set latency_path [env_value CHECK_PHASE_LATENCY]
-    if {[file readable $latency_path] && [regexp {([-0-9.]+) ps} [exec cat $latency_path] -> latency]} {
-      foreach partition $partitions {
-        set arrival [clock_ps $partition/clk]
-        if {$arrival ne ""} {
-          lappend lags [format "%s %+.1f" $partition [expr {$arrival + $latency - $mean}]]
-        }
-      }
-    } else {
-      set lags "not measured, CHECK_PHASE_LATENCY {$latency_path} gives no latency"
-    }
-  }
 } clock_message]
 if {$clock_error} {
   result macro_clock_lead 0 "timing could not be read: [lindex [split $clock_message \n] 0]"
@@ -555,9 +557,6 @@ if {$clock_error} {
   set detail [format "clk registers %d, arrival mean %.1f ps (%.1f to %.1f), macro clock pins %d, ahead by %s ps, on %s" \
     [llength $registers] $mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
     [llength $leads] $lead_text $parasitics]
-  if {$top} {
-    append detail ", partition registers against the top's (ps): {$lags}"
-  }
   if {!$routed} {
     lappend clock_faults "not routed"
   }

@@ -3,7 +3,7 @@
 # Run by ORFS's run target with the top's backend configuration and one corner in CORNERS
 # (make top-clock-arrival), so that the Liberty is the flow's own list for that corner:
 #
-#   ARRIVAL_DB=.../6_final.odb  (ARRIVAL_SPEF, ARRIVAL_SDC)
+#   ARRIVAL_DB=.../6_final.odb  (ARRIVAL_SPEF, ARRIVAL_SDC, and ARRIVAL_OUT for a line of lags)
 #
 # The partition's latency file comes from PHASE_VIEWS, the folder whose Liberty views the
 # flow's list names, so that both come from one set of views.
@@ -79,24 +79,43 @@ set mean [mean_clock_arrival clk $corner]
 if {$mean <= 0} {
   stop "no propagated clk arrival at the top's registers"
 }
-set arrivals {}
-set lags {}
+source $::env(COMMON_FLOW)/clock_procs.tcl
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
 foreach partition $partitions {
   set pin [sta::find_pin $partition/clk]
   if {$pin eq "" || $pin eq "NULL"} {
     stop "no pin $partition/clk"
   }
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk $corner]} {
-    stop "no clk arrival at $partition/clk"
+}
+set arrivals [lmap partition $partitions {format %.1f [clock_arrival_ps $partition/clk $corner]}]
+set lags [lmap lag [phase_lags $partitions $latency $corner] {format %+.1f $lag}]
+
+# Delay of the first stage ahead of the top's tree, the cell on the clock port's net that feeds
+# no partition, for the finishing stage's choice of further stages
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set heads [lmap partition $partitions {phase_head [$block findInst $partition] $clock_net}]
+set stage ""
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $heads $inst] < 0 && [$inst findITerm Y] ne "NULL"} {
+    set stage [expr {[clock_arrival_ps [$inst getName]/Y $corner] - [clock_arrival_ps [$inst getName]/A $corner]}]
+    break
   }
-  set arrival [sta::time_sta_ui [dict get $found clk $corner]]
-  lappend arrivals [format %.1f $arrival]
-  lappend lags [format %+.1f [expr {$arrival + $latency - $mean}]]
+}
+if {$stage eq ""} {
+  stop "no stage ahead of the top's tree on the clock port's net"
+}
+set out [env_value ARRIVAL_OUT ""]
+if {$out ne ""} {
+  set channel [open $out w]
+  puts $channel [format "%s lags %s stage %.1f" $process [join $lags " "] $stage]
+  close $channel
 }
 
 puts [format "%-6s %10s %10s %10s  %-30s %s" corner "top mean" "partition" "aimed" "clk pins $partitions" \
   "partition registers against the top's"]
 puts [format "%-6s %10.1f %10.1f %10.1f  %-30s %s" $process $mean $latency [expr {$mean - $latency}] \
   [join $arrivals ", "] [join $lags ", "]]
+puts [format "stage ahead of the top's tree: %.1f ps" $stage]
 puts "arrival: ps at $process on $db_path with $spef_path"

@@ -139,6 +139,12 @@ from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
 to = ["u_apb_slave.pslverr", "u_apb_slave.prdata"]
 reason = "held from before the acknowledge rises until the request falls; the APB slave takes them on the synchronised acknowledge"
 
+# The top's own cells, hold buffers included, once the hold margins were derived again for
+# release 1.4 (1,849.4 um2 in release 1.3). This goal is the project's, not the specification's.
+[[goal]]
+figure = "cell_area_um2"
+max = 1700
+
 # Supply feed: a 16.0 um pad of each net every 50.0 um in x and y, centred on the die, as a
 # model of the chip grid above the block (specification, Power and IR drop). Each pad feeds
 # the net's M9 straps under it at points 2.0 um apart. Written by scripts/power_sources.tcl.

@@ -114,21 +114,71 @@ proc ::port_walk {start forward} {
   return $found
 }
 
-# Whether a register's clock passes a clock gate on its way from the root
-proc ::clock_gated {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# Cells on the way from a clock net up to its root, through each driver's A pin. The walk ends
+# at a port, at an undriven net or at a cell without an A pin, such as a clock gate.
+proc ::clock_drivers {net} {
+  set drivers {}
   for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
     set driver [net_driver $net]
     if {$driver eq ""} {
-      return 0
+      break
     }
+    lappend drivers $driver
     set input [$driver findITerm A]
-    if {[string match ICG* [[$driver getMaster] getName]] || $input eq "NULL"} {
-      return 1
+    if {$input eq "NULL"} {
+      break
     }
     set net [$input getNet]
   }
+  return $drivers
+}
+
+# Whether a register's clock passes a clock gate on its way from the root
+proc ::clock_gated {inst} {
+  foreach driver [clock_drivers [[$inst findITerm CLK] getNet]] {
+    if {[string match ICG* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+      return 1
+    }
+  }
   return 0
+}
+
+# First cell of a partition's trunk, on the clock port's net
+proc ::phase_head {phase clock_net} {
+  foreach driver [clock_drivers [[$phase findITerm clk] getNet]] {
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] eq $clock_net} {
+      return $driver
+    }
+  }
+  utl::error FLW 734 "no clock trunk from the clock port to [$phase getName]"
+}
+
+# Lag of each partition's registers behind the top's: the clk pin's arrival plus the
+# partition's own register latency from its views, less the mean arrival at the top's registers
+proc ::phase_lags {partitions latency corner} {
+  set leaves [mean_clock_arrival clk $corner]
+  return [lmap partition $partitions {expr {[clock_arrival_ps $partition/clk $corner] + $latency - $leaves}}]
+}
+
+# Fast-corner hold of the endpoints within 50 ps, as endpoint,slack_ps. The table is written
+# under another name and renamed when complete, so a run that stops leaves none behind.
+proc ::write_hold_table {path corner} {
+  set partial $path.partial
+  set table [open $partial w]
+  puts $table "endpoint,slack_ps"
+  set count 0
+  foreach path_found [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
+                        -endpoint_path_count 1 -slack_max 50] {
+    puts $table "[get_full_name [$path_found pin]],[format %.2f [sta::time_sta_ui [$path_found slack]]]"
+    incr count
+  }
+  close $table
+  if {!$count} {
+    utl::error FLW 824 "no endpoint within 50 ps of hold at $corner"
+  }
+  file rename -force $partial $path
+  return $count
 }
 
 proc ::port_registers {} {

@@ -17,7 +17,9 @@ export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export PHASE_CLOCK_SPAN = 80
 export PHASE_CLOCK_LATENCY = $(shell cat $(PHASE_VIEWS)/dpd_phase_slow_latency.txt $(PHASE_VIEWS)/dpd_phase_fast_latency.txt | awk '{print $$2, $$(NF-1)}')
 
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired once, at global route, after the port registers' and partitions' clocks
+# have moved there. A margin of minus one period leaves it alone after the tree.
+export HOLD_SLACK_MARGIN = -868
 
 # Leaf buffers beside their loads, and a buffer of its own for a clock sink whose slew the
 # tree leaves over 45 ps at the slow corner (sign-off allows 60 ps at the typical corner)

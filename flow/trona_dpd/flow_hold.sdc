@@ -1,13 +1,6 @@
 # trona_dpd constraints of the flow's repair after the clock tree
 source $::env(TOP_SDC_FILE)
 
-# The sample inputs reach their registers through two gates, so their hold rests on the skew
-# between the reference register and the capture register. That skew moved by up to 11 ps
-# from global route to extraction (trona_dpd_route_4: +7.8 ps at global route, -1.9 ps in
-# sign-off on in_data[50]). The repair therefore asks 10 ps more of these paths, and the
-# sign-off constraints stay as they are.
-set_input_delay {*}$core_clock -min -10 -add_delay [get_ports {in_valid in_data[*]}]
-
 # Flat timing read the hold of paths into u_phase0 15.8 ps worse at the fast corner than the
 # top's timing on the partition's views (tap_sample_prev[33]: -7.8 ps flat against +8.0 ps,
 # trona_dpd_flat_5). The repair therefore asks 12 ps more of the paths into each partition. On

@@ -33,6 +33,10 @@ proc ::port_measure_routed {} {
 
 global_route -start_incremental
 
+# Slew and load on the global routes
+estimate_parasitics -global_routing
+repair_design_helper
+
 # Partition clocks on global routes
 #
 # The partitions' trunks pass the keep-out through the same gaps. The tree stage put every
@@ -48,33 +52,13 @@ set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set clock_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set phases [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "dpd_phase" ? $inst : [continue]}}]
-
-proc ::phase_lags {phases latency corner} {
-  set leaves [mean_clock_arrival clk $corner]
-  return [lmap phase $phases {expr {[clock_arrival_ps [$phase getName]/clk $corner] + $latency - $leaves}}]
-}
-
-# First cell of a partition's trunk, on the clock port's net
-proc ::phase_head {phase clock_net} {
-  set net [[$phase findITerm clk] getNet]
-  for {set hops 0} {$hops < 64} {incr hops} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq $clock_net} {
-      return $driver
-    }
-  }
-  utl::error FLW 734 "grt_port_clocks: no trunk from the clock port to [$phase getName]"
-}
+set phase_names [lmap phase $phases {$phase getName}]
 
 set stages 0
 set pads 0
 for {set round 0} {$round < $::env(PHASE_LAG_ROUNDS)} {incr round} {
   port_measure_routed
-  set lags [phase_lags $phases $phase_latency $corner]
+  set lags [phase_lags $phase_names $phase_latency $corner]
   set named [lmap phase $phases lag $lags {format {%s %.1f} [$phase getName] $lag}]
   utl::info FLW 735 "grt_port_clocks: partition lags $named ps at $corner"
   set heads [lmap phase $phases {phase_head $phase $clock_net}]
@@ -112,7 +96,7 @@ for {set round 0} {$round < $::env(PHASE_LAG_ROUNDS)} {incr round} {
 set means [port_measure_routed]
 utl::info FLW 736 "grt_port_clocks: $stages delay stages ahead of the top's tree, $pads pads ahead of partitions"
 foreach scene $::port_corners {
-  set lags [phase_lags $phases [dict get [dict create {*}$::env(PHASE_CLOCK_LATENCY)] $scene] $scene]
+  set lags [phase_lags $phase_names [dict get [dict create {*}$::env(PHASE_CLOCK_LATENCY)] $scene] $scene]
   set named [lmap phase $phases lag $lags {format {%s %.1f} [$phase getName] $lag}]
   utl::info FLW 737 "grt_port_clocks: partition lags $named ps at $scene"
 }
@@ -183,7 +167,16 @@ for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
 global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold buffers are the kit's delay cell HB4xp67, which gives three times the delay of a BUFx2
+# at the fast corner (42 ps against 14 ps into 1.44 fF) for 1.4 times its area. The platform
+# bars every *xp* cell from synthesis, so it is allowed for this repair alone. With BUFx2 the
+# stage needed 1,984 buffers (run trona_dpd_route_16).
+set delay_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -191,12 +184,6 @@ estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # Hold slack of the closest endpoints at the fast corner, for the shift to extraction
-set hold_file [open $::env(REPORTS_DIR)/5_1_grt_hold.csv w]
-puts $hold_file "endpoint,slack_ps"
-foreach path [find_timing_paths -path_delay min -scenes [lindex $::port_corners end] \
-                -group_path_count 2000 -endpoint_path_count 1 -slack_max 50] {
-  puts $hold_file "[get_full_name [$path pin]],[format %.2f [sta::time_sta_ui [$path slack]]]"
-}
-close $hold_file
+write_hold_table $::env(REPORTS_DIR)/5_1_grt_hold.csv [lindex $::port_corners end]
 
 source $::env(COMMON_FLOW)/grt_post.tcl

@@ -3,6 +3,11 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_port_clocks.tcl
 
+# The stock repair after global routing is skipped, because its hold buffers would be chosen
+# against clocks that the stage then moves. grt_port_clocks.tcl repairs slew and load before
+# the clocks move and setup and hold after.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Partition registers within 12 ps of the top's at the slow corner on global routes, and the
 # port registers' taps chosen again in a second pass if any stands off after the first
 export PHASE_LAG_LIMIT = 12

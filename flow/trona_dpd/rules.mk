@@ -47,13 +47,24 @@ TOP_CTS_IN := $(TOP_BACKEND) $(TOP_FLOW)/cts.mk $(TOP_FLOW)/cts_balance.tcl $(TO
               $(ROOT)/flow/common/report_corners.tcl
 TOP_ROUTE_IN := $(TOP_FLOW)/route.mk $(TOP_FLOW)/grt_port_clocks.tcl $(TOP_FLOW)/clock_procs.tcl \
                 $(ROOT)/flow/common/clock_procs.tcl $(ROOT)/flow/common/grt_post.tcl
-# Hold repair at global route aims 22 ps over the limit. From global route to extraction the
-# fast-corner hold of 1,880 endpoints moved by -1.1 ps on average, by less than 14.1 ps at 99%
-# of them and by 21.2 ps at the worst, mostly input port registers (make top-hold-shift,
-# trona_dpd_route_9). Nothing after global route repairs hold, so its margin covers the whole
-# measured shift.
-TOP_GRT_HOLD_MARGIN := 22
-TOP_FINAL_IN := $(TOP_FLOW)/layer_rc.tcl
+# Hold repair at global route aims 8 ps over the limit, which covers the shift from global
+# route to extraction at 95% of the endpoints (*Trona-DPD budgets*, section *Hold margins*).
+# The endpoints beyond it are repaired on the extracted database.
+TOP_GRT_HOLD_MARGIN := 8
+# Hold left under 2 ps after extraction is repaired on the final database (hold_eco.tcl), as
+# long as a buffer leaves 20 ps of setup.
+TOP_ECO_HOLD_MARGIN := 2
+TOP_ECO_SETUP_MARGIN := 20
+# Partitions within 12 ps of the top's registers at SS and FF (*Trona-DPD budgets*, section
+# *Clock arrival at the partitions*)
+TOP_LAG_LIMIT := 12
+TOP_LAG_CELLS := $(foreach vt,L R,$(foreach size,2 3 4,BUFx$(size)_ASAP7_75t_$(vt)))
+TOP_ECO_ARGS := HOLD_ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  HOLD_ECO_BUFFER=BUFx2_ASAP7_75t_R
+TOP_FINAL_IN := $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/eco_repair.tcl \
+                $(TOP_FLOW)/lag_eco.tcl $(TOP_FLOW)/clock_procs.tcl $(ROOT)/scripts/phase_clock_arrival.tcl \
+                $(ROOT)/flow/common/eco_place.tcl $(ROOT)/flow/common/eco_route.tcl \
+                $(ROOT)/flow/common/report_corners.tcl
 
 # The views' hash is taken when the stage runs, since they may be built by this same make.
 $(eval $(call hash_rule,$(TOP_STAMPS)/synth.hash,$(call input_hash,$(TOP_SYNTH_IN),$(TOP_DONT_USE) $(TOP_NUM_CORES) $(TOP_VIEWS))))
@@ -61,7 +72,7 @@ $(eval $(call hash_rule,$(TOP_STAMPS)/floorplan.hash,$(call input_hash,$(TOP_FLO
 $(eval $(call hash_rule,$(TOP_STAMPS)/place.hash,$(call input_hash,$(TOP_PLACE_IN),)))
 $(eval $(call hash_rule,$(TOP_STAMPS)/cts.hash,$(call input_hash,$(TOP_CTS_IN),)))
 $(eval $(call hash_rule,$(TOP_STAMPS)/route.hash,$(call input_hash,$(TOP_ROUTE_IN),$(TOP_GRT_HOLD_MARGIN))))
-$(eval $(call hash_rule,$(TOP_STAMPS)/final.hash,$(call input_hash,$(TOP_FINAL_IN),)))
+$(eval $(call hash_rule,$(TOP_STAMPS)/final.hash,$(call input_hash,$(TOP_FINAL_IN),$(TOP_ECO_ARGS) $(TOP_LAG_LIMIT) $(TOP_LAG_CELLS))))
 
 $(TOP_STAMPS)/views.hash: $(TOP_PHASE_VIEWS_DONE) FORCE
 	@mkdir -p $(dir $@)
@@ -97,9 +108,42 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Finishing, with two ECOs on the extracted database: delay stages ahead of the top's tree
+# while the partitions trail its registers by more than TOP_LAG_LIMIT, and hold buffers.
+# Each is followed by repair rounds and a new final report when it changed anything.
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/trona_dpd/base
+define top_eco_rounds
+	if ! grep -qx "new_cells 0" $(TOP_REPORTS)/6_0_eco_figures.txt; then \
+	  for round in 1 2 3; do \
+	    $(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_$(1)_check_$$round \
+	      ECO_REPAIR_STEP=check || exit 1; \
+	    grep -q . $(TOP_REPORTS)/6_0_eco_repair_nets.txt || break; \
+	    $(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_$(1)_repair_$$round \
+	      ECO_REPAIR_STEP=route || exit 1; \
+	  done; \
+	  $(TOP_BACKEND_ORFS) do-6_report; \
+	fi
+endef
+
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash $(PHASE_STAMPS)/final.done
 	$(TOP_BACKEND_ORFS) clean_finish
-	$(TOP_BACKEND_ORFS) do-finish do-gds
+	rm -f $(TOP_REPORTS)/6_0_*
+	$(TOP_BACKEND_ORFS) do-finish
+	for corner in slow fast; do \
+	  $(TOP_BACKEND_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(ROOT)/scripts/phase_clock_arrival.tcl \
+	    RUN_LOG_NAME_STEM=6_0_lags_$$corner ARRIVAL_DB=$(TOP_RESULTS)/6_final.odb \
+	    ARRIVAL_SPEF=$(TOP_RESULTS)/6_final.spef ARRIVAL_SDC=$(ROOT)/constraints/trona_dpd/func.sdc \
+	    ARRIVAL_OUT=$(TOP_REPORTS)/6_0_lags_$$corner.txt || exit 1; \
+	done
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/lag_eco.tcl RUN_LOG_NAME_STEM=6_0_lag_eco \
+	  LAG_ECO_DB=$(TOP_RESULTS)/6_final.odb LAG_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  LAG_ECO_SDC=$(ROOT)/constraints/trona_dpd/func.sdc LAG_ECO_LIMIT=$(TOP_LAG_LIMIT) \
+	  LAG_ECO_CELLS="$(TOP_LAG_CELLS)" LAG_FILES="$(TOP_REPORTS)/6_0_lags_slow.txt $(TOP_REPORTS)/6_0_lags_fast.txt"
+	$(call top_eco_rounds,lag_eco)
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco \
+	  HOLD_ECO_DB=$(TOP_RESULTS)/6_final.odb HOLD_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ECO_ARGS)
+	$(call top_eco_rounds,hold_eco)
+	$(TOP_BACKEND_ORFS) do-gds
 	touch $@
 
 TOP_FINAL_RESULTS := $(TOP_RESULTS)

@@ -144,6 +144,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
   }
 
+  # A chain's first and last flops are port registers of test_si and test_so. One behind a
+  # clock gate has to stay on the gate's branch, where u_capture.east_data[90] ended 47.3 ps
+  # after the mean and broke the port skew limit (trona_dpd_signoff_16). So the nearest
+  # ungated flop of the chain takes each end instead, and the port clock stage can give it a
+  # trunk of its own.
+  set low [expr {$chain == 0 ? [lsearch -exact $ordered lockup] + 1 : 0}]
+  set ends [expr {$chain == 0 ? [list end] : [list 0 end]}]
+  foreach end $ends {
+    set end [expr {$end eq "end" ? [llength $ordered] - 1 : $end}]
+    set step [expr {$end == $low ? 1 : -1}]
+    set found -1
+    for {set index $end} {$index >= $low && $index < [llength $ordered]} {incr index $step} {
+      set inst [lindex $ordered $index]
+      if {![clock_gated $inst] && ![string match *meta* [$inst getName]]} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      utl::error FLW 508 "scan_stitch: chain $chain has no ungated flop for its end"
+    }
+    if {$found != $end} {
+      set ordered [lreplace $ordered $found $found [lindex $ordered $end]]
+      set ordered [lreplace $ordered $end $end $inst]
+    }
+  }
+
   # Scan in, through a port buffer
   set in_term [$block findBTerm "test_si\[$chain\]"]
   set in_net [$in_term getNet]

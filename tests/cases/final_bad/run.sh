@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 declare -A expected=(
   [partition]="routed utilization slvt read_depth scan_chains lockup_latches pins orientation macro_clock_lead"
-  [top]="routed scan_chains chain_count lockup_latches pins orientation keep_out_cells keep_out_wires keep_out_grid macro_clock_lead"
+  [top]="routed scan_chains chain_count lockup_latches pins orientation keep_out_cells keep_out_wires keep_out_grid macro_clock_lead hold_buffers"
   [no_sdc]="macro_clock_lead"
   [missing]="database"
 )
@@ -34,7 +34,7 @@ run() {
 }
 
 run partition CHECK_DB="$out/partition.odb" CHECK_SDC="$cases/constraints.sdc"
-run top CHECK_DB="$out/top.odb" CHECK_SDC="$cases/constraints.sdc"
+run top CHECK_DB="$out/top.odb" CHECK_SDC="$cases/constraints.sdc" CHECK_HOLD_BUFFER_LIMIT=0
 run no_sdc CHECK_DB="$out/partition.odb" CHECK_SDC="$out/missing.sdc"
 run missing CHECK_DB="$out/missing.odb"
 echo "final check cases: every bad input was reported"

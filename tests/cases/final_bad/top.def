@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN trona_dpd ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 350000 175000 ) ;
-COMPONENTS 11 ;
+COMPONENTS 12 ;
 - u_phase0 dpd_phase + FIXED ( 58064 107500 ) N ;
 - u_phase1 dpd_phase + FIXED ( 210032 107500 ) FN ;
 - u_phase2 dpd_phase + FIXED ( 58064 0 ) FS ;
@@ -16,6 +16,7 @@ COMPONENTS 11 ;
 - apb_flop SDFHx1_ASAP7_75t_R + PLACED ( 30000 5000 ) N ;
 - core_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 34000 5000 ) N ;
 - core_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 38000 5000 ) N ;
+- hold1 BUFx2_ASAP7_75t_R + PLACED ( 42000 5000 ) N ;
 END COMPONENTS
 PINS 7 ;
 - in_data[0] + NET in_data[0] + DIRECTION INPUT + USE SIGNAL

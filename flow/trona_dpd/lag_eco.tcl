@@ -1,0 +1,192 @@
+# Partition lag on the extracted final database of the top
+#
+# Global route reads the top's register tree slower than extraction does, by 22.6 ps at SS in
+# trona_dpd_route_15 and 32.3 ps in trona_dpd_route_16, and the partitions' trunks by less. So
+# the partitions, balanced there, trail the top's registers by up to 30 ps once extracted.
+# The lags that the final report's extraction gives at SS and FF (LAG_FILES, one line a corner
+# from phase_clock_arrival.tcl, one corner a session) choose the delay stages that go in ahead
+# of the top's tree: one or two of one of the cells in LAG_ECO_CELLS, whichever leaves the
+# largest lag at either corner nearest zero. A stage's delay depends on the corner in its own
+# way, so each cell is tried in place and timed at both corners. Every other cell stays where
+# it is, and only the clock port's net and the new nets are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(LAG_ECO_DB)
+read_sdc $::env(LAG_ECO_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(LAG_ECO_SPEF)
+}
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+source $::env(COMMON_FLOW)/clock_procs.tcl
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+source $::env(COMMON_FLOW)/eco_route.tcl
+source $::env(COMMON_FLOW)/eco_place.tcl
+
+set block [ord::get_db_block]
+set limit $::env(LAG_ECO_LIMIT)
+
+# Lags by corner, SS first
+set lags {}
+foreach path $::env(LAG_FILES) {
+  set channel [open $path]
+  set line [string trim [read $channel]]
+  close $channel
+  if {![regexp {^(SS|FF) lags ([-+0-9. ]+) stage [0-9.]+$} $line -> process values]} {
+    utl::error FLW 880 "lag_eco: $path: line not understood: $line"
+  }
+  lappend lags $values
+}
+
+proc worst_lag {lags delays stages} {
+  set worst 0.0
+  foreach values $lags delay $delays {
+    foreach lag $values {
+      set worst [expr {max($worst, abs($lag - $stages * $delay))}]
+    }
+  }
+  return $worst
+}
+
+set now [worst_lag $lags {0 0} 0]
+set lag_text [join [lmap values $lags {string cat "(" $values ")"}] " "]
+set figures_file $::env(REPORTS_DIR)/6_0_eco_figures.txt
+proc no_change {} {
+  set figures [open $::figures_file w]
+  puts $figures "new_cells 0"
+  puts $figures "routed"
+  close $figures
+  exit
+}
+if {$now <= $limit} {
+  utl::info FLW 881 "lag_eco: lags $lag_text ps at SS and FF, within $limit ps"
+  no_change
+}
+
+# A probe stage ahead of everything on the clock port's net but the partitions' trunks, timed
+# with each candidate cell. Its output net gets the wire capacitance of its pins' bounding
+# box, with a fifth more for detours, at the platform's 0.173 fF per um.
+set clock_net [[$block findBTerm clk] getNet]
+set heads [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "dpd_phase" ? [phase_head $inst $clock_net] : [continue]}
+}]
+set wires_before [dict create]
+foreach net [$block getNets] {
+  dict set wires_before [$net getName] [net_wire $net]
+}
+global_route -start_incremental
+
+proc add_stage {name master} {
+  global block clock_net heads
+  set buffer [odb::dbInst_create $block $master clkdelay_eco_$name]
+  set delayed [odb::dbNet_create $block clknet_delay_eco_$name]
+  $delayed setSigType CLOCK
+  foreach iterm [$clock_net getITerms] {
+    if {[lsearch -exact $heads [$iterm getInst]] < 0} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $delayed
+  return $buffer
+}
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set probe [add_stage 0 [[ord::get_db] findMaster [lindex $::env(LAG_ECO_CELLS) 0]]]
+$probe setLocation [$port_box xMin] [$port_box yMax]
+set dbu [$block getDbUnitsPerMicron]
+set probe_net [[$probe findITerm Y] getNet]
+set box [$probe_net getTermBBox]
+set length [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
+set_load [format %.3f [expr {1.2 * 0.173 * $length}]] [get_nets [$probe_net getName]]
+
+set best ""
+set best_worst $now
+foreach name $::env(LAG_ECO_CELLS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 884 "lag_eco: no cell $name"
+  }
+  $probe swapMaster $master
+  sta::worst_slack_cmd max
+  set stage [lmap corner $::env(CORNERS) {
+    expr {[clock_arrival_ps [$probe getName]/Y $corner] - [clock_arrival_ps [$probe getName]/A $corner]}
+  }]
+  foreach count {1 2} {
+    set worst [worst_lag $lags $stage $count]
+    utl::info FLW 885 [format "lag_eco: %d x %s, %.1f and %.1f ps a stage, %.1f ps at worst" $count $name \
+      {*}$stage $worst]
+    if {$worst < $best_worst} {
+      set best [list $name $count]
+      set best_worst $worst
+    }
+  }
+}
+utl::info FLW 881 [format "lag_eco: lags %s ps at SS and FF, %.1f ps at worst, %s leaves %.1f ps" \
+  $lag_text $now [expr {$best eq "" ? "no stage" : $best}] $best_worst]
+if {$best eq ""} {
+  odb::dbInst_destroy $probe
+  no_change
+}
+
+# The stages, placed in free stretches next to the clock port
+lassign $best stage_cell stage_count
+$probe swapMaster [[ord::get_db] findMaster $stage_cell]
+set new_insts [list $probe]
+if {$stage_count == 2} {
+  lappend new_insts [add_stage 1 [[ord::get_db] findMaster $stage_cell]]
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set stretches [row_stretches $block]
+foreach inst $new_insts {
+  $inst setPlacementStatus NONE
+}
+foreach inst $new_insts {
+  lassign [place_in_stretch $inst [$port_box xMin] [$port_box yMax] $stretches] stretches distance
+}
+route_again $clock_net
+global_route -end_incremental
+lassign [route_changed $block $::env(REPORTS_DIR)/6_0_eco_drc.rpt] violations routed
+set routed [lsort -unique $routed]
+
+set changed_wires {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || $name in $routed || ![dict exists $wires_before $name]} {
+    continue
+  }
+  if {[dict get $wires_before $name] ne [net_wire $net]} {
+    lappend changed_wires $name
+  }
+}
+if {[llength $changed_wires]} {
+  utl::error FLW 882 "lag_eco: [llength $changed_wires] nets not routed again changed their wires: [lrange $changed_wires 0 9]"
+}
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set figures [open $figures_file w]
+puts $figures "new_cells [llength $new_insts]"
+puts $figures "nets_routed [llength $routed]"
+puts $figures "router_violations $violations"
+puts $figures "new [lsort [lmap inst $new_insts {$inst getName}]]"
+puts $figures "routed $routed"
+close $figures
+utl::info FLW 883 "lag_eco: $stage_count $stage_cell ahead of the top's tree, [llength $routed] nets routed, $violations violations"
+
+# The database is written before any extraction, which would drop the router's patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
