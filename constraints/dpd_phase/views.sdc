@@ -4,3 +4,7 @@ set dpd_mode flow
 # views are written without drivers. The top supplies its own.
 set dpd_port_drivers 0
 source constraints/dpd_phase/dpd_phase.sdc
+
+# write_timing_model keeps the output load in the clock-to-output delays (12 ps at the fast
+# corner), and the top adds its own wires and pins on top of it, so the views have none.
+set_load 0 [all_outputs]
