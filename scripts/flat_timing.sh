@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Flat timing of trona_dpd and its four dpd_phase copies in every mode at the slow and fast corners
 #
-#   scripts/flat_timing.sh [--out DIR] [--phase DIR] [--top DIR] [--modes "func shift mbist"]
-#                          [--corners "slow fast"] [--jobs N] [--threads N] [--partial]
+#   scripts/flat_timing.sh [--out DIR] [--phase DIR] [--top DIR] [--views DIR]
+#                          [--modes "func shift mbist"] [--corners "slow fast"] [--jobs N]
+#                          [--threads N] [--partial]
 #
 # --phase and --top name each level's results folder, which holds 6_final.v, 6_final.spef and
-# 6_final.odb. FLAT_PHASE_NETLIST, FLAT_PHASE_SPEF, FLAT_TOP_NETLIST and FLAT_TOP_SPEF name
+# 6_final.odb, and --views the partition's timing views, against which the top is timed too. FLAT_PHASE_NETLIST, FLAT_PHASE_SPEF, FLAT_TOP_NETLIST and FLAT_TOP_SPEF name
 # single files instead. FLAT_EXTRA_SDC names constraints read after each mode's SDC, for the
 # bad cases. --partial times on after a missing or unread SPEF, for development only, and the
 # verdict is still FLAT FAIL.
@@ -15,6 +16,7 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 out=${FLAT_OUT:-$root/build/flat}
 phase_results=${FLAT_PHASE_RESULTS:-$root/build/dpd_phase/results/asap7/dpd_phase/base}
 top_results=${FLAT_TOP_RESULTS:-$root/build/trona_dpd/results/asap7/trona_dpd/base}
+views=${FLAT_VIEWS:-$root/build/dpd_phase/views}
 modes=${FLAT_MODES:-func shift mbist}
 corners=${FLAT_CORNERS:-slow fast}
 parallel=${FLAT_JOBS:-2}
@@ -29,6 +31,7 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --phase) phase_results=$2; shift 2 ;;
     --top) top_results=$2; shift 2 ;;
+    --views) views=$2; shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --jobs) parallel=$2; shift 2 ;;
@@ -45,6 +48,7 @@ fi
 out=$(mkdir -p "$out" && cd "$out" && pwd)
 phase_results=$(realpath -m "$phase_results")
 top_results=$(realpath -m "$top_results")
+views=$(realpath -m "$views")
 report=$out/flat_timing.rpt
 summary=$out/flat_timing.tsv
 rm -f "$report" "$summary"
@@ -106,17 +110,21 @@ inputs() {
   realpath -m "${spef:-$results/6_final.spef}"
 }
 
+# session CORNER MODE [views]
 session() {
-  local corner=$1 mode=$2
+  local corner=$1 mode=$2 level=${3:-flat}
   local dir=$out/${corner}_$mode
   local begun=$SECONDS status=0
+  if [ "$level" = views ]; then
+    dir=$out/views/${corner}_$mode
+  fi
   rm -rf "$dir"
   mkdir -p "$dir"
-  FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SESSION=$dir FLAT_SDC=constraints/trona_dpd/$mode.sdc \
+  FLAT_LEVEL=$level FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SESSION=$dir FLAT_SDC=constraints/trona_dpd/$mode.sdc \
     timeout "$timeout" sta -no_init -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" \
     > "$dir/session.log" 2>&1 || status=$?
   echo "$status" > "$dir/exit"
-  echo "flat: $corner $mode ended with status $status after $((SECONDS - begun)) s"
+  echo "flat: $corner $mode ($level) ended with status $status after $((SECONDS - begun)) s"
 }
 
 main() {
@@ -169,6 +177,7 @@ main() {
   export FLAT_PHASE_NETLIST=$phase_netlist FLAT_PHASE_SPEF=$phase_spef
   export FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef
   export FLAT_INSTANCES=${FLAT_INSTANCES:-u_phase0 u_phase1 u_phase2 u_phase3}
+  export FLAT_VIEWS=$views
   export FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-10}
   export PLATFORM_DIR=$FLOW_HOME/platforms/asap7
   for corner in $corners; do
@@ -177,6 +186,14 @@ main() {
         wait -n || true
       done
       session "$corner" "$mode" &
+    done
+  done
+  for corner in $corners; do
+    for mode in $modes; do
+      while (( $(jobs -rp | wc -l) >= parallel )); do
+        wait -n || true
+      done
+      session "$corner" "$mode" views &
     done
   done
   wait
@@ -282,6 +299,108 @@ main() {
       }
       exit count > 0
     }' "$boundary" || failed=1
+
+  # Views against flat timing
+  #
+  # The difference is the flat slack less the slack on the views at each partition pin, so a
+  # negative figure means that the views read better than flat timing. Hold at the fast corner
+  # and setup at the slow one are judged. The views carry one clock-to-output delay, the early
+  # one in the fast view and the late one in the slow view, so setup out of a copy at the fast
+  # corner and hold out of it at the slow corner are listed and not judged.
+  local tolerance=${FLAT_VIEWS_TOLERANCE:-1.0}
+  local differences=$out/views_difference.csv
+  echo "mode,corner,check,direction,pin,flat_ps,views_ps,difference_ps" > "$differences"
+  for corner in $corners; do
+    for mode in $modes; do
+      local flat_pins=$out/${corner}_$mode/pins.tsv
+      local view_dir=$out/views/${corner}_$mode
+      if [ -s "$view_dir/faults.txt" ]; then
+        awk -v label="$mode $corner views" '!seen[$0]++ { print "FLAT ERROR " label ": " $0 }' "$view_dir/faults.txt"
+        failed=1
+      fi
+      if [ "$(cat "$view_dir/exit" 2>/dev/null)" != 0 ]; then
+        echo "FLAT ERROR $mode $corner: the session on the views failed, see $view_dir/session.log"
+        failed=1
+      fi
+      if [ ! -s "$flat_pins" ] || [ ! -s "$view_dir/pins.tsv" ]; then
+        echo "FLAT ERROR $mode $corner: no pin slacks, so the views cannot be compared with flat timing"
+        failed=1
+        continue
+      fi
+      awk -F'\t' -v mode="$mode" -v corner="$corner" '
+        NR == FNR { flat[$1 FS $3] = $4; direction[$1 FS $3] = $2; next }
+        {
+          key = $1 FS $3
+          if (!(key in flat)) {
+            print "FLAT ERROR " mode " " corner ": " $1 " has a " $3 " slack on the views only" > "/dev/stderr"
+            next
+          }
+          printf "%s,%s,%s,%s,%s,%.2f,%.2f,%.2f\n", mode, corner, $3, $2, $1, flat[key], $4, flat[key] - $4
+          delete flat[key]
+        }
+        END {
+          for (key in flat) {
+            split(key, part, FS)
+            print "FLAT ERROR " mode " " corner ": " part[1] " has a " part[2] " slack in flat timing only" > "/dev/stderr"
+          }
+        }' "$flat_pins" "$view_dir/pins.tsv" >> "$differences" 2> "$view_dir/compare.err"
+      if [ -s "$view_dir/compare.err" ]; then
+        head -5 "$view_dir/compare.err"
+        echo "FLAT ERROR $mode $corner: $(wc -l < "$view_dir/compare.err") pins could not be compared"
+        failed=1
+      fi
+    done
+  done
+  echo
+  echo "Flat slack less the slack on the views in ps, over every partition pin of the four copies;"
+  echo "below zero the views are optimistic. Judged rows fail below -$tolerance ps."
+  tail -n +2 "$differences" | sort -t, -k1,1 -k2,2 -k3,3 -k4,4 -k8,8g |
+    awk -F, -v tolerance="$tolerance" -v modes="$modes" -v corners="$corners" '
+      BEGIN { row = "%-6s %-6s %-6s %-4s %6s %8s %8s %8s %8s  %-6s %s\n" }
+      {
+        key = $1 FS $2 FS $3 FS $4
+        if (!(key in count)) { order[++groups] = key; worst[key] = $8; pin[key] = $5 }
+        value[key, ++count[key]] = $8
+        sum[key] += $8
+        high[key] = $8
+      }
+      END {
+        printf row, "mode", "corner", "check", "dir", "pins", "worst", "5%", "mean", "max", "judged", "worst pin"
+        for (i = 1; i <= groups; i++) {
+          key = order[i]
+          split(key, part, FS)
+          n = count[key]
+          low = value[key, int(0.05 * (n - 1)) + 1]
+          judged = (part[2] == "fast" && part[3] == "hold") || (part[2] == "slow" && part[3] == "setup")
+          if (part[4] == "out" && ((part[2] == "fast" && part[3] == "setup") || (part[2] == "slow" && part[3] == "hold"))) {
+            judged = 0
+          }
+          printf row, part[1], part[2], part[3], part[4], n, sprintf("%.1f", worst[key]), sprintf("%.1f", low),
+            sprintf("%.1f", sum[key] / n), sprintf("%.1f", high[key]), judged ? "yes" : "no", pin[key]
+          if (judged && worst[key] < -tolerance) {
+            errors[++failures] = sprintf("the views read %s %s %s %s %.1f ps better than flat timing at %s",
+              part[1], part[2], part[3], part[4], -worst[key], pin[key])
+          }
+          seen[part[1], part[2], part[3], part[4]] = 1
+        }
+        split(modes, mode, " ")
+        split(corners, corner, " ")
+        for (m = 1; m in mode; m++) {
+          for (k = 1; k in corner; k++) {
+            for (c = 0; c < 4; c++) {
+              check = c < 2 ? "setup" : "hold"
+              direction = c % 2 ? "out" : "in"
+              if (!((mode[m], corner[k], check, direction) in seen)) {
+                errors[++failures] = sprintf("no views difference for %s %s %s %s", mode[m], corner[k], check, direction)
+              }
+            }
+          }
+        }
+        for (i = 1; i <= failures; i++) {
+          print "FLAT ERROR: " errors[i]
+        }
+        exit failures > 0
+      }' || failed=1
 
   echo
   echo "flat: $((SECONDS - began)) s in all, reports in $out"

@@ -3,7 +3,9 @@
 #   FLAT_CORNER=slow FLAT_MODE=func FLAT_SESSION=DIR ... sta -no_init -exit scripts/flat_timing.tcl
 #
 # scripts/flat_timing.sh sets every FLAT_ variable. The session writes faults.txt, session.tsv
-# only once every figure is taken, and boundary.tsv with the boundary figures that it found.
+# only once every figure is taken, boundary.tsv with the boundary figures that it found, and
+# pins.tsv with the slack at each partition pin. With FLAT_LEVEL=views the copies are the
+# partition's timing views instead, and the session writes faults.txt and pins.tsv only.
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -11,6 +13,7 @@ set session $::env(FLAT_SESSION)
 set instances $::env(FLAT_INSTANCES)
 set partial [expr {[info exists ::env(FLAT_PARTIAL)] && $::env(FLAT_PARTIAL)}]
 set limit $::env(FLAT_UNANNOTATED_LIMIT)
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "flat"}]
 file mkdir $session
 set fault_file [open $session/faults.txt w]
 set fault_count 0
@@ -49,6 +52,9 @@ foreach vt $::env(ASAP7_USE_VT) {
 foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram_256x128} {
   lappend libs $lib_dir/$macro.lib
 }
+if {$level eq "views"} {
+  lappend libs $::env(FLAT_VIEWS)/dpd_phase_$corner.lib
+}
 foreach lib $libs {
   if {[file readable $lib]} {
     read_liberty $lib
@@ -62,8 +68,12 @@ elapsed "Liberty read"
 # Netlists
 #
 # The top's netlist instantiates dpd_phase, which the partition's netlist defines, so the
-# partitions are linked as their own gates.
-foreach netlist [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_PHASE_NETLIST)] {
+# partitions are linked as their own gates, or as the view's cell in a views session.
+set netlists [list $::env(FLAT_TOP_NETLIST)]
+if {$level eq "flat"} {
+  lappend netlists $::env(FLAT_PHASE_NETLIST)
+}
+foreach netlist $netlists {
   if {[file readable $netlist]} {
     read_verilog $netlist
   } else {
@@ -106,6 +116,10 @@ foreach name $instances {
   set instance [get_cells -quiet $name]
   if {$instance eq ""} {
     fault "instance $name is not in the top's netlist"
+  } elseif {$level eq "views"} {
+    if {[get_property $instance is_hierarchical] || [get_property $instance ref_name] ne "dpd_phase"} {
+      fault "$name is not linked to the view of dpd_phase"
+    }
   } elseif {![get_property $instance is_hierarchical] || [get_property $instance ref_name] ne "dpd_phase"} {
     fault "$name is not linked as the logic of dpd_phase"
   } else {
@@ -153,6 +167,9 @@ proc read_parasitics {file design args} {
 
 proc read_all_parasitics {} {
   read_parasitics $::env(FLAT_TOP_SPEF) trona_dpd
+  if {$::level eq "views"} {
+    return
+  }
   foreach name $::instances {
     read_parasitics $::env(FLAT_PHASE_SPEF) dpd_phase -path $name
   }
@@ -309,6 +326,76 @@ if {[dict size $own] && [dict size $means]} {
 read_all_parasitics
 check_annotation
 elapsed "constraints read"
+
+# Slack at each partition pin
+#
+# The slack of an input is the worst at its loads inside the copy, which in a views session
+# is the view's own pin, and that of an output the worst at its loads outside the copy. Both
+# sessions thereby name the same pins, and flat_timing.sh compares them.
+proc copy_loads {pin inside copy} {
+  set found {}
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_load] && ![$other is_hierarchical]
+        && [string match $copy/* [get_full_name $other]] == $inside} {
+      lappend found $other
+    }
+  }
+  $pins finish
+  return $found
+}
+
+proc write_pin_slacks {} {
+  # rst_n and presetn are bounded with set_max_delay -ignore_clock_latency, which cannot take
+  # the clock latency out of a view's check, so their paths are left out of the comparison.
+  set_false_path -from [get_ports {rst_n presetn}]
+  set channel [open $::session/pins.tsv w]
+  set count 0
+  foreach copy $::instances {
+    foreach pin [get_pins $copy/*] {
+      set direction [get_property $pin direction]
+      if {$direction ni {input output} || [get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      }
+      if {$direction eq "output"} {
+        set loads [copy_loads $pin 0 $copy]
+      } elseif {$::level eq "views"} {
+        set loads [list $pin]
+      } else {
+        set loads [copy_loads $pin 1 $copy]
+      }
+      foreach {check key} {setup slack_max hold slack_min} {
+        set worst ""
+        foreach load $loads {
+          set slack [get_property $load $key]
+          if {$slack ne "" && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+        if {$worst ne ""} {
+          puts $channel [join [list [get_full_name $pin] [dict get {input in output out} $direction] \
+            $check [format %.2f $worst]] \t]
+          incr count
+        }
+      }
+    }
+  }
+  close $channel
+  if {!$count} {
+    fault "no partition pin has a slack"
+  }
+  elapsed "pin slacks written"
+}
+
+if {$level eq "views"} {
+  write_pin_slacks
+  finish
+}
 
 # Constraint checks
 #
@@ -497,4 +584,5 @@ foreach row $boundary_rows {
 }
 close $channel
 elapsed "reports written"
+write_pin_slacks
 finish
