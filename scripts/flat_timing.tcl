@@ -351,9 +351,6 @@ proc copy_loads {pin inside copy} {
 }
 
 proc write_pin_slacks {} {
-  # rst_n and presetn are bounded with set_max_delay -ignore_clock_latency, which cannot take
-  # the clock latency out of a view's check, so their paths are left out of the comparison.
-  set_false_path -from [get_ports {rst_n presetn}]
   set channel [open $::session/pins.tsv w]
   set count 0
   foreach copy $::instances {
@@ -392,7 +389,10 @@ proc write_pin_slacks {} {
   elapsed "pin slacks written"
 }
 
+# rst_n and presetn are bounded with set_max_delay -ignore_clock_latency, which cannot take
+# the clock latency out of a view's check, so their paths are left out of the comparison.
 if {$level eq "views"} {
+  set_false_path -from [get_ports {rst_n presetn}]
   write_pin_slacks
   finish
 }
@@ -584,5 +584,6 @@ foreach row $boundary_rows {
 }
 close $channel
 elapsed "reports written"
+set_false_path -from [get_ports {rst_n presetn}]
 write_pin_slacks
 finish
