@@ -314,12 +314,13 @@ mbist-cases:
 FLAT_WORK := $(ROOT)/build/flat
 
 .PHONY: flat-timing flat-timing-cases
-flat-timing: $(PHASE_STAMPS)/final.done $(TOP_FINAL_DONE)
-	scripts/flat_timing.sh --out $(FLAT_WORK) --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS)
+flat-timing: $(PHASE_STAMPS)/final.done $(PHASE_STAMPS)/views.done $(TOP_FINAL_DONE)
+	scripts/flat_timing.sh --out $(FLAT_WORK) --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS) \
+	  --views $(PHASE_VIEWS)
 
-# A SPEF of other nets, a missing netlist and a partition copy with no path out must each fail
-# the run with their own message.
-flat-timing-cases: $(PHASE_STAMPS)/final.done $(TOP_FINAL_DONE)
+# A SPEF of other nets, a missing netlist, a partition copy with no path out and views that read
+# hold better than flat timing must each fail the run with their own message.
+flat-timing-cases: $(PHASE_STAMPS)/final.done $(PHASE_STAMPS)/views.done $(TOP_FINAL_DONE)
 	mkdir -p $(FLAT_WORK)
 	! FLAT_PHASE_SPEF=tests/cases/flat_timing_bad/foreign_nets.spef scripts/flat_timing.sh \
 	  --out $(FLAT_WORK)/case_spef --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS) > $(FLAT_WORK)/case_spef.log 2>&1
@@ -331,6 +332,10 @@ flat-timing-cases: $(PHASE_STAMPS)/final.done $(TOP_FINAL_DONE)
 	  --corners slow --out $(FLAT_WORK)/case_boundary --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS) \
 	  > $(FLAT_WORK)/case_boundary.log 2>&1
 	grep -q "no boundary figure for u_phase2 func slow setup out" $(FLAT_WORK)/case_boundary.log
+	! FLAT_EXTRA_SDC=tests/cases/flat_timing_bad/view_hold.sdc scripts/flat_timing.sh --modes func \
+	  --corners fast --out $(FLAT_WORK)/case_views --phase $(PHASE_RESULTS) --top $(TOP_FINAL_RESULTS) \
+	  --views $(PHASE_VIEWS) > $(FLAT_WORK)/case_views.log 2>&1
+	grep -q "the views read func fast hold in" $(FLAT_WORK)/case_views.log
 	@echo "flat timing cases: every bad input was reported"
 
 # Whole sign-off
