@@ -46,8 +46,8 @@ set_clock_latency -source 0 [all_clocks]
 # on data (trona_dpd_view_flat_1), which moves a check by 10 ps and more. The model is
 # therefore written at each point of a grid of input slews, and the checks and clock-to-output
 # delays become tables over the slews, which the top reads at its own.
-set data_slews {5 160 480 960}
-set clock_slews {5 60 120 180}
+set data_slews {5 40 100 200 350 550 800 1100}
+set clock_slews {5 40 70 100 130 170}
 set clock_names {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -233,6 +233,13 @@ if {$corner eq "fast"} {
 #
 # The model at the first grid point supplies everything that does not depend on slew, and
 # its checks and clock-to-output delays are replaced by the tables.
+#
+# With the tables and the derate in place, the top on these views still read up to 2.7 ps
+# better than flat timing (trona_dpd_view_flat_6), from the interpolation between grid points
+# and from the clk net, which the top sees as one pin load where flat timing sees the whole
+# wire. Every check therefore carries 3 ps more, and every clock-to-output delay 3 ps more in
+# the late views and 3 ps less in the fast one.
+set guard 3.0
 proc rows {cells} {
   return [join [lmap row $cells {format {"%s"} [join $row ", "]}] ", \\\n            "]
 }
@@ -300,15 +307,18 @@ foreach line $lines {
     if {$group in {rise_constraint fall_constraint}} {
       foreach data_slew $data_slews {
         lappend cells [lmap clock_slew $clock_slews {
-          format %.5f [dict get $margins $key $data_slew $clock_slew]
+          format %.5f [expr {[dict get $margins $key $data_slew $clock_slew] + $guard}]
         }]
       }
     } else {
       set rf [expr {$group eq "cell_rise" ? "rise" : "fall"}]
       foreach clock_slew $clock_slews {
-        set shift 0.0
+        set shift $guard
+        if {$corner eq "fast"} {
+          set shift [expr {-$guard}]
+        }
         if {[dict exists $early_shift [list $pin $rf] $clock_slew]} {
-          set shift [dict get $early_shift [list $pin $rf] $clock_slew]
+          set shift [expr {$shift + [dict get $early_shift [list $pin $rf] $clock_slew]}]
         }
         set values [split [dict get $models [lindex $data_slews 0] $clock_slew $key] ,]
         lappend cells [lmap value $values {format %.5f [expr {[string trim $value] + $shift}]}]
