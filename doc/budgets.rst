@@ -284,3 +284,18 @@ boundary path closes in every mode at both corners. The tightest is hold into ``
 the fast corner (14.2 ps), which missed by 7.8 ps before the top's repair asked 12 ps
 more at the partitions' ``clk`` pins (trona_dpd_flat_5). The worst boundary setup is
 86.3 ps, into ``u_phase1`` at the slow corner.
+
+Partition views against flat timing
+-----------------------------------
+
+The top is signed off on the partition's timing views, so each view must read a boundary check
+no better than flat timing does. The views are written as tables over the slews that the top
+delivers at the partition pins, with the partition's own 5% derate in the checks and 3 ps of
+guard. The fast view carries the early clock-to-output paths and the slow view the late ones.
+``make flat-timing`` times the top on the views as well and compares the slack at every
+partition pin. On release 1.2 (trona_dpd_view_flat_8) flat timing read the boundary checks
+0.3 to 2.9 ps better than the views on average and never worse, for hold at FF and setup at SS.
+Hold out of a partition at SS and setup out of it at FF are read up to 63 ps and 40 ps better
+on the views, since one clock-to-output table serves both, and only flat timing judges them.
+The 12 ps that the top's repair asked at the partitions' ``clk`` pins after trona_dpd_flat_5
+was taken out with these views.

@@ -119,3 +119,12 @@ capture_on_commit_signoff_7,2026-12-25,dcc92cc (database of trona_dpd_eco_23),tr
 trona_dpd_flat_14,2026-12-25,dcc92cc (databases of dpd_phase_route_8 and trona_dpd_eco_23),trona_dpd-capture_on_commit,flat timing,21.8,0,4.9,0,not judged,88876,58236 die,71.8,FLAT PASS; boundary setup +85.8 ps and hold +14.0 ps at worst
 capture_on_commit_function_8,2026-12-25,ae708fc (database of trona_dpd_eco_21),trona_dpd-capture_on_commit,signoff --only lock design bench coverage mutants gatesim,not measured,not measured,not measured,0,not judged,8698 synthesized,58236 die,71.8,6 passed after the bench's switch wait became one task; capture_commit log unchanged
 trona_dpd_function_1,2026-12-25,uncommitted before the fold commit (RTL and bench of release 1.3 in rtl/ and tb/),trona_dpd,signoff --only lock design bench coverage mutants,not measured,not measured,not measured,not routed,not judged,not synthesized,not measured,not measured,"5 passed: lock, design, bench 16 of 16 with capture_commit, coverage 98.0% lines and 99.2% branches, mutants 30 of 30 and 19 of 20 control (survivor u_phase2.tap_valid_q)"
+trona_dpd_view_flat_1,2026-12-25,f44ea54 (release 1.2 databases of make_signoff_5),both,diagnosis,not measured,not measured,not measured,n/a,n/a,n/a,n/a,n/a,"path reports at both levels, pin slews, partition models: write_timing_model drops the derate (8.1 ps of hold on tap_sample_prev[23] at FF), 66.5 ps of clk slew moves every arc by 10.3 ps, 10 fF output load in the clock-to-output delays (12.0 ps)"
+trona_dpd_view_flat_2,2026-12-25,2edd74c (release views),both,flat timing and views,30.8,0,4.9,n/a,n/a,n/a,n/a,n/a,"FLAT FAIL: views read hold at FF up to 38.0 ps and setup at SS up to 200.9 ps better than flat timing (rst_n in shift, bounded with -ignore_clock_latency)"
+trona_dpd_view_flat_3,2026-12-25,05cbf0f,dpd_phase,views (slow and fast),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"4 x 4 slew grid; checks plus port slack -8.00 ps (hold) and 408.00 ps (setup) over 10656 arcs at each corner"
+trona_dpd_view_flat_4,2026-12-25,174e4d1 (views of trona_dpd_view_flat_3),both,flat timing and views,30.8,0,4.9,n/a,n/a,n/a,n/a,n/a,"FLAT FAIL: views still read setup at SS 6.2 ps and hold at FF 2.4 ps better than flat timing"
+trona_dpd_view_flat_5,2026-12-25,174e4d1 (release views),both,flat timing and views,30.8,0,4.9,n/a,n/a,n/a,n/a,n/a,"FLAT FAIL, the before figures: hold at FF -18.0 in and -38.0 out, setup at SS -117.4 in and -9.3 out (flat less views)"
+trona_dpd_view_flat_6,2026-12-25,uncommitted before edb422f (views of an 8 x 6 grid),both,views only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"against the flat pin slacks of trona_dpd_view_flat_4: setup at SS -2.7 ps and hold at FF -2.3 ps at worst"
+trona_dpd_view_flat_7,2026-12-25,edb422f,dpd_phase,views (slow and fast),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"8 x 6 slew grid and 3 ps of guard; about 4 min a corner"
+trona_dpd_view_flat_8,2026-12-25,edb422f (views of trona_dpd_view_flat_7),both,flat timing and views,30.8,0,4.9,n/a,n/a,n/a,n/a,n/a,"FLAT PASS in 441 s: flat less views +0.7 ps (hold in at FF) and +0.3 ps (setup in at SS) at worst, +2.9 ps mean at most"
+trona_dpd_view_flat_9,2026-12-25,edb422f (views of trona_dpd_view_flat_7),both,flat timing case,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"view_hold.sdc halves the view's checks: FLAT FAIL, views read hold into u_phase0 at FF 42.5 ps better"
