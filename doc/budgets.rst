@@ -293,8 +293,9 @@ no better than flat timing does. The views are written as tables over the slews 
 delivers at the partition pins, with the partition's own 5% derate in the checks and 3 ps of
 guard. The fast view carries the early clock-to-output paths and the slow view the late ones.
 ``make flat-timing`` times the top on the views as well and compares the slack at every
-partition pin. On release 1.2 (trona_dpd_view_flat_8) flat timing read the boundary checks
-0.3 to 2.9 ps better than the views on average and never worse, for hold at FF and setup at SS.
+partition pin. On release 1.2 (trona_dpd_view_flat_8) flat timing read hold at FF and setup at
+SS 1.6 to 2.9 ps better than the views on average, and never worse (0.3 ps better at the
+closest pin).
 Hold out of a partition at SS and setup out of it at FF are read up to 63 ps and 40 ps better
 on the views, since one clock-to-output table serves both, and only flat timing judges them.
 The 12 ps that the top's repair asked at the partitions' ``clk`` pins after trona_dpd_flat_5

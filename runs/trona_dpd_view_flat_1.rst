@@ -154,9 +154,9 @@ The first eight rows are judged, with 1 ps of tolerance, and the last four liste
 the fix every judged row is above zero, so the views read no boundary check better than flat
 timing. They read it worse by 2.9 ps on average at most, and by up to 38.9 ps at single pins of
 the tap control (hold into ``u_phase0/tap_loaded`` at FF, with 39 to 49 ps on the same pins
-before), which was not traced further. trona_dpd_view_flat_8 ends with FLAT PASS in 441 s, against 410 s for the flat
-part alone in trona_dpd_view_flat_2. The bad case (trona_dpd_view_flat_9), which halves the
-view's checks, fails as it must:
+before), which was not traced further. trona_dpd_view_flat_8 ends with FLAT PASS in 441 s
+at two sessions of two threads, against 337 s for flat timing alone in trona_dpd_flat_12. The bad case (trona_dpd_view_flat_9), which
+halves the view's checks, fails as it must:
 
 .. code-block:: text
 
@@ -169,20 +169,22 @@ view's checks, fails as it must:
 What was not run or checked
 ---------------------------
 
-- The typical view was not written, and neither were the top's hand-off views. The top's
-  view SDC still sets a 10 fF output load, so its views keep that load in their
-  clock-to-output delays.
+- The typical view was not written, and neither were the top's hand-off views, so the
+  script's handling of ports that a timing exception reaches (they keep the model's checks,
+  with a warning) has not run. The top's view SDC still sets a 10 fF output load, so its views
+  keep that load in their clock-to-output delays.
 - ``signoff`` was not run on the top with the new views, and the top was not rebuilt without
   the 20 ps hold uncertainty. The new views read hold into a partition about 18 ps worse than
   the old ones, which the top's repair must now meet through the views, where the uncertainty
   gave it 20 ps.
 - Hold out of a copy at SS and setup out of it at FF are listed and not judged. One
   clock-to-output table serves both checks, so the slow view reads hold out of a copy up to
-  60 ps better than flat timing, and the fast view setup out of it up to 39 ps better. Flat
+  63 ps better than flat timing, and the fast view setup out of it up to 40 ps better. Flat
   timing itself judges both.
 - Paths from ``rst_n`` and ``presetn`` are left out of the comparison, since their bound
   ignores the clock latency that a view's check holds. In trona_dpd_view_flat_2 they read
   200.9 ps apart in ``shift`` at SS.
 - The partition pins see up to 824 ps of data slew at SS. No view pin carries a slew limit, so
   sign-off does not judge these wires.
-- The views now take about 4 minutes a corner to write, the placed views of CI as well.
+- The views now take about 3 minutes a corner to write, 2.5 of them in the slew grid, and the
+  placed views of CI as well.
