@@ -300,3 +300,59 @@ Hold out of a partition at SS and setup out of it at FF are read up to 63 ps and
 on the views, since one clock-to-output table serves both, and only flat timing judges them.
 The 12 ps that the top's repair asked at the partitions' ``clk`` pins after trona_dpd_flat_5
 was taken out with these views.
+
+Hold margins
+------------
+
+Sign-off times hold with the specification's 8 ps of uncertainty and nothing more. The flow
+asks for more only where a measured figure says that its own estimate reads hold better than
+sign-off will, and it asks once, at the stage where the error arises.
+
+After the clock tree the top repairs setup only. The global-route stage moves the port
+registers and the partitions onto new taps, so hold buffers chosen before it would be chosen
+against clocks that are about to change. Hold is repaired once, at the end of the global-route
+stage, on the final trunks.
+
+From global route to extraction, the fast-corner hold of an endpoint moves by a few ps either
+way, since the global routes are estimates. The table gives that shift, extraction minus global
+route, over the endpoints within 50 ps of the limit (``make top-hold-shift``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Run
+     - Endpoints
+     - Median
+     - 90%
+     - 95%
+     - 99%
+     - Worst
+   * - trona_dpd_route_15
+     - 1,863
+     - -0.9 ps
+     - -4.7 ps
+     - -7.8 ps
+     - -13.1 ps
+     - -18.2 ps
+   * - trona_dpd_route_16
+     - 1,757
+     - -0.6 ps
+     - -3.6 ps
+     - -7.9 ps
+     - -20.3 ps
+     - -24.0 ps
+
+The repair at global route aims 8 ps over the limit, which covers 95% of the endpoints in both
+runs. Aiming at the worst endpoint instead (22 ps until release 1.3) put that margin on every
+one of about 1,800 endpoints for the sake of a few dozen. The endpoints that the shift still
+takes under the limit are repaired on the extracted database by the hold ECO of the finishing
+stage (``flow/trona_dpd/hold_eco.tcl``). It buffers every endpoint under 2 ps at the slow or
+fast corner, places each buffer in a free stretch next to its endpoint, and routes only the
+changed nets, with every other wire held. The 2 ps cover the new nets, which have only an
+estimated load until the final report extracts them again.
+
+The sample inputs and the partition boundaries get no margin of their own. The shift of the
+sample input registers is part of the distribution above. The boundary paths are timed on the
+partition's views, which read every boundary check no better than flat timing does (section
+*Partition views against flat timing*).

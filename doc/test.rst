@@ -115,15 +115,15 @@ buffers only.
      - Lockup latch
    * - top 0
      - ``test_si[0]``, ``test_so[0]``
-     - 237 (234 in release 1.2)
+     - 235
      - ``pclk``, then ``clk``
      - ``scan_lockup_0`` (``DLLx1`` on ``pclk``) after the last ``pclk`` flop
-   * - top 1
-     - ``test_si[1]``, ``test_so[1]``
-     - 235 (234 in release 1.2)
+   * - top 1 to 3
+     - ``test_si[n]``, ``test_so[n]``
+     - 235
      - ``clk``
      - none
-   * - top 2 to 7
+   * - top 4 to 7
      - ``test_si[n]``, ``test_so[n]``
      - 234
      - ``clk``
@@ -144,13 +144,12 @@ The top pins of partition chain k are ``test_si`` and ``test_so`` 8 + k for ``u_
 chain 2 of ``u_phase2`` is shifted in at ``test_si[24]`` and out at ``test_so[24]``, and
 holds 245 flops.
 
-In release 1.3 the ECO's four flops of ``u_capture.wait_count`` joined chain 0 (three) and
-chain 1 (one), each just ahead of the nearest register on its clock, so the order of the
-other flops is that of release 1.2. The top of release 1.2 has 1,872 scan flops, 234 a chain, and a partition has 1,711, which its seven chains
-take as 245, 245, 245, 244, 244, 244 and 244. That is 8,716 scan flops in all. The longest
-chain is 4.7% longer than the shortest, inside the specification's 10%, and a pattern takes 245
-shift cycles, 2.45 us at 100 MHz. The six flops of the reset synchronizers are the only flops
-on no chain, because they have an asynchronous reset and the kit has no scan cell with one.
+The top has 1,876 scan flops, which its eight chains take as 235, 235, 235, 235, 234, 234, 234
+and 234, and a partition has 1,711, which its seven chains take as 245, 245, 245, 244, 244, 244
+and 244. That is 8,720 scan flops in all. The longest chain is 4.7% longer than the shortest,
+inside the specification's 10%, and a pattern takes 245 shift cycles, 2.45 us at 100 MHz. The
+six flops of the reset synchronizers are the only flops on no chain, because they have an
+asynchronous reset and the kit has no scan cell with one.
 
 Chain 0 starts with the flops of the ``pclk`` domain (the APB slave and its side of the
 handshake, 85 flops in run trona_dpd_route_10), then the lockup latch, then ``clk`` flops. It
@@ -283,7 +282,7 @@ shifted in and 245 inverted. Instance names carry the suffix that synthesis gave
      - ``tap_sample_prev_q[63]$_DFF_P_``
      - ``tap_index_prev_q[7]$_DFF_P_``
 
-Top chain 0 holds 85 ``pclk`` flops, then ``scan_lockup_0``, then 149 ``clk`` flops. Every
+Top chain 0 holds 85 ``pclk`` flops, then ``scan_lockup_0``, then 150 ``clk`` flops. Every
 other chain is on ``clk`` alone. Partition chain k of ``u_phase<p>`` has the same flops in every
 copy, under the prefix ``u_phase<p>/``.
 

@@ -4,7 +4,7 @@ export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
-export FLOW_SDC_FILE = $(TOP_FLOW_DIR)/flow_hold.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 export TOP_SDC_FILE = $(SDC_FILE)
 
 # The capture and staging macros run ahead of the registers, as the partition's tables do.

@@ -41,7 +41,7 @@ TOP_FLOORPLAN_IN := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/keep
 TOP_PLACE_IN := $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/clock_procs.tcl $(TOP_FLOW)/place_repair.tcl \
                 $(ROOT)/flow/common/clock_procs.tcl
 TOP_CTS_IN := $(TOP_BACKEND) $(TOP_FLOW)/cts.mk $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/port_clocks.tcl \
-              $(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/clock_procs.tcl $(TOP_FLOW)/flow_hold.sdc \
+              $(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/clock_procs.tcl \
               $(ROOT)/flow/common/cts_pre.tcl $(ROOT)/flow/common/cts_post.tcl \
               $(ROOT)/flow/common/clock_procs.tcl \
               $(ROOT)/flow/common/report_corners.tcl

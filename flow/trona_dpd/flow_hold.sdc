@@ -1,2 +1,0 @@
-# trona_dpd constraints of the flow's repair after the clock tree
-source $::env(TOP_SDC_FILE)
