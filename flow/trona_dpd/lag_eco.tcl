@@ -93,9 +93,19 @@ proc add_stage {name master} {
   return $buffer
 }
 
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+# The stage stands beside the cell that it feeds, the head of the top's tree, so that the
+# clock port's net keeps its route to the partitions. Placed next to the clock port instead,
+# it moved that net's route and the partitions' arrival by 4 ps at SS, and missed the
+# predicted lag by as much.
+set fed [lmap iterm [$clock_net getITerms] {
+  expr {[lsearch -exact $heads [$iterm getInst]] < 0 ? [$iterm getInst] : [continue]}
+}]
+if {[llength $fed] != 1} {
+  utl::error FLW 886 "lag_eco: [llength $fed] cells besides the partitions' trunks on the clock port's net"
+}
+lassign [[lindex $fed 0] getLocation] fed_x fed_y
 set probe [add_stage 0 [[ord::get_db] findMaster [lindex $::env(LAG_ECO_CELLS) 0]]]
-$probe setLocation [$port_box xMin] [$port_box yMax]
+$probe setLocation $fed_x $fed_y
 set dbu [$block getDbUnitsPerMicron]
 set probe_net [[$probe findITerm Y] getNet]
 set box [$probe_net getTermBBox]
@@ -131,7 +141,7 @@ if {$best eq ""} {
   no_change
 }
 
-# The stages, placed in free stretches next to the clock port
+# The stages, placed in free stretches next to the head of the top's tree
 lassign $best stage_cell stage_count
 $probe swapMaster [[ord::get_db] findMaster $stage_cell]
 set new_insts [list $probe]
@@ -151,7 +161,7 @@ foreach inst $new_insts {
   $inst setPlacementStatus NONE
 }
 foreach inst $new_insts {
-  lassign [place_in_stretch $inst [$port_box xMin] [$port_box yMax] $stretches] stretches distance
+  lassign [place_in_stretch $inst $fed_x $fed_y $stretches] stretches distance
 }
 route_again $clock_net
 global_route -end_incremental
