@@ -47,7 +47,7 @@ PHASE_ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 PHASE_RTL := $(ROOT)/rtl/dpd_pkg.sv $(sort $(wildcard $(ROOT)/rtl/dpd_phase*.sv)) \
              $(ROOT)/rtl/dpd_table_ram.sv $(ROOT)/rtl/dpd_clock_gate.sv
 PHASE_SYNTH_IN := $(PHASE_RTL) $(PHASE_CONFIG) $(ROOT)/flow/dpd_phase/synth.mk \
-                  $(wildcard $(ROOT)/constraints/dpd_phase/*.sdc)
+                  $(filter-out %/views.sdc,$(wildcard $(ROOT)/constraints/dpd_phase/*.sdc))
 PHASE_FLOORPLAN_IN := $(ROOT)/flow/dpd_phase/floorplan.mk $(ROOT)/flow/dpd_phase/floorplan.tcl \
                       $(ROOT)/flow/dpd_phase/pdn.tcl $(ROOT)/flow/dpd_phase/pins.tcl \
                       $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/vt_swap.tcl

@@ -35,7 +35,7 @@ TOP_RTL := $(filter-out $(PHASE_RTL),$(sort $(wildcard $(ROOT)/rtl/*.sv))) $(ROO
            $(ROOT)/rtl/dpd_clock_gate.sv
 TOP_VIEW_FILES = $(TOP_PHASE_VIEWS)/dpd_phase.lef $(TOP_PHASE_VIEWS)/dpd_phase_slow.lib \
                  $(TOP_PHASE_VIEWS)/dpd_phase_fast.lib
-TOP_SYNTH_IN := $(TOP_RTL) $(TOP_CONFIG) $(wildcard $(ROOT)/constraints/trona_dpd/*.sdc)
+TOP_SYNTH_IN := $(TOP_RTL) $(TOP_CONFIG) $(filter-out %/views.sdc,$(wildcard $(ROOT)/constraints/trona_dpd/*.sdc))
 TOP_FLOORPLAN_IN := $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/keepout.tcl \
                     $(TOP_FLOW)/pdn.tcl $(ROOT)/flow/common/scan_swap.tcl
 TOP_PLACE_IN := $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/clock_procs.tcl $(TOP_FLOW)/place_repair.tcl \
