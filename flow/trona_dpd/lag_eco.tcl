@@ -8,7 +8,7 @@
 # of the top's tree: one or two of one of the cells in LAG_ECO_CELLS, whichever leaves the
 # largest lag at either corner nearest zero. A stage's delay depends on the corner in its own
 # way, so each cell is tried in place and timed at both corners. Every other cell stays where
-# it is, and only the clock port's net and the new nets are routed again.
+# it is, and only the nets around the new stages are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -64,9 +64,9 @@ if {$now <= $limit} {
   no_change
 }
 
-# A probe stage ahead of everything on the clock port's net but the partitions' trunks, timed
-# with each candidate cell. Its output net gets the wire capacitance of its pins' bounding
-# box, with a fifth more for detours, at the platform's 0.173 fF per um.
+# A probe stage ahead of the top's tree, timed with each candidate cell. Its output net gets
+# the wire capacitance of its pins' bounding box, with a fifth more for detours, at the
+# platform's 0.173 fF per um.
 set clock_net [[$block findBTerm clk] getNet]
 set heads [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "dpd_phase" ? [phase_head $inst $clock_net] : [continue]}
@@ -77,34 +77,37 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-proc add_stage {name master} {
-  global block clock_net heads
+# A stage on a clock net: the net's loads move to the stage's output
+proc add_stage {name master net} {
+  global block
   set buffer [odb::dbInst_create $block $master clkdelay_eco_$name]
   set delayed [odb::dbNet_create $block clknet_delay_eco_$name]
   $delayed setSigType CLOCK
-  foreach iterm [$clock_net getITerms] {
-    if {[lsearch -exact $heads [$iterm getInst]] < 0} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
       $iterm disconnect
       $iterm connect $delayed
     }
   }
-  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $delayed
   return $buffer
 }
 
-# The stage stands beside the cell that it feeds, the head of the top's tree, so that the
-# clock port's net keeps its route to the partitions. Placed next to the clock port instead,
-# it moved that net's route and the partitions' arrival by 4 ps at SS, and missed the
-# predicted lag by as much.
+# The stage goes behind the head of the top's tree, the cell on the clock port's net that
+# feeds no partition, so that the clock port's net keeps its route to the partitions. Put on
+# that net, one stage rerouted it and moved the partitions' arrival by 4.5 ps at SS, and the
+# lags missed the prediction by as much.
 set fed [lmap iterm [$clock_net getITerms] {
   expr {[lsearch -exact $heads [$iterm getInst]] < 0 ? [$iterm getInst] : [continue]}
 }]
 if {[llength $fed] != 1} {
   utl::error FLW 886 "lag_eco: [llength $fed] cells besides the partitions' trunks on the clock port's net"
 }
-lassign [[lindex $fed 0] getLocation] fed_x fed_y
-set probe [add_stage 0 [[ord::get_db] findMaster [lindex $::env(LAG_ECO_CELLS) 0]]]
+set fed [lindex $fed 0]
+set fed_net [[$fed findITerm Y] getNet]
+lassign [$fed getLocation] fed_x fed_y
+set probe [add_stage 0 [[ord::get_db] findMaster [lindex $::env(LAG_ECO_CELLS) 0]] $fed_net]
 $probe setLocation $fed_x $fed_y
 set dbu [$block getDbUnitsPerMicron]
 set probe_net [[$probe findITerm Y] getNet]
@@ -146,7 +149,7 @@ lassign $best stage_cell stage_count
 $probe swapMaster [[ord::get_db] findMaster $stage_cell]
 set new_insts [list $probe]
 if {$stage_count == 2} {
-  lappend new_insts [add_stage 1 [[ord::get_db] findMaster $stage_cell]]
+  lappend new_insts [add_stage 1 [[ord::get_db] findMaster $stage_cell] $probe_net]
 }
 remove_fillers
 set locked {}
@@ -163,7 +166,7 @@ foreach inst $new_insts {
 foreach inst $new_insts {
   lassign [place_in_stretch $inst $fed_x $fed_y $stretches] stretches distance
 }
-route_again $clock_net
+route_again $fed_net
 global_route -end_incremental
 lassign [route_changed $block $::env(REPORTS_DIR)/6_0_eco_drc.rpt] violations routed
 set routed [lsort -unique $routed]
