@@ -129,16 +129,35 @@ against that latency.
 Clock arrival at the partitions
 -------------------------------
 
+A partition that trails the top's registers gives the paths into it more setup and less hold,
+and the paths out of it the reverse. At the boundary, setup has 86 ps or more at SS in every
+copy and both directions, while hold at FF has 14 to 50 ps (section *Boundary slack in flat
+timing*). So hold decides in both directions: the paths into a partition want it not to
+trail, and the paths out of it want it not to lead. We aim for the partitions' registers to
+stand within 12 ps of the top's mean at both SS and FF. That keeps either direction's hold
+within the smallest boundary margin that flat timing has shown, with room left for the 8 ps
+of uncertainty.
+
 The top feeds each partition's ``clk`` pin over a repeated trunk from the clock port, with
 delay stages chosen so that the partition's registers are clocked together with the top's.
-The tree stage chooses them on estimated wires. The global-route stage then measures each
-partition's lag behind the top's registers on the global routes, and while one trails by more
-than 12 ps at the slow corner it puts a delay stage ahead of the top's own tree. A partition
-that leads by as much gets a pad ahead of its trunk.
+The tree stage chooses them on estimated wires. The global-route stage measures each
+partition's lag again on the global routes, and while one trails by more than 12 ps at SS it
+puts a delay stage ahead of the top's own tree, and a partition that leads by as much gets a
+pad ahead of its trunk. Global route reads the top's register tree slower than extraction
+does, though, by 22.6 ps at SS in trona_dpd_route_15 and 32.3 ps in trona_dpd_route_16, and
+the partitions' trunks by less. Balanced there, the partitions trailed by up to 30.2 ps at SS
+once extracted (trona_dpd_route_16). The finishing stage therefore reads the lags once more on
+the extracted database, at SS and at FF, and adds one or two delay stages behind the head of
+the top's tree while one is over 12 ps (*Trona-DPD integration notes*, section *Late
+changes*).
+
 The arrival we aim for at a ``clk`` pin is the mean arrival at the top's registers less the
 partition's own register latency, which its timing views record in
 ``views/dpd_phase_CORNER_latency.txt``. The top's mean arrival is taken under the top's
-sign-off SDC, with a ``BUFx4_ASAP7_75t_R`` driving ``clk``.
+sign-off SDC, with a ``BUFx4_ASAP7_75t_R`` driving ``clk``. The latency is taken with an ideal
+clock at the ``clk`` pin. At the 60 to 125 ps of slew that the trunks deliver, the partitions'
+registers are clocked about 10 ps later than that (trona_dpd_view_flat_1). The views' checks
+carry that delay, so sign-off and flat timing see it, but the lags in this section do not.
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +186,6 @@ partitions' registers trail the top's by +19.5, -0.1, +14.4 and +4.1 ps at the s
 by +3.3, +2.7, -3.3 and +6.6 ps at the fast. Two of them miss the 12 ps that the global-route
 stage aims for at the slow corner, by 7.5 and 2.4 ps; extraction reads them later than the
 global routes did (+9.8 and -6.1 ps there).
-
-The views' latency is written without a driver on ``clk``, so it reads short. With a driver
-the partition's own report gives 195.9 ps at the slow corner and 116.8 ps at the fast
-(dpd_phase_signoff_9). The partitions' registers therefore trail the top's by about 23 ps more
-than the table suggests at the slow corner, and by about 9 ps more at the fast. Paths into a
-partition gain that much setup and lose that much hold, and paths out of it the reverse.
 
 Boundary slack in flat timing
 -----------------------------

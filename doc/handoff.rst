@@ -3,9 +3,8 @@ Hand-off views
 
 Chip integration receives ``trona_dpd`` and its partition ``dpd_phase`` as the files below,
 written by ``make handoff`` into ``build/handoff/trona_dpd`` and ``build/handoff/dpd_phase``
-from the final routed databases. From release 1.3 the top's files come from the database of
-its ECO (flow variant ``capture_on_commit``), and the partition's from that of release 1.2. Each file name starts with the level's name (``LEVEL``), and
-``MANIFEST.sha1`` holds the SHA-1 sum of every file.
+from the final routed databases of both levels. Each file name starts with the level's name
+(``LEVEL``), and ``MANIFEST.sha1`` holds the SHA-1 sum of every file.
 
 .. list-table::
    :header-rows: 1

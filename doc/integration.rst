@@ -207,30 +207,28 @@ without layout. The state of sign-off for each view is in *Trona-DPD releases*.
 Late changes
 ------------
 
-Release 1.3 is release 1.2 with one ECO on the routed top, capture on commit (*Trona-DPD
-interface*, section *Capture*). The RTL and bench of 1.2 stay in ``rtl/`` and ``tb/``, and the
-change is a set of patches in ``eco/capture_on_commit``, which ``make eco-sources`` applies to a
-copy under ``build/eco``. ``make top-eco`` then changes the routed database of 1.2 as a chip team
-would change a released block:
+Release 1.3 added capture on commit (*Trona-DPD interface*, section *Capture*) as an ECO on
+the routed top of release 1.2, with the RTL and scripts of 1.2 left as they were. Its patches,
+ECO stage and sign-off configuration build from commit 237f91d. Release 1.4 has the change in
+``rtl/`` and ``tb/`` and builds the top again from that RTL. The partition is the same as in
+release 1.2, and its final DEF is the same file.
 
-#. The patched RTL is synthesized with the top's own settings, and ``scripts/eco_cones.py``
-   compares the patched netlist with the released one. Each register input whose function
-   changed, and each new register, is a root. Its cone is copied from the patched netlist,
-   down to signals that the released netlist already has, which are proved equal by SAT. The
-   gates of 1.2 that drove only the replaced cones are swept.
-#. The new cells go into free stretches of the rows, where no cell of 1.2 stands and no wire of
-   another net runs on M1 or M2, and every cell of 1.2 stays where it is. The new registers
-   take the clock net and scan enable of the nearest register on the same clock and join its
-   chain just ahead of it.
-#. Only the nets that were added or whose pins changed are routed, and the router sees every
-   other net as fixed shapes. Nets of the checker's violations that involve a routed net are
-   routed again. Then the fillers are put back, the database is written, and only then
-   extracted, since extraction drops the router's patches.
+The top's finishing stage makes two ECOs of its own on the extracted final database, each
+with only the cells it needs:
 
-The ECO's top has its own sign-off configuration, ``signoff/trona_dpd_capture_on_commit.toml``,
-which includes the same locked limits as the top and holds its layout to the routed top of 1.2
-in a ``[frozen]`` table. Its views replace the top's in the hand-off. The partition is
-unchanged.
+#. The partitions' lag behind the top's registers is read at SS and at FF, one corner a
+   session. While one trails by more than 12 ps, one or two delay stages go in behind the head
+   of the top's tree (``flow/trona_dpd/lag_eco.tcl``). Each candidate cell is timed in place at
+   both corners, and the choice leaves the largest lag nearest zero.
+#. Every endpoint under 2 ps of hold at SS or FF gets buffers next to it
+   (``flow/trona_dpd/hold_eco.tcl``), as long as each leaves 20 ps of setup.
+
+Both place their cells in free stretches of the rows, where no other cell stands and no other
+net has an M1 or M2 wire, and every other cell stays where it is. Only the nets whose pins
+changed are routed, and the router sees every other net as fixed shapes. Nets of the
+checker's violations that involve a routed net are then routed again, a session a round
+(``flow/trona_dpd/eco_repair.tcl``). The database is written before it is extracted again,
+since extraction drops the router's patches.
 
 Estimates
 ---------

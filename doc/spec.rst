@@ -264,8 +264,8 @@ tap register at stage 4 with the first new-set cycle, which reaches the output r
 stage 13 nine edges later, since the pipeline never stalls. So ``u_capture`` holds its stores
 back from the arm until the switch, and then for those nine edges, with a 4-bit counter
 (``wait_count``). The switch itself is taken at the top as ``set_next`` against
-``active_set`` of ``u_commit``. The change was made as an ECO on the routed top of release
-1.2, described in the integration notes.
+``active_set`` of ``u_commit``. Release 1.3 brought the change as an ECO on the routed top of
+release 1.2. From release 1.4 it is part of the RTL.
 
 APB and the clock crossing
 --------------------------
