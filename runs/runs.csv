@@ -128,3 +128,10 @@ trona_dpd_view_flat_6,2026-12-25,uncommitted before edb422f (views of an 8 x 6 g
 trona_dpd_view_flat_7,2026-12-25,edb422f,dpd_phase,views (slow and fast),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"8 x 6 slew grid and 3 ps of guard; about 4 min a corner"
 trona_dpd_view_flat_8,2026-12-25,edb422f (views of trona_dpd_view_flat_7),both,flat timing and views,30.8,0,4.9,n/a,n/a,n/a,n/a,n/a,"FLAT PASS in 441 s: flat less views +0.7 ps (hold in at FF) and +0.3 ps (setup in at SS) at worst, +2.9 ps mean at most"
 trona_dpd_view_flat_9,2026-12-25,edb422f (views of trona_dpd_view_flat_7),both,flat timing case,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"view_hold.sdc halves the view's checks: FLAT FAIL, views read hold into u_phase0 at FF 42.5 ps better"
+trona_dpd_route_16,2026-12-25,uncommitted before 8fa7e80 (6e492d2 with the first form of the hold scheme),trona_dpd,6_final,25.2,0,-13.9,0,0,12165,1661.0,71.5,"folded RTL; hold repaired once at global route with 8 ps, BUFx2; 1,984 hold buffers (4,386 in release 1.2); partition lags +30.2 ps at SS after extraction"
+trona_dpd_signoff_16,2026-12-25,uncommitted before 8fa7e80 (database of trona_dpd_route_16),trona_dpd,signoff,25.2,0,-13.9,0,0,12165,1661.0,71.5,"SIGNOFF FAIL: slack (hold at 33 endpoints at FF, 6 at TT, 1 at SS) and clocks (port skew 47.4 ps at SS on the gated chain end u_capture.east_data[90]); power without the partitions, whose sign-off was not in that folder"
+trona_dpd_eco_24,2026-12-25,uncommitted before 8fa7e80 (copy of trona_dpd_route_16),trona_dpd,6_final (hold ECO),25.6,0,2.8,0,0,not measured,not measured,not measured,"120 endpoints under 2 ps, 192 BUFx2, 312 nets routed, no router violation; signoff --only slack clocks routing electrical: slack 63 of 63, port skew still 47.3 ps"
+trona_dpd_eco_25,2026-12-25,uncommitted before 8fa7e80 (copy of trona_dpd_eco_24),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"one BUFx4 on the clock port's net next to the port; lags -7.1 to +4.0 ps at SS and -13.9 to +7.7 ps at FF"
+trona_dpd_eco_26,2026-12-25,8fa7e80 (copy of trona_dpd_route_16),trona_dpd,6_final (lag and hold ECOs),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"BUFx3_L chosen of six for 11.4 ps; lags 12.1 (SS) and 12.5 ps (FF) at worst; hold ECO 206 buffers, one repair round of 2 nets"
+trona_dpd_eco_27,2026-12-25,f1d9189 (copy of trona_dpd_route_16),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"stage beside the head of the top's tree on the clock port's net; BUFx2_L for 11.0 ps; 12.7 and 12.5 ps at worst"
+trona_dpd_eco_28,2026-12-25,c9e36c7 (copy of trona_dpd_route_16),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"stage behind the head of the top's tree; BUFx3_R for 11.0 ps; lags -2.3 to +8.8 ps at SS and -9.8 to +11.3 ps at FF"
