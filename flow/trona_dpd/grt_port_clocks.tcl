@@ -167,16 +167,7 @@ for {set pass 0} {$pass < $::env(PORT_CLOCK_PASSES)} {incr pass} {
 global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_timing_helper -setup
-
-# Hold buffers are the kit's delay cell HB4xp67, which gives three times the delay of a BUFx2
-# at the fast corner (42 ps against 14 ps into 1.44 fF) for 1.4 times its area. The platform
-# bars every *xp* cell from synthesis, so it is allowed for this repair alone. With BUFx2 the
-# stage needed 1,984 buffers (run trona_dpd_route_16).
-set delay_cells [get_lib_cells */HB4xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing_helper -hold
-set_dont_use $delay_cells
+repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -58,7 +58,7 @@ TOP_ECO_SETUP_MARGIN := 20
 # Partitions within 12 ps of the top's registers at SS and FF (*Trona-DPD budgets*, section
 # *Clock arrival at the partitions*)
 TOP_LAG_LIMIT := 12
-TOP_LAG_CELLS := $(foreach vt,L R,$(foreach size,2 3 4,BUFx$(size)_ASAP7_75t_$(vt)))
+TOP_LAG_CELLS := $(foreach vt,L R,$(foreach size,2 3 4 5 6f 8 10 12,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_ARGS := HOLD_ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   HOLD_ECO_BUFFER=BUFx2_ASAP7_75t_R
 TOP_FINAL_IN := $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/eco_repair.tcl \
