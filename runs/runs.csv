@@ -135,3 +135,5 @@ trona_dpd_eco_25,2026-12-25,uncommitted before 8fa7e80 (copy of trona_dpd_eco_24
 trona_dpd_eco_26,2026-12-25,8fa7e80 (copy of trona_dpd_route_16),trona_dpd,6_final (lag and hold ECOs),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"BUFx3_L chosen of six for 11.4 ps; lags 12.1 (SS) and 12.5 ps (FF) at worst; hold ECO 206 buffers, one repair round of 2 nets"
 trona_dpd_eco_27,2026-12-25,f1d9189 (copy of trona_dpd_route_16),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"stage beside the head of the top's tree on the clock port's net; BUFx2_L for 11.0 ps; 12.7 and 12.5 ps at worst"
 trona_dpd_eco_28,2026-12-25,c9e36c7 (copy of trona_dpd_route_16),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"stage behind the head of the top's tree; BUFx3_R for 11.0 ps; lags -2.3 to +8.8 ps at SS and -9.8 to +11.3 ps at FF"
+trona_dpd_route_17,2026-12-25,e4caa2a (lag_eco.tcl of c9e36c7),trona_dpd,6_final,not measured,not measured,not measured,0,0,not measured,not measured,71.4,"HB4xp67 hold buffers: 920 at global route (1,984 with BUFx2), RSZ-0064 left 4 endpoints; hold ECO 69 buffers; lag ECO found no stage (partitions +36.7 ps at SS)"
+trona_dpd_signoff_17,2026-12-25,e4caa2a (database of trona_dpd_route_17),trona_dpd,signoff (stopped after 17 checks),not measured,not measured,not measured,0,not judged,not measured,not measured,not measured,"electrical failed (slew 459 ps at eco_hold5560/A against 320) and slack (output setup -2.7 ps at SS on out_data[91]); clocks passed; stopped when the database was built again"
