@@ -157,7 +157,9 @@ foreach clock_slew $clock_slews {
 # the difference between the port slacks without and with the derates. Without them, each
 # check plus its port's slack is the same for every port of one clock and check, which shows
 # that the slacks and the model count the same paths. A port that a timing exception reaches
-# (the top's resets and APB) breaks that sum, and its checks stay as the model wrote them.
+# (the top's resets and APB) breaks that sum, and one without a slack of that check (the
+# top's test_si[0], which starts the pclk part of chain 0) has none, and the checks of both
+# stay as the model wrote them.
 unset_timing_derate
 set sums {}
 set totals {}
@@ -175,7 +177,8 @@ foreach clock_slew $clock_slews {
       set rf [expr {$group eq "rise_constraint" ? "rise" : "fall"}]
       set slack_key [list $pin $rf $check]
       if {![dict exists $plain $slack_key] || ![dict exists $derated $data_slew $clock_slew $slack_key]} {
-        error "views: no $check slack for $pin $rf at $data_slew ps data and $clock_slew ps clock slew"
+        dict set sums $key $data_slew $clock_slew [list none $values 0.0]
+        continue
       }
       set plain_slack [dict get $plain $slack_key]
       set ocv [expr {$plain_slack - [dict get $derated $data_slew $clock_slew $slack_key]}]
@@ -197,7 +200,7 @@ dict for {key points} $sums {
   dict for {data_slew row} $points {
     dict for {clock_slew point} $row {
       lassign $point sum values ocv
-      if {abs($sum - $usual_sum) > 0.1} {
+      if {$sum eq "none" || abs($sum - $usual_sum) > 0.1} {
         dict set kept $pin 1
         set ocv 0.0
       }
