@@ -137,3 +137,6 @@ trona_dpd_eco_27,2026-12-25,f1d9189 (copy of trona_dpd_route_16),trona_dpd,6_fin
 trona_dpd_eco_28,2026-12-25,c9e36c7 (copy of trona_dpd_route_16),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"stage behind the head of the top's tree; BUFx3_R for 11.0 ps; lags -2.3 to +8.8 ps at SS and -9.8 to +11.3 ps at FF"
 trona_dpd_route_17,2026-12-25,e4caa2a (lag_eco.tcl of c9e36c7),trona_dpd,6_final,not measured,not measured,not measured,0,0,not measured,not measured,71.4,"HB4xp67 hold buffers: 920 at global route (1,984 with BUFx2), RSZ-0064 left 4 endpoints; hold ECO 69 buffers; lag ECO found no stage (partitions +36.7 ps at SS)"
 trona_dpd_signoff_17,2026-12-25,e4caa2a (database of trona_dpd_route_17),trona_dpd,signoff (stopped after 17 checks),not measured,not measured,not measured,0,not judged,not measured,not measured,not measured,"electrical failed (slew 459 ps at eco_hold5560/A against 320) and slack (output setup -2.7 ps at SS on out_data[91]); clocks passed; stopped when the database was built again"
+trona_dpd_route_18,2026-12-25,f75c2f5 (placement and tree of trona_dpd_route_17),trona_dpd,6_final,-69.5,-69.5,-2.1,0,0,12188,1666.8,71.5,"BUFx2 hold buffers: 1,484 at global route (RSZ-0064 left 123 endpoints at FF), hold ECO 458 buffers; the lag ECO's BUFx10 made the lags larger (+60.5 ps at SS)"
+trona_dpd_signoff_18,2026-12-25,f75c2f5 (database of trona_dpd_route_18),trona_dpd,signoff,-69.5,-69.5,-2.1,0,0,12188,1666.8,71.5,"SIGNOFF FAIL: slack (setup -69.5 ps at SS into u_phase2/tap_index_prev[0], output setup -49.1 ps on test_so[18], hold -2.1 ps at FF on 3 scan paths), electrical (slew up to 618 ps at 156 hold ECO buffer inputs), levels and record; port skew 24.4 ps; cell area 1,666.8 um2"
+trona_dpd_eco_29,2026-12-25,uncommitted before the lag ECO fix (copy of trona_dpd_route_18),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"each cell timed by the move of the top's mean arrival: BUFx4_R predicted 28.8 ps at worst and gave 28.6 (SS +5.4 to +28.6, FF -3.8 to +26.4); u_phase1 stays 23 to 26 ps behind the others"

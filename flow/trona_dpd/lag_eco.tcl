@@ -5,10 +5,12 @@
 # the partitions, balanced there, trail the top's registers by up to 30 ps once extracted.
 # The lags that the final report's extraction gives at SS and FF (LAG_FILES, one line a corner
 # from phase_clock_arrival.tcl, one corner a session) choose the delay stages that go in ahead
-# of the top's tree: one or two of one of the cells in LAG_ECO_CELLS, whichever leaves the
-# largest lag at either corner nearest zero. A stage's delay depends on the corner in its own
-# way, so each cell is tried in place and timed at both corners. Every other cell stays where
-# it is, and only the nets around the new stages are routed again.
+# of the top's tree: one of the cells in LAG_ECO_CELLS, whichever leaves the largest lag at
+# either corner nearest zero. Each cell is tried in place, and its effect is the move of the
+# top's mean register arrival at each corner, since the stage also unloads the cell that it
+# follows: timed by its own delay alone, one BUFx10 read as a stage of delay and made the lags
+# 13 to 27 ps larger (trona_dpd_route_18). Every other cell stays where it is, and only the
+# nets around the new stage are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -78,10 +80,14 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # A stage on a clock net: the net's loads move to the stage's output
-proc add_stage {name master net} {
+proc add_stage {master net} {
   global block
-  set buffer [odb::dbInst_create $block $master clkdelay_eco_$name]
-  set delayed [odb::dbNet_create $block clknet_delay_eco_$name]
+  set index 0
+  while {[$block findInst clkdelay_eco_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master clkdelay_eco_$index]
+  set delayed [odb::dbNet_create $block clknet_delay_eco_$index]
   $delayed setSigType CLOCK
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -107,7 +113,9 @@ if {[llength $fed] != 1} {
 set fed [lindex $fed 0]
 set fed_net [[$fed findITerm Y] getNet]
 lassign [$fed getLocation] fed_x fed_y
-set probe [add_stage 0 [[ord::get_db] findMaster [lindex $::env(LAG_ECO_CELLS) 0]] $fed_net]
+sta::worst_slack_cmd max
+set base [lmap corner $::env(CORNERS) {mean_clock_arrival clk $corner}]
+set probe [add_stage [[ord::get_db] findMaster [lindex $::env(LAG_ECO_CELLS) 0]] $fed_net]
 $probe setLocation $fed_x $fed_y
 set dbu [$block getDbUnitsPerMicron]
 set probe_net [[$probe findITerm Y] getNet]
@@ -124,17 +132,13 @@ foreach name $::env(LAG_ECO_CELLS) {
   }
   $probe swapMaster $master
   sta::worst_slack_cmd max
-  set stage [lmap corner $::env(CORNERS) {
-    expr {[clock_arrival_ps [$probe getName]/Y $corner] - [clock_arrival_ps [$probe getName]/A $corner]}
-  }]
-  foreach count {1 2} {
-    set worst [worst_lag $lags $stage $count]
-    utl::info FLW 885 [format "lag_eco: %d x %s, %.1f and %.1f ps a stage, %.1f ps at worst" $count $name \
-      {*}$stage $worst]
-    if {$worst < $best_worst} {
-      set best [list $name $count]
-      set best_worst $worst
-    }
+  set stage [lmap corner $::env(CORNERS) before $base {expr {[mean_clock_arrival clk $corner] - $before}}]
+  set worst [worst_lag $lags $stage 1]
+  utl::info FLW 885 [format "lag_eco: %s moves the top's registers by %.1f and %.1f ps, %.1f ps at worst" \
+    $name {*}$stage $worst]
+  if {$worst < $best_worst} {
+    set best $name
+    set best_worst $worst
   }
 }
 utl::info FLW 881 [format "lag_eco: lags %s ps at SS and FF, %.1f ps at worst, %s leaves %.1f ps" \
@@ -144,13 +148,9 @@ if {$best eq ""} {
   no_change
 }
 
-# The stages, placed in free stretches next to the head of the top's tree
-lassign $best stage_cell stage_count
-$probe swapMaster [[ord::get_db] findMaster $stage_cell]
+# The stage, placed in a free stretch next to the head of the top's tree
+$probe swapMaster [[ord::get_db] findMaster $best]
 set new_insts [list $probe]
-if {$stage_count == 2} {
-  lappend new_insts [add_stage 1 [[ord::get_db] findMaster $stage_cell] $probe_net]
-}
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -199,7 +199,7 @@ puts $figures "router_violations $violations"
 puts $figures "new [lsort [lmap inst $new_insts {$inst getName}]]"
 puts $figures "routed $routed"
 close $figures
-utl::info FLW 883 "lag_eco: $stage_count $stage_cell ahead of the top's tree, [llength $routed] nets routed, $violations violations"
+utl::info FLW 883 "lag_eco: $best ahead of the top's tree, [llength $routed] nets routed, $violations violations"
 
 # The database is written before any extraction, which would drop the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
