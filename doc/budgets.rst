@@ -147,7 +147,7 @@ pad ahead of its trunk. Global route reads the top's register tree slower than e
 does, though, by 22.6 ps at SS in trona_dpd_route_15 and 32.3 ps in trona_dpd_route_16, and
 the partitions' trunks by less. Balanced there, the partitions trailed by up to 30.2 ps at SS
 once extracted (trona_dpd_route_16). The finishing stage therefore reads the lags once more on
-the extracted database, at SS and at FF, and adds one or two delay stages behind the head of
+the extracted database, at SS and at FF, and adds a delay stage behind the head of
 the top's tree while one is over 12 ps (*Trona-DPD integration notes*, section *Late
 changes*).
 
@@ -169,23 +169,24 @@ carry that delay, so sign-off and flat timing see it, but the lags in this secti
      - Aimed at the ``clk`` pin
      - Measured at ``u_phase0`` to ``u_phase3``
    * - SS
-     - 469.8 ps
+     - 416.6 ps
      - 173.1 ps
-     - 296.7 ps
-     - 316.2, 296.6, 311.1, 300.8 ps
+     - 243.5 ps
+     - 280.7, 303.9, 288.1, 290.9 ps
    * - FF
-     - 302.7 ps
+     - 273.5 ps
      - 107.8 ps
-     - 194.9 ps
-     - 198.2, 197.6, 191.6, 201.5 ps
+     - 165.7 ps
+     - 179.1, 208.6, 178.4, 197.7 ps
 
-These are figures of the final database of run trona_dpd_route_13 (make_signoff_3) with its
-extracted parasitics and the partition views of dpd_phase_route_6, read by ``make
-top-clock-arrival`` (``scripts/phase_clock_arrival.tcl``, one OpenROAD session a corner). The
-partitions' registers trail the top's by +19.5, -0.1, +14.4 and +4.1 ps at the slow corner and
-by +3.3, +2.7, -3.3 and +6.6 ps at the fast. Two of them miss the 12 ps that the global-route
-stage aims for at the slow corner, by 7.5 and 2.4 ps; extraction reads them later than the
-global routes did (+9.8 and -6.1 ps there).
+These are figures of the final database of run trona_dpd_route_18, the same DEF as
+make_signoff_7's, read by ``make top-clock-arrival`` (``scripts/phase_clock_arrival.tcl``, one
+OpenROAD session a corner). The partitions' registers trail the top's by +37.3, +60.5, +44.6
+and +47.4 ps at SS and by +13.3, +42.9, +12.7 and +32.0 ps at FF, which misses the aim at
+every copy. Global route had them at -9.2 to +8.4 ps (SS), and extraction read them 24 to 37
+ps later before the lag ECO. That build's lag ECO then made them 13 to 27 ps later still (run
+record make_signoff_7). In release 1.2 (trona_dpd_route_13) they stood at -0.1 to +19.5 ps
+(SS) and -3.3 to +6.6 ps (FF).
 
 Boundary slack in flat timing
 -----------------------------

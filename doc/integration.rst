@@ -217,9 +217,10 @@ The top's finishing stage makes two ECOs of its own on the extracted final datab
 with only the cells it needs:
 
 #. The partitions' lag behind the top's registers is read at SS and at FF, one corner a
-   session. While one trails by more than 12 ps, one or two delay stages go in behind the head
-   of the top's tree (``flow/trona_dpd/lag_eco.tcl``). Each candidate cell is timed in place at
-   both corners, and the choice leaves the largest lag nearest zero.
+   session. While one trails by more than 12 ps, a delay stage goes in behind the head of
+   the top's tree (``flow/trona_dpd/lag_eco.tcl``). Each candidate cell is tried in place and
+   judged by how far it moves the top's mean register arrival at each corner, and the choice
+   leaves the largest lag nearest zero.
 #. Every endpoint under 2 ps of hold at SS or FF gets buffers next to it
    (``flow/trona_dpd/hold_eco.tcl``), as long as each leaves 20 ps of setup.
 

@@ -1,6 +1,55 @@
 Trona-DPD releases
 ==================
 
+Release 1.4, not signed off
+---------------------------
+
+Release 1.4 is a respin of the top with capture on commit in ``rtl/`` and ``tb/``, the RTL
+and bench of release 1.3 (*Trona-DPD integration notes*, section *Late changes*). The
+partition is that of release 1.2, and its final DEF is the same file. The respin also
+derives the top's hold margins again (*Trona-DPD budgets*, section *Hold margins*), writes the
+partition's views so that the top never reads a boundary check better than flat timing does
+(section *Partition views against flat timing*, run record trona_dpd_view_flat_1), and adds
+two ECOs to the top's finishing stage, for the partitions' lag and for hold.
+
+The clean build ``make_signoff_7`` at f75c2f5 signed off the partition and failed the top:
+
+=================== ============================ ==========================================
+Level               Run                          Result
+=================== ============================ ==========================================
+Partition           dpd_phase_signoff_13         SIGNOFF PASS, 29 checks, lock compared;
+                                                 final DEF fe467a9b0efe, as in release 1.2
+Top                 trona_dpd_signoff_19         SIGNOFF FAIL, 27 of 30 checks passed:
+                                                 setup -69.5 ps (SS), hold -2.1 ps (FF),
+                                                 slew 618 ps at hold ECO buffers, record;
+                                                 port skew 24.4 ps, cell area 1,666.8 um2,
+                                                 1,942 hold buffers, 221.4 mW, IR 1.75%
+Own scripts         make_signoff_7               final checks, scan shift, four-state reset
+                                                 and MBIST (3,232 cycles) pass at both levels;
+                                                 1,942 hold buffers
+Flat timing         trona_dpd_flat_15            FLAT FAIL: setup -67.4 ps (SS), hold -2.1 ps
+                                                 (FF); the views read no boundary check more
+                                                 than 0.2 ps better than flat timing
+=================== ============================ ==========================================
+
+The table compares the respin with release 1.3 on the same workload.
+
+================================ ======================== ====================
+Figure                           Release 1.3              make_signoff_7
+================================ ======================== ====================
+Hold buffers at the top          4,386 (1.2)              1,942
+Top's cell area                  1,849.4 um2              1,666.8 um2
+Block power                      221.7 mW                 221.4 mW
+Setup at SS, top                 +21.8 ps                 -69.5 ps
+Hold at FF, top, sign-off        +7.1 ps                  -2.1 ps
+Port skew, worst corner          41.2 ps                  24.4 ps
+Routed wire length, top          253,747 um (1.2)         281,077 um
+Partition lag at SS              -0.1 to +19.5 ps (1.2)   +37.3 to +60.5 ps
+================================ ======================== ====================
+
+``v1.4`` is not tagged, and ``make handoff`` was not run for release 1.4. The misses stand in
+``signoff/pending``, and the README lists them with the weaknesses found.
+
 Release 1.3
 -----------
 
@@ -62,12 +111,13 @@ comments and names in its stage; they write the same plan and the same final DEF
 Open in 1.3
 ~~~~~~~~~~~
 
-``signoff/pending`` is empty. The README lists the weaknesses that stand.
+``signoff/pending`` was empty at 237f91d, and the README of that commit lists the weaknesses
+that stood.
 
 Rebuilding 1.3
 ~~~~~~~~~~~~~~
 
-From a clean checkout, with the tools of the README installed:
+From a clean checkout of 237f91d, with the tools of its README installed:
 
 .. code-block:: text
 

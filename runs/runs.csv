@@ -140,3 +140,10 @@ trona_dpd_signoff_17,2026-12-25,e4caa2a (database of trona_dpd_route_17),trona_d
 trona_dpd_route_18,2026-12-25,f75c2f5 (placement and tree of trona_dpd_route_17),trona_dpd,6_final,-69.5,-69.5,-2.1,0,0,12188,1666.8,71.5,"BUFx2 hold buffers: 1,484 at global route (RSZ-0064 left 123 endpoints at FF), hold ECO 458 buffers; the lag ECO's BUFx10 made the lags larger (+60.5 ps at SS)"
 trona_dpd_signoff_18,2026-12-25,f75c2f5 (database of trona_dpd_route_18),trona_dpd,signoff,-69.5,-69.5,-2.1,0,0,12188,1666.8,71.5,"SIGNOFF FAIL: slack (setup -69.5 ps at SS into u_phase2/tap_index_prev[0], output setup -49.1 ps on test_so[18], hold -2.1 ps at FF on 3 scan paths), electrical (slew up to 618 ps at 156 hold ECO buffer inputs), levels and record; port skew 24.4 ps; cell area 1,666.8 um2"
 trona_dpd_eco_29,2026-12-25,uncommitted before the lag ECO fix (copy of trona_dpd_route_18),trona_dpd,6_final (lag ECO),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"each cell timed by the move of the top's mean arrival: BUFx4_R predicted 28.8 ps at worst and gave 28.6 (SS +5.4 to +28.6, FF -3.8 to +26.4); u_phase1 stays 23 to 26 ps behind the others"
+make_signoff_6,2026-12-25,e2fe334,both,stopped in the top's global route,not measured,not measured,not measured,not measured,not judged,not measured,not measured,not measured,"stopped when trona_dpd_route_17 showed that the delay-cell hold buffers broke setup and slew; its partition wrote the final DEF of release 1.2 (fe467a9b0efe)"
+dpd_phase_route_9,2026-12-25,f75c2f5 (make_signoff_7),dpd_phase,6_final,65.2,0,6.7,0,0,22647,4727,53.33,the same final DEF as release 1.2 (fe467a9b0efe)
+dpd_phase_signoff_13,2026-12-25,f75c2f5 (make_signoff_7),dpd_phase,signoff,65.2,0,6.7,0,0,22647,4727,53.33,"SIGNOFF PASS: 29 checks, lock compared"
+trona_dpd_route_19,2026-12-25,f75c2f5 (make_signoff_7),trona_dpd,6_final,-69.5,-69.5,-2.1,0,0,12188,1666.8,71.5,"the same final DEF as trona_dpd_route_18 (94a9f3aa1a6b); 1,942 hold buffers; 143 min for the whole make signoff beside other runs"
+trona_dpd_signoff_19,2026-12-25,f75c2f5 (make_signoff_7),trona_dpd,signoff,-69.5,-69.5,-2.1,0,0,12188,1666.8,71.5,"SIGNOFF FAIL: 27 passed; slack, electrical (slew 618 ps at hold ECO buffers) and record failed; port skew 24.4 ps, 221.4 mW, IR 1.75%, goals 6 of 6"
+trona_dpd_flat_15,2026-12-25,f75c2f5 (make_signoff_7; databases of dpd_phase_route_9 and trona_dpd_route_19),trona_dpd,flat timing,-67.4,-113.9,-2.1,0,not judged,88876,58236 die,71.5,"FLAT FAIL on the top's setup and hold misses; the views read FF hold and SS setup at most 0.2 ps better than flat timing"
+make_signoff_7,2026-12-25,f75c2f5,both,make signoff,-69.5,-69.5,-2.1,0,0,88876,58236 die,71.5,"partition SIGNOFF PASS, top SIGNOFF FAIL, own scripts pass but FLAT FAIL; exit 2 after 143 min"

@@ -108,7 +108,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Finishing, with two ECOs on the extracted database: delay stages ahead of the top's tree
+# Finishing, with two ECOs on the extracted database: a delay stage ahead of the top's tree
 # while the partitions trail its registers by more than TOP_LAG_LIMIT, and hold buffers.
 # Each is followed by repair rounds and a new final report when it changed anything.
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/trona_dpd/base
