@@ -147,3 +147,4 @@ trona_dpd_route_19,2026-12-25,f75c2f5 (make_signoff_7),trona_dpd,6_final,-69.5,-
 trona_dpd_signoff_19,2026-12-25,f75c2f5 (make_signoff_7),trona_dpd,signoff,-69.5,-69.5,-2.1,0,0,12188,1666.8,71.5,"SIGNOFF FAIL: 27 passed; slack, electrical (slew 618 ps at hold ECO buffers) and record failed; port skew 24.4 ps, 221.4 mW, IR 1.75%, goals 6 of 6"
 trona_dpd_flat_15,2026-12-25,f75c2f5 (make_signoff_7; databases of dpd_phase_route_9 and trona_dpd_route_19),trona_dpd,flat timing,-67.4,-113.9,-2.1,0,not judged,88876,58236 die,71.5,"FLAT FAIL on the top's setup and hold misses; the views read FF hold and SS setup at most 0.2 ps better than flat timing"
 make_signoff_7,2026-12-25,f75c2f5,both,make signoff,-69.5,-69.5,-2.1,0,0,88876,58236 die,71.5,"partition SIGNOFF PASS, top SIGNOFF FAIL, own scripts pass but FLAT FAIL; exit 2 after 143 min"
+trona_dpd_eco_30,2026-12-25,uncommitted before the finish_eco commit (copy of trona_dpd_eco_29),trona_dpd,6_final (lag and hold ECOs),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"both ECOs through finish_eco: one BUFx5_L stage (2 nets routed) and 22 hold buffers (44 nets routed), no router violation"

@@ -164,3 +164,43 @@ proc route_changed {block drc_report} {
   }
   return [list $violations [lmap net $changed {$net getName}]]
 }
+
+# End of an ECO on a routed database: the changed nets are routed with every other net held,
+# every net that was not routed again must keep its wire, the cells held meanwhile are freed,
+# the fillers go back, and the figures go to figures_file for the repair rounds. Returns the
+# router's violation count and the nets routed.
+proc finish_eco {block wires_before locked new_insts figures_file} {
+  global_route -end_incremental
+  lassign [route_changed $block $::env(REPORTS_DIR)/6_0_eco_drc.rpt] violations routed
+  set routed [lsort -unique $routed]
+
+  set changed_wires {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || $name in $routed || ![dict exists $wires_before $name]} {
+      continue
+    }
+    if {[dict get $wires_before $name] ne [net_wire $net]} {
+      lappend changed_wires $name
+    }
+  }
+  if {[llength $changed_wires]} {
+    utl::error FLW 826 "eco_route: [llength $changed_wires] nets not routed again changed their wires: [lrange $changed_wires 0 9]"
+  }
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  set figures [open $figures_file w]
+  puts $figures "new_cells [llength $new_insts]"
+  puts $figures "nets_routed [llength $routed]"
+  puts $figures "router_violations $violations"
+  puts $figures "new [lsort [lmap inst $new_insts {$inst getName}]]"
+  puts $figures "routed $routed"
+  close $figures
+  return [list $violations $routed]
+}

@@ -167,38 +167,7 @@ foreach inst $new_insts {
   lassign [place_in_stretch $inst $fed_x $fed_y $stretches] stretches distance
 }
 route_again $fed_net
-global_route -end_incremental
-lassign [route_changed $block $::env(REPORTS_DIR)/6_0_eco_drc.rpt] violations routed
-set routed [lsort -unique $routed]
-
-set changed_wires {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || $name in $routed || ![dict exists $wires_before $name]} {
-    continue
-  }
-  if {[dict get $wires_before $name] ne [net_wire $net]} {
-    lappend changed_wires $name
-  }
-}
-if {[llength $changed_wires]} {
-  utl::error FLW 882 "lag_eco: [llength $changed_wires] nets not routed again changed their wires: [lrange $changed_wires 0 9]"
-}
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-set figures [open $figures_file w]
-puts $figures "new_cells [llength $new_insts]"
-puts $figures "nets_routed [llength $routed]"
-puts $figures "router_violations $violations"
-puts $figures "new [lsort [lmap inst $new_insts {$inst getName}]]"
-puts $figures "routed $routed"
-close $figures
+lassign [finish_eco $block $wires_before $locked $new_insts $figures_file] violations routed
 utl::info FLW 883 "lag_eco: $best ahead of the top's tree, [llength $routed] nets routed, $violations violations"
 
 # The database is written before any extraction, which would drop the router's patches.
