@@ -83,7 +83,7 @@ simulation on RTL, `signoff run --only lock,design,bench,coverage,mutants` at bo
 partition through placement with our checks, the bad inputs of our checks, the partition's
 placed views, the top's synthesis and floorplan with its checks, and `signoff run --early` at
 both levels. Its last line counts the steps that passed and failed. From a clean clone with an
-empty HOME it passed 19 of 19 steps on c9e36c7 in 1,161 s, beside a build at 8 threads.
+empty HOME it passed 19 of 19 steps on 9ed8538 in 914 s, beside a build at 4 threads.
 
 The whole build and sign-off is:
 
