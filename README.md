@@ -22,14 +22,14 @@ commit in the RTL, the hold margins derived again, views of the partition that r
 checks as flat timing does, and two ECOs of the finishing stage. The partition is that of
 release 1.2 and its final DEF is the same file. The top of release 1.4 is **not signed off**:
 its clean build `make_signoff_7` (commit f75c2f5) fails the sign-off items listed under *Open
-items*, and `v1.4` is not tagged. *Trona-DPD release notes* give the history of each release.
+items*, and `v1.4` is not tagged. *Trona-DPD releases* give the history of each release.
 
 ## Targets
 
 Figures of the clean build `make_signoff_7` at commit f75c2f5: the partition
 (`dpd_phase_signoff_13`, the final DEF of release 1.2) and the respun top
 (`trona_dpd_signoff_19`), with the lock compared. Release 1.3's figures are in *Trona-DPD
-release notes*.
+releases*.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
