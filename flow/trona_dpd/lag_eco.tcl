@@ -4,7 +4,7 @@
 # trona_dpd_route_15 and 32.3 ps in trona_dpd_route_16, and the partitions' trunks by less. So
 # the partitions, balanced there, trail the top's registers by up to 30 ps once extracted.
 # The lags that the final report's extraction gives at SS and FF (LAG_FILES, one line a corner
-# from phase_clock_arrival.tcl, one corner a session) choose the delay stages that go in ahead
+# from phase_clock_arrival.tcl, one corner a session) choose the delay stage that goes in ahead
 # of the top's tree: one of the cells in LAG_ECO_CELLS, whichever leaves the largest lag at
 # either corner nearest zero. Each cell is tried in place, and its effect is the move of the
 # top's mean register arrival at each corner, since the stage also unloads the cell that it
@@ -41,17 +41,18 @@ foreach path $::env(LAG_FILES) {
   lappend lags $values
 }
 
-proc worst_lag {lags delays stages} {
+# Largest lag at either corner once the top's registers move by moves (SS, FF)
+proc worst_lag {lags moves} {
   set worst 0.0
-  foreach values $lags delay $delays {
+  foreach values $lags move $moves {
     foreach lag $values {
-      set worst [expr {max($worst, abs($lag - $stages * $delay))}]
+      set worst [expr {max($worst, abs($lag - $move))}]
     }
   }
   return $worst
 }
 
-set now [worst_lag $lags {0 0} 0]
+set now [worst_lag $lags {0 0}]
 set lag_text [join [lmap values $lags {string cat "(" $values ")"}] " "]
 set figures_file $::env(REPORTS_DIR)/6_0_eco_figures.txt
 proc no_change {} {
@@ -113,7 +114,6 @@ if {[llength $fed] != 1} {
 set fed [lindex $fed 0]
 set fed_net [[$fed findITerm Y] getNet]
 lassign [$fed getLocation] fed_x fed_y
-sta::worst_slack_cmd max
 set base [lmap corner $::env(CORNERS) {mean_clock_arrival clk $corner}]
 set probe [add_stage [[ord::get_db] findMaster [lindex $::env(LAG_ECO_CELLS) 0]] $fed_net]
 $probe setLocation $fed_x $fed_y
@@ -131,9 +131,8 @@ foreach name $::env(LAG_ECO_CELLS) {
     utl::error FLW 884 "lag_eco: no cell $name"
   }
   $probe swapMaster $master
-  sta::worst_slack_cmd max
   set stage [lmap corner $::env(CORNERS) before $base {expr {[mean_clock_arrival clk $corner] - $before}}]
-  set worst [worst_lag $lags $stage 1]
+  set worst [worst_lag $lags $stage]
   utl::info FLW 885 [format "lag_eco: %s moves the top's registers by %.1f and %.1f ps, %.1f ps at worst" \
     $name {*}$stage $worst]
   if {$worst < $best_worst} {
