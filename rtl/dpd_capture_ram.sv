@@ -5,7 +5,7 @@ module dpd_capture_ram #(
   input  logic         clk,
   input  logic         test_se,
   input  logic         test_mode,
-  input  logic         test_mbist,
+  input  logic         bist_select,
 
   input  logic         ce,
   input  logic         we,
@@ -29,10 +29,10 @@ module dpd_capture_ram #(
   logic [127:0] macro_wdata;
   logic         observe_clk;
 
-  assign macro_ce = test_mbist ? bist_ce : ce;
-  assign macro_we = test_mbist ? bist_we : we;
-  assign macro_addr = test_mbist ? bist_addr : addr;
-  assign macro_wdata = test_mbist ? {128{bist_data}} : wdata;
+  assign macro_ce = bist_select ? bist_ce : ce;
+  assign macro_we = bist_select ? bist_we : we;
+  assign macro_addr = bist_select ? bist_addr : addr;
+  assign macro_wdata = bist_select ? {128{bist_data}} : wdata;
 
   fakeram_256x128 u_macro (
     .clk     (clk),

@@ -11,6 +11,7 @@ module dpd_mbist_ctrl
   input  logic                           mbist_mode,
 
   output logic                           start,
+  output logic                           select,
   output logic                           busy,
   output logic                           done,
   output logic                           finished,
@@ -129,6 +130,16 @@ module dpd_mbist_ctrl
       phase_clear <= clear;
       phase_write <= table_write;
       phase_read <= table_read;
+    end
+  end
+
+  // BIST mux select for every macro. It follows the mode one cycle late, so an access that
+  // the registers accepted before the mode rose still reaches its macro on the functional leg.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select <= 1'b0;
+    end else begin
+      select <= mbist_mode;
     end
   end
 

@@ -13,9 +13,25 @@ module dpd_output_stage
   output logic [DATA_WIDTH-1:0] out_data
 );
 
-  logic pass;
+  // The partitions' BIST select follows the mode two cycles late, and a table read leaves
+  // this register seven edges after the read. The gate stays closed that long after the mode
+  // falls, so no sample whose reads the BIST leg took gets out.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd9;
 
-  assign pass = rst_n & ~mbist_mode;
+  logic [3:0] drain;
+  logic       pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (mbist_mode) begin
+      drain <= DRAIN_CYCLES;
+    end else if (drain != '0) begin
+      drain <= drain - 4'd1;
+    end
+  end
+
+  assign pass = rst_n & ~mbist_mode & (drain == '0);
 
   always_ff @(posedge clk) begin
     out_valid <= pass & phase_valid;

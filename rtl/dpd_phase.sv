@@ -3,7 +3,7 @@
 // gain and cross-term tables of every tap in one fixed SRAM cycle. The gain sums are
 // multiplied by the delayed samples, summed over the taps, rounded and saturated. The
 // coefficient broadcast and the MBIST command stream share the tables' ports through
-// muxes that test_mbist selects.
+// muxes that the registered mbist_select chooses.
 module dpd_phase
   import dpd_pkg::*;
 (
@@ -23,6 +23,7 @@ module dpd_phase
   input  logic coef_half,
   input  logic [LANE_WIDTH-1:0] coef_gain,
   input  logic [LANE_WIDTH-1:0] coef_cross,
+  input  logic mbist_select,
   input  logic mbist_clear,
   input  logic mbist_write,
   input  logic mbist_read,
@@ -32,7 +33,6 @@ module dpd_phase
   output logic out_valid,
   output logic [LANE_WIDTH-1:0] out_data,
   input  logic test_se,
-  input  logic test_mbist,
   input  logic [SCAN_CHAINS_PHASE-1:0] test_si,
   output logic [SCAN_CHAINS_PHASE-1:0] test_so
 );
@@ -63,6 +63,7 @@ module dpd_phase
   logic tap_set_q;
   logic tap_loaded_q;
   logic coef_valid_q;
+  logic mbist_select_q;
   logic mbist_clear_q;
   logic mbist_write_q;
   logic mbist_read_q;
@@ -73,6 +74,7 @@ module dpd_phase
       tap_set_q <= 1'b0;
       tap_loaded_q <= 1'b0;
       coef_valid_q <= 1'b0;
+      mbist_select_q <= 1'b0;
       mbist_clear_q <= 1'b0;
       mbist_write_q <= 1'b0;
       mbist_read_q <= 1'b0;
@@ -81,6 +83,7 @@ module dpd_phase
       tap_set_q <= tap_set;
       tap_loaded_q <= tap_loaded;
       coef_valid_q <= coef_valid;
+      mbist_select_q <= mbist_select;
       mbist_clear_q <= mbist_clear;
       mbist_write_q <= mbist_write;
       mbist_read_q <= mbist_read;
@@ -153,7 +156,7 @@ module dpd_phase
   logic [LANE_WIDTH-1:0] cross_write_data;
 
   dpd_phase_macro_inputs u_macro_inputs (
-    .test_mbist(test_mbist),
+    .bist_select(mbist_select_q),
     .tap_valid(tap_valid_q),
     .window_indices(window_indices),
     .coef_valid(coef_valid_q),
@@ -333,7 +336,7 @@ module dpd_phase
     .clk(clk),
     .rst_n(rst_n_q),
     .test_se(test_se),
-    .read(mbist_read_q && test_mbist),
+    .read(mbist_read_q && mbist_select_q),
     .clear(mbist_clear_q),
     .expected(mbist_data_q),
     .read_data(macro_read_data),

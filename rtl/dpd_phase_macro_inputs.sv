@@ -2,7 +2,7 @@
 module dpd_phase_macro_inputs
   import dpd_pkg::*;
 (
-  input  logic test_mbist,
+  input  logic bist_select,
   input  logic tap_valid,
   input  logic [TAPS:0][INDEX_WIDTH-1:0] window_indices,
   input  logic coef_valid,
@@ -26,21 +26,21 @@ module dpd_phase_macro_inputs
 );
 
   // Read port. Invalid cycles skip the read, since their outputs are zero.
-  assign read_enable = test_mbist ? mbist_read : tap_valid;
+  assign read_enable = bist_select ? mbist_read : tap_valid;
 
   for (genvar delay = 0; delay <= TAPS; delay++) begin : read_select
-    assign read_address[delay] = test_mbist ? mbist_addr : window_indices[delay];
+    assign read_address[delay] = bist_select ? mbist_addr : window_indices[delay];
   end
 
   // Write port, both tables of one tap together
   for (genvar tap = 0; tap < TAPS; tap++) begin : write_select
-    assign write_enable[tap] = test_mbist ? mbist_write : coef_valid && coef_tap == tap;
+    assign write_enable[tap] = bist_select ? mbist_write : coef_valid && coef_tap == tap;
   end
 
-  assign write_address = test_mbist ? mbist_addr : coef_addr;
-  assign write_mask_low = test_mbist || !coef_half;
-  assign write_mask_high = test_mbist || coef_half;
-  assign gain_write_data = test_mbist ? {LANE_WIDTH{mbist_data}} : coef_gain;
-  assign cross_write_data = test_mbist ? {LANE_WIDTH{mbist_data}} : coef_cross;
+  assign write_address = bist_select ? mbist_addr : coef_addr;
+  assign write_mask_low = bist_select || !coef_half;
+  assign write_mask_high = bist_select || coef_half;
+  assign gain_write_data = bist_select ? {LANE_WIDTH{mbist_data}} : coef_gain;
+  assign cross_write_data = bist_select ? {LANE_WIDTH{mbist_data}} : coef_cross;
 
 endmodule

@@ -3,7 +3,7 @@ module dpd_staging_ram (
   input  logic        clk,
   input  logic        test_se,
   input  logic        test_mode,
-  input  logic        test_mbist,
+  input  logic        bist_select,
 
   input  logic        ce,
   input  logic        we,
@@ -27,11 +27,10 @@ module dpd_staging_ram (
   logic [63:0] macro_wdata;
   logic        observe_clk;
 
-  // test_mbist is a static mode pin and selects the mux directly
-  assign macro_ce = test_mbist ? bist_ce : ce;
-  assign macro_we = test_mbist ? bist_we : we;
-  assign macro_addr = test_mbist ? bist_addr : addr;
-  assign macro_wdata = test_mbist ? {64{bist_data}} : wdata;
+  assign macro_ce = bist_select ? bist_ce : ce;
+  assign macro_we = bist_select ? bist_we : we;
+  assign macro_addr = bist_select ? bist_addr : addr;
+  assign macro_wdata = bist_select ? {64{bist_data}} : wdata;
 
   fakeram_256x64 u_macro (
     .clk     (clk),

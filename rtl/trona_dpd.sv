@@ -58,11 +58,12 @@ module trona_dpd
     .rst_n_out (apb_rst_n)
   );
 
-  dpd_reset_sync u_core_reset_pclk (
-    .clk       (pclk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n_pclk)
+  // The APB slave reads the core reset as data, so it gets a plain synchronizer: its view
+  // falls at a pclk edge as well as rising at one.
+  dpd_sync u_core_reset_pclk (
+    .clk (pclk),
+    .d   (rst_n),
+    .q   (core_rst_n_pclk)
   );
 
   // MBIST mode in the core domain
@@ -125,6 +126,7 @@ module trona_dpd
   logic [LANE_WIDTH-1:0]  coef_gain;
   logic [LANE_WIDTH-1:0]  coef_cross;
 
+  logic                   mbist_select;
   logic                   mbist_clear;
   logic                   mbist_write;
   logic                   mbist_read;
@@ -155,6 +157,7 @@ module trona_dpd
     .coef_half       (coef_half),
     .coef_gain       (coef_gain),
     .coef_cross      (coef_cross),
+    .mbist_select    (mbist_select),
     .mbist_clear     (mbist_clear),
     .mbist_write     (mbist_write),
     .mbist_read      (mbist_read),
@@ -164,7 +167,6 @@ module trona_dpd
     .out_valid       (phase_valid[0]),
     .out_data        (phase_data[0*LANE_WIDTH +: LANE_WIDTH]),
     .test_se         (test_se),
-    .test_mbist      (test_mbist),
     .test_si         (test_si[SCAN_CHAINS_TOP+0*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE]),
     .test_so         (test_so[SCAN_CHAINS_TOP+0*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE])
   );
@@ -186,6 +188,7 @@ module trona_dpd
     .coef_half       (coef_half),
     .coef_gain       (coef_gain),
     .coef_cross      (coef_cross),
+    .mbist_select    (mbist_select),
     .mbist_clear     (mbist_clear),
     .mbist_write     (mbist_write),
     .mbist_read      (mbist_read),
@@ -195,7 +198,6 @@ module trona_dpd
     .out_valid       (phase_valid[1]),
     .out_data        (phase_data[1*LANE_WIDTH +: LANE_WIDTH]),
     .test_se         (test_se),
-    .test_mbist      (test_mbist),
     .test_si         (test_si[SCAN_CHAINS_TOP+1*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE]),
     .test_so         (test_so[SCAN_CHAINS_TOP+1*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE])
   );
@@ -217,6 +219,7 @@ module trona_dpd
     .coef_half       (coef_half),
     .coef_gain       (coef_gain),
     .coef_cross      (coef_cross),
+    .mbist_select    (mbist_select),
     .mbist_clear     (mbist_clear),
     .mbist_write     (mbist_write),
     .mbist_read      (mbist_read),
@@ -226,7 +229,6 @@ module trona_dpd
     .out_valid       (phase_valid[2]),
     .out_data        (phase_data[2*LANE_WIDTH +: LANE_WIDTH]),
     .test_se         (test_se),
-    .test_mbist      (test_mbist),
     .test_si         (test_si[SCAN_CHAINS_TOP+2*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE]),
     .test_so         (test_so[SCAN_CHAINS_TOP+2*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE])
   );
@@ -248,6 +250,7 @@ module trona_dpd
     .coef_half       (coef_half),
     .coef_gain       (coef_gain),
     .coef_cross      (coef_cross),
+    .mbist_select    (mbist_select),
     .mbist_clear     (mbist_clear),
     .mbist_write     (mbist_write),
     .mbist_read      (mbist_read),
@@ -257,7 +260,6 @@ module trona_dpd
     .out_valid       (phase_valid[3]),
     .out_data        (phase_data[3*LANE_WIDTH +: LANE_WIDTH]),
     .test_se         (test_se),
-    .test_mbist      (test_mbist),
     .test_si         (test_si[SCAN_CHAINS_TOP+3*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE]),
     .test_so         (test_so[SCAN_CHAINS_TOP+3*SCAN_CHAINS_PHASE +: SCAN_CHAINS_PHASE])
   );
@@ -429,7 +431,7 @@ module trona_dpd
     .clk        (clk),
     .test_se    (test_se),
     .test_mode  (test_mode),
-    .test_mbist (test_mbist),
+    .bist_select (mbist_select),
     .ce         (staging_ce),
     .we         (staging_we),
     .addr       (staging_addr),
@@ -485,7 +487,7 @@ module trona_dpd
     .clk        (clk),
     .test_se    (test_se),
     .test_mode  (test_mode),
-    .test_mbist (test_mbist),
+    .bist_select (mbist_select),
     .ce         (capture_ce[0]),
     .we         (capture_we),
     .addr       (capture_addr),
@@ -503,7 +505,7 @@ module trona_dpd
     .clk        (clk),
     .test_se    (test_se),
     .test_mode  (test_mode),
-    .test_mbist (test_mbist),
+    .bist_select (mbist_select),
     .ce         (capture_ce[1]),
     .we         (capture_we),
     .addr       (capture_addr),
@@ -521,6 +523,7 @@ module trona_dpd
     .rst_n          (core_rst_n),
     .mbist_mode     (mbist_mode),
     .start          (mbist_start),
+    .select         (mbist_select),
     .busy           (mbist_busy),
     .done           (mbist_done),
     .finished       (mbist_finished),

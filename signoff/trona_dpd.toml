@@ -118,8 +118,14 @@ reason = "four-phase request and acknowledge between the APB slave and the core 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.held", "u_core_reset.meta", "u_core_reset_pclk.held", "u_core_reset_pclk.meta"]
-reason = "core reset asserted asynchronously and released through two flops in each domain"
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "core reset asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_pclk.meta"]
+reason = "the APB slave reads the core reset as data, so it takes both edges through two pclk flops"
 
 [[crossing]]
 scheme = "reset"

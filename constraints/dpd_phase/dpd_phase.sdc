@@ -24,26 +24,24 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Mode pins
+# The BIST muxes are selected by the registered mbist_select, so both legs of every BIST mux
+# are timed in every mode.
 switch $dpd_mode {
   func {
-    # Functional mode: no shift, no scan mode and no MBIST.
-    set_case_analysis 0 [get_ports {test_se test_mbist}]
+    # Functional mode: no shift.
+    set_case_analysis 0 [get_ports test_se]
   }
   shift {
     # Scan shift at 10 ns: every flop takes its scan input and the clock gates stay open.
     set_case_analysis 1 [get_ports test_se]
-    # MBIST is off during scan.
-    set_case_analysis 0 [get_ports test_mbist]
   }
   mbist {
-    # At-speed MBIST: the BIST legs of the macro input muxes are selected.
-    set_case_analysis 1 [get_ports test_mbist]
     # Scan is off during MBIST.
     set_case_analysis 0 [get_ports test_se]
   }
   flow {
-    # The implementation flow leaves the three test pins free, so that shift and MBIST
-    # paths are repaired together with the functional ones (hold on the scan paths above all).
+    # The implementation flow leaves the scan enable free, so that shift paths are repaired
+    # together with the functional ones (hold on the scan paths above all).
   }
 }
 
@@ -67,8 +65,8 @@ set_input_delay {*}$outside -max 434 [get_ports coef_*]
 set_input_delay {*}$outside -min 0 [get_ports coef_*]
 
 # MBIST stream and fail flags
-set_input_delay {*}$outside -max 434 [get_ports {mbist_clear mbist_write mbist_read mbist_addr* mbist_data}]
-set_input_delay {*}$outside -min 0 [get_ports {mbist_clear mbist_write mbist_read mbist_addr* mbist_data}]
+set_input_delay {*}$outside -max 434 [get_ports {mbist_select mbist_clear mbist_write mbist_read mbist_addr* mbist_data}]
+set_input_delay {*}$outside -min 0 [get_ports {mbist_select mbist_clear mbist_write mbist_read mbist_addr* mbist_data}]
 set_output_delay {*}$outside -max 434 [get_ports mbist_fail*]
 set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
 
@@ -81,7 +79,7 @@ set_input_delay {*}$outside -max 434 [get_ports {rst_n phase_id*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n phase_id*}]
 
 # Test pins
-set_input_delay {*}$outside -max 434 [get_ports {test_se test_mbist test_si*}]
-set_input_delay {*}$outside -min 0 [get_ports {test_se test_mbist test_si*}]
+set_input_delay {*}$outside -max 434 [get_ports {test_se test_si*}]
+set_input_delay {*}$outside -min 0 [get_ports {test_se test_si*}]
 set_output_delay {*}$outside -max 434 [get_ports test_so*]
 set_output_delay {*}$outside -min 0 [get_ports test_so*]

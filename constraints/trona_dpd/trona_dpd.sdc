@@ -25,6 +25,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 # Test pins by mode
+# test_mbist reaches only its synchronizer. The BIST muxes are selected by a register that
+# follows the synchronized pin, so both legs of every BIST mux are timed in every mode.
 set test_pins [get_ports {test_se test_mode test_mbist}]
 switch $trona_dpd_mode {
   func {
@@ -95,9 +97,10 @@ set_output_delay {*}$core_clock -max $scan_budget [get_ports {test_so[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {test_so[*]}]
 
 # Resets
-# rst_n and presetn are asynchronous at the pins and reach only the reset synchronizers,
-# except in scan mode, where they are passed to the flops. A bound of one core period keeps
-# both paths short without a clock.
+# rst_n and presetn are asynchronous at the pins. Each clears its own domain's reset
+# synchronizer at once, whose output then resets every flop of that domain, and rst_n also
+# enters the pclk domain through a plain two-flop synchronizer. In scan mode both pins are
+# passed to the flops. A bound of one core period keeps these paths short without a clock.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous reset input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -67,7 +67,7 @@ proc bus_bits {name width} {
 }
 
 set west {}
-lappend west test_se test_mbist mbist_clear mbist_write mbist_read
+lappend west test_se mbist_select mbist_clear mbist_write mbist_read
 lappend west {*}[bus_bits mbist_addr 6] mbist_data {*}[bus_bits mbist_fail 6]
 lappend west coef_valid {*}[bus_bits coef_tap 2] {*}[bus_bits coef_addr 6] coef_half
 for {set bit 0} {$bit < 32} {incr bit} {

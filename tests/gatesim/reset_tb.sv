@@ -50,7 +50,7 @@ module reset_tb;
     .out_valid       (out_valid),
     .out_data        (out_data),
     .test_se         (1'b0),
-    .test_mbist      (1'b0),
+    .mbist_select    (1'b0),
     .test_si         ('0),
     .test_so         (test_so)
   );

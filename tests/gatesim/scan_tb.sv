@@ -66,7 +66,7 @@ module scan_tb #(
     .out_valid       (),
     .out_data        (),
     .test_se         (1'b1),
-    .test_mbist      (1'b0),
+    .mbist_select    (1'b0),
     .test_si         (test_si),
     .test_so         (test_so)
   );

@@ -39,7 +39,7 @@ module observe_tb;
   logic [INDEX_WIDTH-1:0] mbist_addr;
   logic mbist_data;
   logic test_se;
-  logic test_mbist;
+  logic mbist_select;
   logic [SCAN_CHAINS_PHASE-1:0] test_si;
 
   // Outputs, unused
@@ -78,7 +78,7 @@ module observe_tb;
     .out_valid(good_valid),
     .out_data(good_data),
     .test_se(test_se),
-    .test_mbist(test_mbist),
+    .mbist_select(mbist_select),
     .test_si(test_si),
     .test_so(good_so)
   );
@@ -109,7 +109,7 @@ module observe_tb;
     .out_valid(faulty_valid),
     .out_data(faulty_data),
     .test_se(test_se),
-    .test_mbist(test_mbist),
+    .mbist_select(mbist_select),
     .test_si(test_si),
     .test_so(faulty_so)
   );
@@ -279,7 +279,7 @@ module observe_tb;
     differences = 0;
     unknown_before = unknown_cycles;
     for (int pass = 0; pass < PASSES; pass++) begin
-      test_mbist = pass;
+      mbist_select = pass;
       for (int step = 0; step < CONTROL_CYCLES; step++) begin
         run_cycle(-1, excited, differed);
         differences += differed;
@@ -309,7 +309,7 @@ module observe_tb;
     stray = 0;
     detail = "";
     for (int pass = 0; pass < PASSES; pass++) begin
-      test_mbist = pass;
+      mbist_select = pass;
       for (int step = 0; step < WARM_UP; step++) begin
         run_cycle(site, excited, differed);
         stray += differed;
@@ -378,7 +378,7 @@ module observe_tb;
     // Reset, and one coefficient write so that the coef_ registers are known
     rst_n = 1'b0;
     test_se = 1'b0;
-    test_mbist = 1'b0;
+    mbist_select = 1'b0;
     drive_inputs();
     coef_valid = 1'b1;
     repeat (2) @(negedge clk);

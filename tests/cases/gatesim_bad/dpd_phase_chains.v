@@ -5,7 +5,7 @@
 module dpd_phase (clk, rst_n, phase_id, tap_valid, tap_set, tap_loaded, tap_sample_cur,
     tap_sample_prev, tap_index_cur, tap_index_prev, coef_valid, coef_tap, coef_addr,
     coef_half, coef_gain, coef_cross, mbist_clear, mbist_write, mbist_read, mbist_addr,
-    mbist_data, mbist_fail, out_valid, out_data, test_se, test_mbist, test_si, test_so);
+    mbist_data, mbist_fail, out_valid, out_data, test_se, mbist_select, test_si, test_so);
  input clk;
  input rst_n;
  input [1:0] phase_id;
@@ -31,7 +31,7 @@ module dpd_phase (clk, rst_n, phase_id, tap_valid, tap_set, tap_loaded, tap_samp
  output out_valid;
  output [31:0] out_data;
  input test_se;
- input test_mbist;
+ input mbist_select;
  input [4:0] test_si;
  output [4:0] test_so;
 
