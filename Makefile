@@ -310,6 +310,22 @@ top-mbist-gatesim: $(TOP_FINAL_DONE)
 mbist-cases:
 	GATESIM_WORK=$(ROOT)/build/gatesim tests/gatesim/mbist_cases.sh
 
+# Reset-domain crossings on the RTL
+#
+# Each clock is paired with its own reset pin. The kit's gates in the RTL are read with their
+# functions, and the clock gate and the memories stay black boxes that are judged as flops.
+RESET_WORK := $(ROOT)/build/reset_crossing
+RESET_PAIRS := --pair clk=rst_n --pair pclk=presetn
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RESET_LIBS := --cells $(KIT_LIB)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  --black-box $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram_256x128,--black-box $(KIT_LIB)/$(macro).lib)
+
+.PHONY: reset-crossing
+reset-crossing:
+	python3 $(ROOT)/scripts/reset_crossing.py $(RESET_PAIRS) $(RESET_LIBS) --work $(RESET_WORK)/design \
+	  $(ROOT)/design.json
+
 # Flat timing of both levels with extracted parasitics, every mode at the slow and fast corners
 FLAT_WORK := $(ROOT)/build/flat
 
