@@ -320,11 +320,22 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RESET_LIBS := --cells $(KIT_LIB)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
   --black-box $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(foreach macro,fakeregfile_64x64 fakeram_256x64 fakeram_256x128,--black-box $(KIT_LIB)/$(macro).lib)
+RESET_CASE := $(ROOT)/tests/cases/reset_crossing_bad
+RESET_CASE_FAIL := FAIL reset_crossing: rst_n via u_core_reset.rst_n_out reaches u_status.ready on pclk
 
-.PHONY: reset-crossing
+.PHONY: reset-crossing reset-crossing-cases
 reset-crossing:
 	python3 $(ROOT)/scripts/reset_crossing.py $(RESET_PAIRS) $(RESET_LIBS) --work $(RESET_WORK)/design \
 	  $(ROOT)/design.json
+
+reset-crossing-cases:
+	mkdir -p $(RESET_WORK)
+	! python3 $(ROOT)/scripts/reset_crossing.py $(RESET_PAIRS) --work $(RESET_WORK)/case \
+	  $(RESET_CASE)/design.json > $(RESET_WORK)/case.log 2>&1
+	cat $(RESET_WORK)/case.log
+	grep -qxF "$(RESET_CASE_FAIL)" $(RESET_WORK)/case.log
+	[ "$$(grep -c '^FAIL' $(RESET_WORK)/case.log)" -eq 1 ] || { echo "case reported more than its one crossing"; exit 1; }
+	@echo "reset crossing cases: the bad input was reported"
 
 # Flat timing of both levels with extracted parasitics, every mode at the slow and fast corners
 FLAT_WORK := $(ROOT)/build/flat
