@@ -62,6 +62,7 @@ step model python3 -m unittest discover -s tests -t .
 step taps_range tests/taps_range.sh
 step observe tests/observe/run.sh
 step reset_x make rtl-reset-x
+step reset_crossing make reset-crossing
 
 # function and line and branch coverage at both levels, beside the
 # partition's placement, which takes longest and shares nothing with them
@@ -75,6 +76,7 @@ step check_cases make check-cases
 step final_check_cases make final-check-cases
 step gatesim_cases make gatesim-cases
 step mbist_cases make mbist-cases
+step reset_crossing_cases make reset-crossing-cases
 step handoff_cases make handoff-cases
 step phase_early signoff_step signoff/dpd_phase.toml --early build/dpd_phase/results/asap7/dpd_phase/base/3_place.odb
 

@@ -79,11 +79,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the TAPS range test, the observation fault test, the four-state reset
-simulation on RTL, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-partition through placement with our checks, the bad inputs of our checks, the partition's
-placed views, the top's synthesis and floorplan with its checks, and `signoff run --early` at
-both levels. Its last line counts the steps that passed and failed. From a clean clone with an
-empty HOME it passed 19 of 19 steps on 9ed8538 in 914 s, beside a build at 4 threads.
+simulation and the reset-domain crossing check on RTL, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition through placement with our
+checks, the bad inputs of our checks, the partition's placed views, the top's synthesis and
+floorplan with its checks, and `signoff run --early` at both levels. Its last line counts the
+steps that passed and failed. From a clean clone with an empty HOME it passed 19 of 19 steps on
+9ed8538 in 914 s, beside a build at 4 threads.
 
 The whole build and sign-off is:
 
@@ -133,6 +134,10 @@ difference was not found. Run records `trona_dpd_route_16`, `trona_dpd_route_17`
   times, the bench's capture-on-commit run stretches one `pclk` low phase, and in the case of
   two switches with no valid input between (*Trona-DPD design review*, row E1) the read-back,
   count and switch-placement checks were not seen to fail on a fault of their own.
+- The reset-domain crossing check (`make reset-crossing`) follows each asynchronously cleared
+  flop through logic to the first flops only. A reset passed on by an ordinary flop (`rst_n_q`
+  in each partition) and a reset pin that reaches flops with no such flop between, as in scan
+  mode, are not judged.
 - The memory models' `+mbist_fault` option crashes Icarus 13; the gate-level MBIST cases force
   the stuck bit directly.
 - The keep-out has no signal access for the thermal sensor.
