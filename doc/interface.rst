@@ -262,7 +262,8 @@ domain. Addresses are byte offsets from the block's base.
    * - 0x008
      - ``COMMIT``
      - WO
-     - Writing 1 to [0] starts a commit.
+     - Writing 1 to [0] starts a commit. A write with [0] clear has no effect and raises no
+       ``COMMIT_IGNORED``.
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -299,8 +300,10 @@ domain. Addresses are byte offsets from the block's base.
      - RO
      - 2,048 samples. Sample s is lane s[1:0] of captured cycle s[10:2].
 
-Release 1.2 reads version 0x01 and has no ``CAPTURE_WAIT`` or ``ON_COMMIT``. Reads of a write-only register return zero. Writes to a read-only register are ignored.
-Neither is an error. Accesses to other addresses end with ``apb_pslverr``.
+Bits not named read as zero, and writes to them are ignored. Reads of a write-only register
+return zero, and writes to a read-only register are ignored. Neither is an error. Accesses to
+other addresses end with ``apb_pslverr``. Release 1.2 reads version 0x01 and has no
+``CAPTURE_WAIT`` or ``ON_COMMIT``.
 
 APB timing and errors
 ---------------------
