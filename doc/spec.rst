@@ -345,8 +345,8 @@ Total                                  about 3,300
 
 This is well inside the specification's 40,000 cycles. The same rising edge aborts a copy and
 its guard, disarms capture, clears both loaded bits, the fail bits and ``MBIST_DONE``. While
-``test_mbist`` is high, ``out_valid`` is low and APB accesses to staging, capture, ``COMMIT``
-and ``CAPTURE_CTRL`` get ``apb_pslverr``. Nothing resumes when it falls. The tables, staging
+``test_mbist`` is high, ``out_valid`` is low, and APB accesses to staging and capture and
+writes to ``COMMIT`` and ``CAPTURE_CTRL`` get ``apb_pslverr``. Nothing resumes when it falls. The tables, staging
 and capture then hold test patterns, so both coefficient sets must be loaded again. Only a
 rising edge starts a run, so a core reset with ``test_mbist`` held high does not start another.
 

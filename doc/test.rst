@@ -396,8 +396,9 @@ Running it
 A run may be started at any time, with any traffic, because the rising edge of ``test_mbist``
 aborts a copy and its guard, disarms capture and clears both loaded bits, the fail bits and
 ``MBIST_DONE``. While ``test_mbist`` is high, ``out_valid`` is low, and APB accesses to
-staging, capture, ``COMMIT`` and ``CAPTURE_CTRL`` end with ``apb_pslverr``. The other
-registers can be read as usual. After the run the tables, staging and capture memories hold
+staging and capture and writes to ``COMMIT`` and ``CAPTURE_CTRL`` end with ``apb_pslverr``.
+The other registers can be read as usual, and reads of ``COMMIT`` and ``CAPTURE_CTRL``
+return zero. After the run the tables, staging and capture memories hold
 test patterns.
 
 On the gate netlists of runs trona_dpd_route_10 and dpd_phase_route_5, ``make
