@@ -344,11 +344,13 @@ A write of 1 to ``COMMIT`` starts a copy of staging entries 0 to 191 into the sh
 every table in all four partitions, one entry per cycle. When the last entry is written,
 ``ACTIVE_SET`` flips between two input cycles, and every sample that enters the tap network
 from then on uses the new set in all four phases. The loaded bit of the new set is set at the
-same time. From the ``COMMIT`` write to the switch takes at most 256 core cycles.
+same time. The switch comes at most 256 core cycles after the ``COMMIT`` write, counted in
+``clk`` cycles from the start of the write's setup phase on APB.
 
-``COPY_BUSY`` stays set for a guard of a few cycles after the switch, until no sample read from
-the old set is still ahead of its table read. ``COMMIT_DONE`` is raised when ``COPY_BUSY``
-clears, and a copy aborted by MBIST raises none. A ``COMMIT`` write while ``COPY_BUSY`` is set is ignored and raises
+``COPY_BUSY`` stays set for a guard after the switch, until no sample read from the old set is
+still ahead of its table read. It clears at the fourth ``clk`` edge after the edge at which
+``ACTIVE_SET`` flips, and ``COMMIT_DONE`` is raised at the same edge. A copy aborted by MBIST
+raises no ``COMMIT_DONE``. A ``COMMIT`` write while ``COPY_BUSY`` is set is ignored and raises
 ``COMMIT_IGNORED``. After a core reset set A is active and neither set is loaded, so the
 first commit fills set B.
 

@@ -229,10 +229,12 @@ loaded bit are set. After a core reset set A is active and neither set is loaded
 output is zero, with ``out_valid`` high, until the first commit has filled set B and switched
 to it. The first non-zero output is then exactly the first sample of set B.
 
-``COPY_BUSY`` stays set for a guard after the switch, until the last sample tagged with the old
-set has passed its table read (stages 4 to 6, three cycles), because the next copy overwrites
-that set. A ``COMMIT`` write while busy is ignored and raises ``COMMIT_IGNORED``. Staging
-accesses during a copy get ``apb_pslverr`` and have no effect.
+``COPY_BUSY`` stays set for a guard after the switch, because the next copy overwrites the old
+set. The last sample tagged with the old set has its table address registered by the macro at
+the first ``clk`` edge after the switch, and ``COPY_BUSY`` clears at the fourth, which leaves
+the next copy's first write well clear of that read. A ``COMMIT`` write while busy is ignored
+and raises ``COMMIT_IGNORED``. Staging accesses during a copy get ``apb_pslverr`` and have no
+effect.
 
 Read and write collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
