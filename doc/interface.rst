@@ -309,9 +309,12 @@ APB timing and errors
 ---------------------
 
 The slave follows APB3. Each access is carried to the core domain by a four-phase handshake,
-so ``apb_pready`` is low for the first few access cycles and rises once the core has answered,
-at most eight ``pclk`` cycles after the access phase starts. ``apb_irq`` follows a change of
-``IRQ_STATUS`` or ``IRQ_ENABLE`` within three ``pclk`` cycles. Accesses are executed in the order they complete on APB.
+so ``apb_pready`` is low for the first few access-phase cycles and rises once the core has
+answered. With ``clk`` at 868 ps, ``apb_pready`` is high by the eighth access-phase cycle. The
+bound does not hold for a slower ``clk``. With the 10 ns clock of scan shift, for example, an
+access takes about ten access-phase cycles. ``apb_irq`` follows a change of ``IRQ_STATUS`` or
+``IRQ_ENABLE`` within three ``pclk`` cycles. Accesses are executed in the order they complete
+on APB.
 
 An access ends with ``apb_pslverr`` and has no effect in these cases:
 
