@@ -326,6 +326,9 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
      - When
    * - any
      - the core domain is in reset, as seen in the ``pclk`` domain (ended at once)
+   * - any
+     - its setup phase ends at or before the second rising edge of ``pclk`` after ``presetn``
+       rises (ended at once)
    * - staging window, read or write
      - ``COPY_BUSY`` or ``MBIST_MODE`` is set
    * - capture window, read
@@ -432,8 +435,10 @@ Resets
    * - ``presetn``
      - 30 ns
      - Clears the APB slave and its side of the handshake. An access in flight is dropped on
-       APB, and it has taken effect in the core or not. The core domain and the sample stream
-       are not affected.
+       APB, and it has taken effect in the core or not. An access whose setup phase ends at or
+       before the second rising edge of ``pclk`` after ``presetn`` rises ends at once with
+       ``apb_pslverr`` and has no effect. The core domain and the sample stream are not
+       affected.
 
 ``rst_n`` is 30 ns long at least, three ``pclk`` periods, so that the ``pclk`` domain always
 sees it. The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises.
