@@ -429,9 +429,12 @@ Resets
      - 30 ns
      - Clears the pipeline's valid bits and history, sets ``ACTIVE_SET`` to A, clears both
        loaded bits, ends a copy, a capture or an MBIST run, and clears ``IRQ_STATUS``,
-       ``IRQ_ENABLE``, ``CAPTURE_COUNT``, ``MBIST_DONE`` and the fail bits. Table, staging
-       and capture contents are kept. An APB access in flight ends with ``apb_pslverr`` (see *Requests that meet*).
-       ``apb_irq`` falls within three ``pclk`` cycles.
+       ``IRQ_ENABLE``, ``CAPTURE_COUNT``, ``MBIST_DONE`` and the fail bits. ``out_valid`` and
+       ``out_data`` are zero from the first ``clk`` edge after ``rst_n`` falls, and no cycle in
+       flight leaves the block. Table, staging and capture contents are kept, except the
+       capture cycle stored at the last ``clk`` edge before ``rst_n`` falls, which is lost. An
+       APB access in flight ends with ``apb_pslverr`` (see *Requests that meet*). ``apb_irq``
+       falls within three ``pclk`` cycles.
    * - ``presetn``
      - 30 ns
      - Clears the APB slave and its side of the handshake. An access in flight is dropped on
