@@ -470,6 +470,11 @@ Requests that meet
      - ``apb_pslverr``.
    * - ``ARM`` and a sample cycle in the same core cycle
      - The capture starts with the next valid cycle after the register write.
+   * - ``ABORT`` executed in the core cycle of the 512th store
+     - That cycle is stored, ``CAPTURE_COUNT`` ends at 512, ``CAPTURE_ARMED`` is cleared and
+       no ``CAPTURE_DONE`` is raised.
+   * - ``ARM`` executed in the core cycle of the 512th store
+     - The ``ARM`` has no effect, and the capture ends with ``CAPTURE_DONE``.
    * - ``ARM`` with ``ON_COMMIT`` while a copy runs, before its switch
      - The capture starts with the output of the first valid cycle after that copy's switch.
    * - ``ARM`` with ``ON_COMMIT`` executed in the core cycle that ends with the switch
