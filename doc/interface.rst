@@ -412,8 +412,10 @@ tables and to the staging and capture macros at the core clock. When it ends,
 ``MBIST_BUSY`` clears, ``MBIST_DONE`` stays clear and the fail bits keep what was found. A core
 reset ends a run, and no new run starts until the next rising edge of ``test_mbist`` after the
 reset. When it falls, nothing resumes.
-Both coefficient sets must be loaded again before the outputs are non-zero, and the staging
-and capture contents are lost.
+
+Both loaded bits are clear after a run, so the outputs are zero until a commit has loaded a
+set and switched to it. The other set holds test patterns until the next commit fills it.
+The staging and capture contents are lost.
 
 Resets
 ------
