@@ -78,8 +78,9 @@ section *Clocks*.
 ``rst_n`` and ``presetn`` are asynchronous at the pins and reach only the reset synchronizers,
 except in scan mode, where they reach the flops directly. A bound of one core period keeps
 both paths short without tying them to a clock. The three test mode pins are static in each
-sign-off mode, and the implementation flow bounds every path from them to one core period, so
-a mode pin must settle at least 868 ps before the next clock edge.
+sign-off mode, and the implementation flow bounds every path from them to one core period.
+``test_se`` and ``test_mode`` must therefore settle at least 868 ps before the next clock
+edge. ``test_mbist`` reaches only its synchronizer in the ``clk`` domain.
 
 Partition ports
 ---------------
@@ -98,8 +99,8 @@ budget on every port, in every mode:
      - Min
      - Inside
    * - ``tap_*``, ``coef_*``, ``mbist_clear``, ``mbist_write``, ``mbist_read``,
-       ``mbist_addr``, ``mbist_data``, ``rst_n``, ``phase_id``, ``test_se``,
-       ``test_mbist``, ``test_si``
+       ``mbist_addr``, ``mbist_data``, ``mbist_select``, ``rst_n``, ``phase_id``,
+       ``test_se``, ``test_si``
      - 434 ps
      - 0
      - 408 ps from the pin to the input register
@@ -110,8 +111,8 @@ budget on every port, in every mode:
 
 The budgets count from the mean arrival at the partition's own registers. ``clk`` is 868 ps in
 ``func``, ``mbist`` and the flow, and 10 ns in ``shift``, with the same 434 ps at the ports.
-The flow leaves ``test_se`` and ``test_mbist`` free, and repairs the shift and MBIST paths
-together with the functional ones.
+The flow leaves ``test_se`` free, and repairs the shift and MBIST paths together with the
+functional ones.
 
 On the top's side the 434 ps cover the spine register's clock-to-output, about 91 ps with OCV
 at the slow corner, and leave about 340 ps for wire and repeaters. The tap bus, coefficient

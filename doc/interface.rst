@@ -90,7 +90,8 @@ each other.
    * - ``test_mbist``
      - in
      - 1
-     - Static MBIST mode. Selects the BIST side of every macro input mux. Its rising edge
+     - MBIST mode, asynchronous. It reaches only a two-flop synchronizer in the ``clk``
+       domain, whose output is the MBIST mode. The rising edge of the synchronized mode
        starts one MBIST run.
    * - ``test_si``
      - in
@@ -206,6 +207,11 @@ registered at the partition's edge, and all outputs come straight from registers
      - in
      - 1
      - Background bit: every bit of the word written, or every bit of the word expected.
+   * - ``mbist_select``
+     - in
+     - 1
+     - Registered MBIST mode from the top. Its register at the partition's edge selects the
+       BIST leg of the six table macros' input muxes and qualifies the BIST compare.
    * - ``mbist_fail``
      - out
      - 6
@@ -219,7 +225,7 @@ registered at the partition's edge, and all outputs come straight from registers
      - 32
      - Output sample y, I in [15:0], Q in [31:16]. Zero unless both the valid and the loaded
        bit of its cycle are set.
-   * - ``test_se``, ``test_mbist``
+   * - ``test_se``
      - in
      - 1
      - As at the top. The partition takes no ``test_mode``: its reset is synchronous, taken
@@ -233,7 +239,8 @@ A coefficient write presented on the ``coef_`` ports in cycle T is in the macro 
 T + 2, so a read whose address is registered by the macro at edge T + 3 or later returns it.
 A ``mbist_read`` presented in cycle T has set its fail flag, if it fails, by the output
 register of cycle T + 4. The partition accepts ``coef_`` and ``mbist_`` commands in every
-cycle.
+cycle. A ``coef_`` write reaches the macros if ``mbist_select`` is low in the cycle in which
+it is presented, and a ``mbist_write`` or ``mbist_read`` if it is high.
 
 Registers
 ---------

@@ -320,9 +320,18 @@ samples at the third.
 MBIST
 -----
 
-``test_mbist`` is a static mode pin. It drives the BIST mux selects directly, so every mode's
-SDC can fix it by case analysis, and its synchronized rising edge starts one run of March C-
-over all 27 macros at the core clock:
+``test_mbist`` reaches only a two-flop synchronizer in the ``clk`` domain, and the
+synchronized copy is the MBIST mode. The MBIST controller registers the mode into one select
+flop. That flop drives the BIST mux selects of the three top macros (staging and both capture
+macros) and goes to the partitions as ``mbist_select``, which is registered on both sides of
+the boundary like the rest of the ``mbist_`` stream. Inside a partition the registered copy
+selects the BIST leg of the six table macros' input muxes and qualifies the BIST compare. A
+BIST access therefore never takes over a functional access that was accepted before the
+synchronized mode rose, and each mode's case analysis on the ``test_mbist`` pin holds only the
+synchronizer's input.
+
+The rising edge of the synchronized mode starts one run of March C- over all 27 macros at the
+core clock:
 
 .. code-block:: text
 

@@ -88,10 +88,13 @@ Test pins
 every gated clock runs while shifting, and in capture the functional enables decide.
 ``test_mode`` replaces the outputs of the three reset synchronizers by the reset pins. In scan
 mode ``rst_n`` and ``presetn`` therefore act as synchronous resets of every scan flop, and a
-pattern may use them in capture. ``test_mbist`` selects the BIST leg of every memory input mux
-and its rising edge starts an MBIST run. The implementation flow bounds every path from the
-three mode pins to 868 ps, and a mode pin must change at least that long before the next rising
-clock edge. At 100 MHz we change them at the falling edge.
+pattern may use them in capture. ``test_mbist`` reaches only a two-flop synchronizer in the
+``clk`` domain. The MBIST controller registers the synchronized mode into one select flop,
+which selects the BIST leg of every memory input mux (in the partitions through
+``mbist_select``), and the rising edge of the synchronized mode starts an MBIST run. The
+implementation flow bounds every path from the three mode pins to 868 ps. ``test_se`` and
+``test_mode`` must change at least that long before the next rising clock edge, and at
+100 MHz we change them at the falling edge.
 
 Scan
 ----
@@ -293,8 +296,9 @@ The logic between the last flops and the memory inputs (the read address after t
 select and BIST mux, and the write address, data, mask and enables after the BIST mux) has
 no flop that a capture could load, and MBIST drives the other leg of the mux. Each memory
 therefore has observation flops that capture the XOR of its input nets after the BIST mux,
-which is what the memory itself sees in that cycle. In scan capture ``test_mbist`` is low,
-so they see the functional leg. Each flop takes one group of nets, and every distinct net
+which is what the memory itself sees in that cycle. In scan capture the mux selects come from
+the select flop and the partitions' ``mbist_select`` registers, which are on the chains, so
+the observation flops see the leg that the pattern selects. Each flop takes one group of nets, and every distinct net
 enters exactly one group, even where it drives pins of several memories, because a net taken
 twice would cancel in the XOR.
 
@@ -369,8 +373,9 @@ The run applies March C- at the core clock, 10 operations per address:
 Every bit of a written word takes the background (0 or 1), and every table write uses a full
 write mask. The controller at the top sends one command a cycle. For the partitions it sends
 ``mbist_write`` or ``mbist_read`` with ``mbist_addr`` and ``mbist_data`` (the background
-written, or the one expected) to all six tables of all four partitions at once. The stream is
-registered on both sides of every partition boundary. Each partition compares the full 64-bit
+written, or the one expected) to all six tables of all four partitions at once, and
+``mbist_select`` holds the tables' input muxes on the BIST leg. The stream is registered on
+both sides of every partition boundary. Each partition compares the full 64-bit
 read word of each table against the expected background at the memory pins and sets that
 table's sticky fail flag on a mismatch. The staging and capture memories are driven and
 compared at the top.
