@@ -120,8 +120,17 @@ current and previous input cycles. History samples from before the last core res
 
 Each output sample is computed from one coefficient set, the set that was active when its
 input cycle passed the tap network. If that set is not loaded, the sample is zero while
-``out_valid`` stays high. While ``test_mbist`` is high, ``out_valid`` is low and
-``out_data`` is zero.
+``out_valid`` stays high.
+
+The output is gated around an MBIST run. Let ``test_mbist`` rise after ``clk`` edge E - 1
+and be stable before edge E, and let it fall after edge F - 1 and be stable before edge F.
+Then ``out_valid`` is low and ``out_data`` is zero at every edge from E + 2 (the third edge
+after the rise) through F + 10 (the eleventh edge after the fall). From edge F + 11 (the
+twelfth after the fall) ``out_valid`` follows ``in_valid`` again with the latency of 13
+cycles. The gate is held closed for nine cycles after the synchronized mode falls, so that
+every sample whose table read took the BIST leg has left the block. The synchronized rising
+edge clears both loaded bits, so the outputs with ``out_valid`` high after the gate opens are
+zero until a commit has loaded a set and switched to it.
 
 Partition ports
 ---------------

@@ -356,10 +356,16 @@ Total                                  about 3,300
 
 This is well inside the specification's 40,000 cycles. The same rising edge aborts a copy and
 its guard, disarms capture, clears both loaded bits, the fail bits and ``MBIST_DONE``. While
-``test_mbist`` is high, ``out_valid`` is low, and APB accesses to staging and capture and
-writes to ``COMMIT`` and ``CAPTURE_CTRL`` get ``apb_pslverr``. Nothing resumes when it falls. The tables, staging
-and capture then hold test patterns, so both coefficient sets must be loaded again. Only a
-rising edge starts a run, so a core reset with ``test_mbist`` held high does not start another.
+the synchronized mode is high, APB accesses to staging and capture and writes to ``COMMIT`` and
+``CAPTURE_CTRL`` get ``apb_pslverr``.
+
+Stage 13 gates the output from the third ``clk`` edge after ``test_mbist`` rises through the
+eleventh edge after it falls (*Trona-DPD interface*, section *Sample stream*). The gate stays
+closed for nine cycles after the synchronized mode falls, so that every sample whose table
+read took the BIST leg has left. Nothing resumes when ``test_mbist`` falls. The tables,
+staging and capture then hold test patterns, and both loaded bits are clear, so the outputs
+are zero until a commit has loaded a set and switched to it. Only a rising edge starts a run,
+so a core reset with ``test_mbist`` held high does not start another.
 
 Scan
 ----

@@ -396,15 +396,17 @@ Running it
    cycles, the specification's limit.
 5. Read ``MBIST_FAIL_PHASE`` and ``MBIST_FAIL_TOP``, and clear bit 2 of ``IRQ_STATUS`` by
    writing 1.
-6. Lower ``test_mbist``. Before traffic, load and commit both coefficient sets again.
+6. Lower ``test_mbist``. Before traffic, write the coefficients into staging again and commit
+   them.
 
 A run may be started at any time, with any traffic, because the rising edge of ``test_mbist``
 aborts a copy and its guard, disarms capture and clears both loaded bits, the fail bits and
-``MBIST_DONE``. While ``test_mbist`` is high, ``out_valid`` is low, and APB accesses to
-staging and capture and writes to ``COMMIT`` and ``CAPTURE_CTRL`` end with ``apb_pslverr``.
-The other registers can be read as usual, and reads of ``COMMIT`` and ``CAPTURE_CTRL``
-return zero. After the run the tables, staging and capture memories hold
-test patterns.
+``MBIST_DONE``. While ``MBIST_MODE`` is set, APB accesses to staging and capture and writes to
+``COMMIT`` and ``CAPTURE_CTRL`` end with ``apb_pslverr``, and every register can still be
+read. ``out_valid`` is low and ``out_data`` zero from the third ``clk`` edge after
+``test_mbist`` rises through the eleventh edge after it falls (*Trona-DPD interface*, section
+*Sample stream*). After the run the tables, staging and capture memories hold test patterns,
+and the outputs are zero until a commit has loaded a set and switched to it.
 
 On the gate netlists of runs trona_dpd_route_10 and dpd_phase_route_5, ``make
 top-mbist-gatesim`` counted 3,232 ``clk`` cycles from the rise of ``test_mbist`` to
