@@ -85,10 +85,13 @@ edge. ``test_mbist`` reaches only its synchronizer in the ``clk`` domain.
 Partition ports
 ---------------
 
-Every partition port except ``clk`` and the tied ``phase_id`` is registered on both sides,
-with the partition's registers at its pin edge and the top's in the spine. We split the period
-evenly between the two sides. The partition's SDC (``constraints/dpd_phase``) sets the same
-budget on every port, in every mode:
+Every partition port except ``clk``, ``phase_id``, ``test_se`` and the scan ports is registered
+on both sides, with the partition's registers at its pin edge and the top's in the spine.
+``phase_id`` is tied at the top and registered inside the partition. ``test_se`` is the scan
+enable, held constant by case analysis in every mode, and reaches the scan flops and clock
+gates directly. The top connects ``test_si`` and ``test_so`` to its own pins through buffers
+only. We split the period evenly between the two sides. The partition's SDC
+(``constraints/dpd_phase``) sets the same budget on every port, in every mode:
 
 .. list-table::
    :header-rows: 1

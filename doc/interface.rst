@@ -135,8 +135,10 @@ zero until a commit has loaded a set and switched to it.
 Partition ports
 ---------------
 
-``dpd_phase`` computes lane ``phase_id`` of the output. All inputs except ``clk`` are
-registered at the partition's edge, and all outputs come straight from registers.
+``dpd_phase`` computes lane ``phase_id`` of the output. Every input except ``clk`` and
+``test_se`` is registered at the partition's edge, and every output comes straight from a
+register. ``test_se`` is the scan enable. It is held constant by case analysis in every mode
+and reaches the scan flops and clock gates directly.
 
 .. list-table::
    :header-rows: 1

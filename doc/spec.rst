@@ -623,7 +623,11 @@ Static IR drop                      1% partition, 2% top
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
-Every partition port except ``clk`` is registered on both sides. The partition's SDC sets
+Every partition port except ``clk``, ``phase_id``, ``test_se`` and the scan ports is registered
+on both sides. ``phase_id`` is tied at the top and registered inside the partition. ``test_se``
+is the scan enable, held constant by case analysis in every mode, and reaches the scan flops
+and clock gates directly. The top connects ``test_si`` and ``test_so`` to its own pins through
+buffers only. The partition's SDC sets
 434 ps of input delay on every input and 434 ps of output delay on every output, so inside the
 partition a port path has 868 - 434 - 26 = 408 ps. At the top, the 434 ps outside cover the
 top register's clock-to-Q (about 91 ps with OCV) and leave about 340 ps for wire and repeaters.
