@@ -75,9 +75,11 @@ more than its wire delay less its hold time. The chip's clock tree meets both wh
 the block's ``clk`` pin as a sink with the insertion delay given in *Integration notes*,
 section *Clocks*.
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and reach only the reset synchronizers,
-except in scan mode, where they reach the flops directly. A bound of one core period keeps
-both paths short without tying them to a clock. The three test mode pins are static in each
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each pin clears its own domain's reset
+synchronizer asynchronously, and the synchronizer's output then resets every flop of that
+domain at once. ``rst_n`` also enters the ``pclk`` domain through a plain two-flop
+synchronizer, which the APB slave reads. In scan mode both pins reach the flops directly. A
+bound of one core period keeps these paths short without tying them to a clock. The three test mode pins are static in each
 sign-off mode, and the implementation flow bounds every path from them to one core period.
 ``test_se`` and ``test_mode`` must therefore settle at least 868 ps before the next clock
 edge. ``test_mbist`` reaches only its synchronizer in the ``clk`` domain.

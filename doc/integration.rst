@@ -147,8 +147,9 @@ trona_dpd_signoff_13. The clock to each partition is described in *Trona-DPD bud
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a two-flop
-synchronizer in each clock domain. Both clocks must run during a reset, because most flops
+Both resets are active low. Each is asserted asynchronously in its own clock domain and
+released there through a two-flop reset synchronizer, and the APB slave also sees ``rst_n``
+through a plain two-flop synchronizer on ``pclk``. Both clocks must run during a reset, because most flops
 reset synchronously. A reset of one domain alone is allowed.
 
 =========== ============== =================================================================
@@ -157,7 +158,7 @@ Reset       Minimum length What it does alone
 ``rst_n``   30 ns          Clears the sample pipeline, selects set A, clears both loaded
                            bits, ends a copy, a capture or an MBIST run and clears the
                            interrupt state and MBIST results. Memory contents are kept. An
-                           APB access in flight ends with ``apb_pslverr``.
+                           APB access in flight may end with ``apb_pslverr``.
 ``presetn`` 30 ns          Clears the APB slave and its side of the handshake. An access in
                            flight is dropped. The sample stream and the core domain go on.
 =========== ============== =================================================================

@@ -343,7 +343,8 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
    * - Access
      - When
    * - any
-     - the core domain is in reset, as seen in the ``pclk`` domain (ended at once)
+     - its setup phase ends at or after the third rising edge of ``pclk`` after ``rst_n``
+       falls and at or before the second after ``rst_n`` rises (ended at once)
    * - any
      - its setup phase ends at or before the second rising edge of ``pclk`` after ``presetn``
        rises (ended at once)
@@ -453,8 +454,9 @@ Resets
        ``out_data`` are zero from the first ``clk`` edge after ``rst_n`` falls, and no cycle in
        flight leaves the block. Table, staging and capture contents are kept, except the
        capture cycle stored at the last ``clk`` edge before ``rst_n`` falls, which is lost. An
-       APB access in flight ends with ``apb_pslverr`` (see *Requests that meet*). ``apb_irq``
-       falls within three ``pclk`` cycles.
+       APB access in flight ends with ``apb_pslverr`` unless the slave answered it before it
+       saw the reset (see *Requests that meet*). ``apb_irq`` falls within three ``pclk``
+       cycles.
    * - ``presetn``
      - 30 ns
      - Clears the APB slave and its side of the handshake. An access in flight is dropped on
@@ -463,11 +465,16 @@ Resets
        ``apb_pslverr`` and has no effect. The core domain and the sample stream are not
        affected.
 
-``rst_n`` is 30 ns long at least, three ``pclk`` periods, so that the ``pclk`` domain always
-sees it. The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises.
-Samples taken before that edge are dropped, and the first sample taken is at the third edge.
-An APB access whose setup phase starts before the ``pclk`` domain sees the core out of reset,
-which is within three ``pclk`` cycles of ``rst_n`` rising, ends with ``apb_pslverr``.
+``rst_n`` must stay low for 30 ns at least, which is three ``pclk`` periods and at least three
+``clk`` periods, so that the ``pclk`` domain always sees it. The core leaves reset at the
+second rising edge of ``clk`` after ``rst_n`` rises. Samples taken before that edge are
+dropped, and the first sample taken is at the third edge.
+
+The APB slave sees the core reset through a two-flop synchronizer on ``pclk``. Its view falls
+at the second rising edge of ``pclk`` after ``rst_n`` falls and rises at the second after
+``rst_n`` rises, and the slave acts on it from the following edge. The accesses that it
+refuses are given in *APB timing and errors*, and an access in flight when ``rst_n`` falls
+ends as given in *Requests that meet*.
 
 Requests that meet
 ------------------
@@ -520,8 +527,10 @@ Requests that meet
        MBIST runs.
    * - ``IRQ_STATUS`` write-1-to-clear and a new event on the same bit in the same cycle
      - The bit stays set.
-   * - ``rst_n`` during an APB access
-     - The access ends with ``apb_pslverr``. It has no effect unless the core executed it
-       before the reset reached it, and a staging write executed so is kept.
+   * - ``rst_n`` falling during an APB access
+     - If ``apb_pready`` is still low at the third rising edge of ``pclk`` after the fall, the
+       access ends with ``apb_pslverr`` in the next cycle. It has no effect unless the core
+       executed it before the reset reached the core, and a staging write executed so is
+       kept. An access whose ``apb_pready`` rose before that edge completes as usual.
    * - ``presetn`` during an APB access
      - The access is dropped and has taken effect or not.

@@ -281,10 +281,13 @@ synchronizer. Read data are captured into a core-domain register before the ackn
 are stable when the ``pclk`` side takes them. ``apb_pready`` stays low until the acknowledge
 has crossed back, which is about four ``pclk`` cycles.
 
-The ``pclk`` side also sees a synchronized copy of the core reset. While the core is in reset
-an access ends at once with ``apb_pslverr``. When a core reset reaches the ``pclk`` side, an
-access in flight ends with ``apb_pslverr`` and its request is dropped, because the core may have
-been reset before the request crossed.
+The APB slave sees the core reset through a plain two-flop synchronizer on ``pclk``, without an
+asynchronous clear. Its view of ``rst_n`` therefore falls and rises only at ``pclk`` edges, at
+the second edge after the pin changes, which keeps an asynchronous fall of the pin out of the
+slave's next-state logic. While the view shows the core in reset, an access
+ends at once with ``apb_pslverr``. When the view falls, an access in flight ends with
+``apb_pslverr`` and its request is dropped, because the core may have been reset before the
+request crossed. An access that the slave answers before its view falls completes as usual.
 
 ``apb_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is
 computed in the core domain, synchronized into the ``pclk`` domain and driven from a flop there.
@@ -292,11 +295,14 @@ computed in the core domain, synchronized into the ``pclk`` domain and driven fr
 Resets
 ------
 
-Each reset is asynchronous at its pin and is synchronized in its own domain by a two-flop
-synchronizer behind a wrapper. All other flops have a synchronous reset or none, because the
-kit has no scan flop with an asynchronous reset. The core reset reaches the partitions as a
-registered, synchronized signal. In scan mode ``test_mode`` bypasses the synchronizers, so the
-reset pins control every flop.
+Each clock domain has a reset synchronizer, two flops behind a wrapper. Its reset pin clears
+the synchronizer asynchronously, and the synchronizer's output then resets every flop of that
+domain at once. The output rises at the second rising edge of the domain's clock after the pin
+rises. All other flops have a synchronous reset or none, because the kit has no scan flop with
+an asynchronous reset. The core reset reaches the partitions as a registered, synchronized
+signal, and the APB slave sees it through a plain two-flop synchronizer on ``pclk`` (section
+*APB and the clock crossing*). In scan mode ``test_mode`` bypasses the two reset
+synchronizers, so the reset pins control every flop.
 
 =========== ============== ==================================================================
 Reset       Minimum length What it does alone
@@ -304,15 +310,19 @@ Reset       Minimum length What it does alone
 ``rst_n``   30 ns          Clears the pipeline's valid bits and history, selects set A,
                            clears both loaded bits, ends a copy, a capture or an MBIST run
                            and clears the interrupt state and the MBIST results. Memory
-                           contents are kept. The ``pclk`` side ends an access in flight
-                           with ``apb_pslverr``.
+                           contents are kept, except the capture cycle stored at the last
+                           ``clk`` edge before the fall. Once the ``pclk`` side sees the
+                           reset, it ends an access in flight with ``apb_pslverr``.
 ``presetn`` 30 ns          Clears the APB slave and its side of the handshake. An access in
                            flight is dropped and may or may not have taken effect. The sample
                            stream and the core domain go on.
 =========== ============== ==================================================================
 
-The 30 ns of ``rst_n`` are three ``pclk`` periods, so the ``pclk`` side sees every core reset,
-and about 35 ``clk`` periods, far more than the core's synchronizer and pipeline need. The
+The 30 ns of ``rst_n`` are three ``pclk`` periods and at least three ``clk`` periods (about 35
+at 868 ps, three at the 10 ns shift clock). The plain synchronizer on ``pclk`` samples the pin
+low at two edges at least, so its output falls at the second edge and stays low for two
+``pclk`` cycles at least, and the APB slave sees every core reset. At 868 ps the 30 ns are far
+more than the core's synchronizer and pipeline need. The
 30 ns of ``presetn`` cover its synchronizer and one edge of the flops behind it. The core
 leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises and takes its first
 samples at the third.

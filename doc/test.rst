@@ -86,7 +86,7 @@ Test pins
 
 ``test_se`` is the shift enable of every scan flop and the test enable of every clock gate, so
 every gated clock runs while shifting, and in capture the functional enables decide.
-``test_mode`` replaces the outputs of the three reset synchronizers by the reset pins. In scan
+``test_mode`` replaces the outputs of the two reset synchronizers by the reset pins. In scan
 mode ``rst_n`` and ``presetn`` therefore act as synchronous resets of every scan flop, and a
 pattern may use them in capture. ``test_mbist`` reaches only a two-flop synchronizer in the
 ``clk`` domain. The MBIST controller registers the synchronized mode into one select flop,
@@ -151,7 +151,7 @@ The top has 1,876 scan flops, which its eight chains take as 235, 235, 235, 235,
 and 234, and a partition has 1,711, which its seven chains take as 245, 245, 245, 244, 244, 244
 and 244. That is 8,720 scan flops in all. The longest chain is 4.7% longer than the shortest,
 inside the specification's 10%, and a pattern takes 245 shift cycles, 2.45 us at 100 MHz. The
-six flops of the reset synchronizers are the only flops on no chain, because they have an
+four flops of the two reset synchronizers are the only flops on no chain, because they have an
 asynchronous reset and the kit has no scan cell with one.
 
 Chain 0 starts with the flops of the ``pclk`` domain (the APB slave and its side of the
