@@ -90,9 +90,8 @@ each other.
    * - ``test_mbist``
      - in
      - 1
-     - MBIST mode, asynchronous. It reaches only a two-flop synchronizer in the ``clk``
-       domain, whose output is the MBIST mode. The rising edge of the synchronized mode
-       starts one MBIST run.
+     - MBIST mode, asynchronous to both clocks. It reaches only a two-flop synchronizer in
+       the ``clk`` domain, and the rising edge of the synchronized mode starts one MBIST run.
    * - ``test_si``
      - in
      - 36
@@ -369,8 +368,8 @@ A write of 1 to ``COMMIT`` starts a copy of staging entries 0 to 191 into the sh
 every table in all four partitions, one entry per cycle. When the last entry is written,
 ``ACTIVE_SET`` flips between two input cycles, and every sample that enters the tap network
 from then on uses the new set in all four phases. The loaded bit of the new set is set at the
-same time. The switch comes at most 256 core cycles after the ``COMMIT`` write, counted in
-``clk`` cycles from the start of the write's setup phase on APB.
+same time. The switch comes at most 256 cycles after the ``COMMIT`` write, counted in ``clk``
+cycles from the start of the write's setup phase on APB.
 
 ``COPY_BUSY`` stays set for a guard after the switch, until no sample read from the old set is
 still ahead of its table read. It clears at the fourth ``clk`` edge after the edge at which
