@@ -79,10 +79,10 @@ section *Clocks*.
 synchronizer asynchronously, and the synchronizer's output then resets every flop of that
 domain at once. ``rst_n`` also enters the ``pclk`` domain through a plain two-flop
 synchronizer, which the APB slave reads. In scan mode both pins reach the flops directly. A
-bound of one core period keeps these paths short without tying them to a clock. The three test mode pins are static in each
-sign-off mode, and the implementation flow bounds every path from them to one core period.
-``test_se`` and ``test_mode`` must therefore settle at least 868 ps before the next clock
-edge. ``test_mbist`` reaches only its synchronizer in the ``clk`` domain.
+bound of one core period keeps these paths short without tying them to a clock. The three test
+mode pins are static in each sign-off mode, and the implementation flow bounds every path from
+them to one core period. ``test_se`` and ``test_mode`` must therefore settle at least 868 ps
+before the next clock edge. ``test_mbist`` reaches only its synchronizer in the ``clk`` domain.
 
 Partition ports
 ---------------

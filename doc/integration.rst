@@ -149,8 +149,8 @@ Resets
 
 Both resets are active low. Each is asserted asynchronously in its own clock domain and
 released there through a two-flop reset synchronizer, and the APB slave also sees ``rst_n``
-through a plain two-flop synchronizer on ``pclk``. Both clocks must run during a reset, because most flops
-reset synchronously. A reset of one domain alone is allowed.
+through a plain two-flop synchronizer on ``pclk``. Both clocks must run during a reset, because
+most flops reset synchronously. A reset of one domain alone is allowed.
 
 =========== ============== =================================================================
 Reset       Minimum length What it does alone

@@ -284,10 +284,10 @@ has crossed back, which is about four ``pclk`` cycles.
 The APB slave sees the core reset through a plain two-flop synchronizer on ``pclk``, without an
 asynchronous clear. Its view of ``rst_n`` therefore falls and rises only at ``pclk`` edges, at
 the second edge after the pin changes, which keeps an asynchronous fall of the pin out of the
-slave's next-state logic. While the view shows the core in reset, an access
-ends at once with ``apb_pslverr``. When the view falls, an access in flight ends with
-``apb_pslverr`` and its request is dropped, because the core may have been reset before the
-request crossed. An access that the slave answers before its view falls completes as usual.
+slave's next-state logic. While the view shows the core in reset, an access ends at once with
+``apb_pslverr``. When the view falls, an access in flight ends with ``apb_pslverr`` and its
+request is dropped, because the core may have been reset before the request crossed. An access
+that the slave answers before its view falls completes as usual.
 
 ``apb_irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is
 computed in the core domain, synchronized into the ``pclk`` domain and driven from a flop there.
@@ -322,10 +322,9 @@ The 30 ns of ``rst_n`` are three ``pclk`` periods and at least three ``clk`` per
 at 868 ps, three at the 10 ns shift clock). The plain synchronizer on ``pclk`` samples the pin
 low at two edges at least, so its output falls at the second edge and stays low for two
 ``pclk`` cycles at least, and the APB slave sees every core reset. At 868 ps the 30 ns are far
-more than the core's synchronizer and pipeline need. The
-30 ns of ``presetn`` cover its synchronizer and one edge of the flops behind it. The core
-leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises and takes its first
-samples at the third.
+more than the core's synchronizer and pipeline need. The 30 ns of ``presetn`` cover its
+synchronizer and one edge of the flops behind it. The core leaves reset at the second rising
+edge of ``clk`` after ``rst_n`` rises and takes its first samples at the third.
 
 MBIST
 -----
@@ -637,14 +636,13 @@ Every partition port except ``clk``, ``phase_id``, ``test_se`` and the scan port
 on both sides. ``phase_id`` is tied at the top and registered inside the partition. ``test_se``
 is the scan enable, held constant by case analysis in every mode, and reaches the scan flops
 and clock gates directly. The top connects ``test_si`` and ``test_so`` to its own pins through
-buffers only. The partition's SDC sets
-434 ps of input delay on every input and 434 ps of output delay on every output, so inside the
-partition a port path has 868 - 434 - 26 = 408 ps. At the top, the 434 ps outside cover the
-top register's clock-to-Q (about 91 ps with OCV) and leave about 340 ps for wire and repeaters.
-The tap bus, broadcast and stream registers sit in the spine near the column channel, so no
-partition pin is more than about 170 um of route from its register in any of the four
-placements, and the MX rows see the same distances as the R0 rows. The same budget therefore
-holds in all four placements.
+buffers only. The partition's SDC sets 434 ps of input delay on every input and 434 ps of
+output delay on every output, so inside the partition a port path has 868 - 434 - 26 = 408 ps.
+At the top, the 434 ps outside cover the top register's clock-to-Q (about 91 ps with OCV) and
+leave about 340 ps for wire and repeaters. The tap bus, broadcast and stream registers sit in
+the spine near the column channel, so no partition pin is more than about 170 um of route from
+its register in any of the four placements, and the MX rows see the same distances as the R0
+rows. The same budget therefore holds in all four placements.
 
 Memory hold
 ~~~~~~~~~~~

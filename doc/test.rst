@@ -293,14 +293,14 @@ Observation flops
 ~~~~~~~~~~~~~~~~~
 
 The logic between the last flops and the memory inputs (the read address after the window
-select and BIST mux, and the write address, data, mask and enables after the BIST mux) has
-no flop that a capture could load, and MBIST drives the other leg of the mux. Each memory
+select and BIST mux, and the write address, data, mask and enables after the BIST mux) has no
+flop that a capture could load, and MBIST drives the other leg of the mux. Each memory
 therefore has observation flops that capture the XOR of its input nets after the BIST mux,
 which is what the memory itself sees in that cycle. In scan capture the mux selects come from
-the select flop and the partitions' ``mbist_select`` registers, which are on the chains, so
-the observation flops see the leg that the pattern selects. Each flop takes one group of nets, and every distinct net
-enters exactly one group, even where it drives pins of several memories, because a net taken
-twice would cancel in the XOR.
+the select flop and the partitions' ``mbist_select`` registers, which are on the chains, so the
+observation flops see the leg that the pattern selects. Each flop takes one group of nets, and
+every distinct net enters exactly one group, even where it drives pins of several memories,
+because a net taken twice would cancel in the XOR.
 
 .. list-table::
    :header-rows: 1
@@ -375,10 +375,9 @@ write mask. The controller at the top sends one command a cycle. For the partiti
 ``mbist_write`` or ``mbist_read`` with ``mbist_addr`` and ``mbist_data`` (the background
 written, or the one expected) to all six tables of all four partitions at once, and
 ``mbist_select`` holds the tables' input muxes on the BIST leg. The stream is registered on
-both sides of every partition boundary. Each partition compares the full 64-bit
-read word of each table against the expected background at the memory pins and sets that
-table's sticky fail flag on a mismatch. The staging and capture memories are driven and
-compared at the top.
+both sides of every partition boundary. Each partition compares the full 64-bit read word of
+each table against the expected background at the memory pins and sets that table's sticky fail
+flag on a mismatch. The staging and capture memories are driven and compared at the top.
 
 The 24 tables are tested first, all together, and then the three top memories, all together.
 The tables take 10 x 64 = 640 operations and the top memories 10 x 256 = 2,560. That is 3,200
