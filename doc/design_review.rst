@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started. Every
 came with a concrete failing case, and the plan was changed for each. Findings R1 to R10 are
 from the first review, S1 and S2 from a second review of the plan, and E1 to E4 from a review
 of the capture-on-commit change of release 1.3 against its specification (*Trona-DPD
-interface*, section *Capture*). The last column
+interface*, section *Capture*), and F1 and F2 from a later reading of every asynchronous input
+of the laid-out design. The last column
 names the test that covers the fix and the run in ``runs/`` where it last passed. Tests and
 runs are written as substitutions, so a renamed test or a newer run is changed once at the end
 of this page. The testbench runs are part of the sign-off's bench check.
@@ -181,12 +182,34 @@ of this page. The testbench runs are part of the sign-off's bench check.
        alone.
      - |run_capture_commit|: both bits, with and without ``ON_COMMIT``, while idle, storing
        and waiting
+   * - F1
+     - A commit has loaded a set, ``in_valid`` is high every cycle, and ``test_mbist`` is high
+       for two core cycles. The pin selected the BIST leg of every macro input directly, so two
+       samples whose table reads it took, still tagged with the loaded set, left seven cycles
+       later with ``out_valid`` high and wrong data, after the gate had opened again.
+     - high
+     - ``test_mbist`` reaches only its synchronizer. The BIST muxes follow one select flop that
+       registers the synchronized mode, and the partitions register it again as
+       ``mbist_select``. The output gate stays closed for nine cycles after the mode falls.
+     - |run_mbist_pulse|: pulses of one to eight core cycles, every output compared with the
+       model, in |top_signoff|
+   * - F2
+     - ``rst_n`` falls close to a ``pclk`` edge while a staging write waits for its
+       acknowledge. The slave read the core reset from a flop cleared asynchronously, so its
+       flops could take different branches at that edge: ``apb_pready`` from the reset branch
+       and ``apb_pslverr`` low, an OKAY for a write that the core never executed.
+     - high
+     - The slave takes the core reset through a plain two-flop synchronizer on ``pclk``, so its
+       view falls and rises at a ``pclk`` edge.
+     - the reset crossing check (``make reset-crossing``, in CI on every landing), which follows
+       every asynchronous clear to the flops that read it as data
 
 .. |run_apb| replace:: ``+test=apb``
 .. |run_mbist| replace:: ``+test=mbist_abort``
 .. |run_reset_core| replace:: ``+test=resets``
 .. |run_commit| replace:: ``+test=commit``
 .. |run_capture| replace:: ``+test=capture``
+.. |run_mbist_pulse| replace:: ``+test=mbist_pulse``
 .. |top_signoff| replace:: trona_dpd_signoff_13
 .. |top_route| replace:: trona_dpd_route_13
 .. |phase_route| replace:: dpd_phase_route_6
