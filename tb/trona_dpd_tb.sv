@@ -149,8 +149,17 @@ module trona_dpd_tb;
   int core_live;
   int judge_from_edge;
   bit outputs_checked;
-  bit mbist_high;
-  int mbist_gate_edge;
+
+  // MBIST output gate, as clk edge numbers taken from test_mbist at each edge
+  // E is the first edge with test_mbist high and F the first with it low again.
+  localparam int GATE_AFTER_RISE = 2;
+  localparam int GATE_AFTER_FALL = 10;
+  bit mbist_sampled;
+  int gate_first_edge;
+  int gate_last_edge;
+  int gate_rise_edge;
+  int gate_fall_edge;
+  int gate_breach_edge;
 
   // Output stream record for capture checks
   logic [127:0] out_history [HISTORY_DEPTH];
@@ -197,6 +206,7 @@ module trona_dpd_tb;
   endtask
 
   task automatic pass();
+    if (gate_breach_edge >= 0) fail(gate_breach_text());
     if (!finished) $display("BENCH PASS");
     finished = 1;
     $finish;
@@ -288,6 +298,18 @@ module trona_dpd_tb;
     if (!rst_n) core_live = 0;
     else if (core_live < 3) core_live = core_live + 1;
 
+    // Gate window from the pin's rise and fall
+    if (test_mbist === 1'b1 && !mbist_sampled) begin
+      if (gate_last_edge < clk_edge) gate_first_edge = clk_edge + GATE_AFTER_RISE;
+      gate_last_edge = 1 << 30;
+      gate_rise_edge = clk_edge;
+    end
+    if (test_mbist !== 1'b1 && mbist_sampled) begin
+      gate_last_edge = clk_edge + GATE_AFTER_FALL;
+      gate_fall_edge = clk_edge;
+    end
+    mbist_sampled = test_mbist === 1'b1;
+
     taken = core_live == 3;
     valid = taken && in_valid;
     current = valid ? in_data : '0;
@@ -321,6 +343,18 @@ module trona_dpd_tb;
     return $sformatf("%08h_%08h_%08h_%08h", value[127:96], value[95:64], value[63:32], value[31:0]);
   endfunction
 
+  // Whether an output is the model's value for its input cycle, from either set during a commit
+  function automatic bit reference_output(input int slot, input logic [127:0] value);
+    if (!slot_valid[slot]) return value === '0;
+    if (slot_old_known[slot] && value === slot_old[slot]) return 1;
+    return slot_commit[slot] != 0 && slot_new_known[slot] && value === slot_new[slot];
+  endfunction
+
+  function automatic string gate_breach_text();
+    return $sformatf("out_valid high at edge %0d, inside the MBIST gate from E + 2 = %0d to F + 10 = %0d (E = %0d, F = %0d)",
+                     gate_breach_edge, gate_first_edge, gate_last_edge, gate_rise_edge, gate_fall_edge);
+  endfunction
+
   task automatic check_output();
     int slot;
     int input_edge;
@@ -332,16 +366,25 @@ module trona_dpd_tb;
       if (first_out_edge < 0) first_out_edge = clk_edge;
     end
 
-    if (clk_edge < judge_from_edge) return;
+    // An early open gate is reported once its window has closed, so that a wrong sample let
+    // out inside the window is reported first.
+    if (gate_breach_edge >= 0 && clk_edge > gate_last_edge) fail(gate_breach_text());
 
-    if (mbist_high) begin
-      if (clk_edge >= mbist_gate_edge && (out_valid !== 1'b0 || out_data !== '0))
-        fail($sformatf("output not quiet in MBIST mode: out_valid %b out_data %s", out_valid, lanes_text(out_data)));
-      return;
-    end
+    if (clk_edge < judge_from_edge) return;
 
     input_edge = clk_edge - (LATENCY - 1);
     slot = input_edge % 32;
+
+    // MBIST gate
+    if (clk_edge >= gate_first_edge && clk_edge <= gate_last_edge) begin
+      if (out_valid === 1'b0 && out_data === '0) return;
+      if (out_valid !== 1'b1 || (out_data !== '0 && !reference_output(slot, out_data)))
+        fail($sformatf("out_valid %b out_data %s at edge E + %0d = %0d, neither gated, zero nor the reference %s (input edge %0d)",
+                       out_valid, lanes_text(out_data), clk_edge - gate_rise_edge, clk_edge, lanes_text(slot_old[slot]),
+                       input_edge));
+      if (gate_breach_edge < 0) gate_breach_edge = clk_edge;
+      return;
+    end
     if (out_valid !== slot_valid[slot])
       fail($sformatf("out_valid %b, expected %b for the input of edge %0d", out_valid, slot_valid[slot], input_edge));
     // A valid bit stuck high in the partition of lane 2 or 3 is not seen here. Their taps reach back only to
@@ -876,14 +919,18 @@ module trona_dpd_tb;
   int mbist_rise_edge;
   int mbist_rise_count;
 
+  // test_mbist is driven from a clk register, so that it changes right after a rising edge and
+  // is stable a full period ahead of the next.
+  bit mbist_request;
+
+  always @(posedge clk) test_mbist <= mbist_request;
+
   task automatic mbist_rise();
-    @(negedge clk);
+    mbist_request = 1;
+    do @(negedge clk); while (test_mbist !== 1'b1);
     #0.1;
-    test_mbist = 1;
-    mbist_high = 1;
     mbist_rise_edge = clk_edge;
     mbist_rise_count = valid_out_count;
-    mbist_gate_edge = clk_edge + 5;
     loaded[0] = 0;
     loaded[1] = 0;
     commit_open = 0;
@@ -901,11 +948,9 @@ module trona_dpd_tb;
   endtask
 
   task automatic mbist_fall();
-    @(negedge clk);
+    mbist_request = 0;
+    do @(negedge clk); while (test_mbist !== 1'b0);
     #0.1;
-    test_mbist = 0;
-    mbist_high = 0;
-    judge_from_edge = clk_edge + LATENCY + 3;
     for (int entry = 0; entry < 256; entry++) begin
       staging_known[entry][0] = 0;
       staging_known[entry][1] = 0;
@@ -2374,6 +2419,7 @@ module trona_dpd_tb;
     test_se = 0;
     test_mode = 0;
     test_mbist = 0;
+    mbist_request = 0;
     test_si = '0;
 
     finished = 0;
@@ -2385,8 +2431,12 @@ module trona_dpd_tb;
     history = '0;
     judge_from_edge = 1 << 30;
     outputs_checked = 0;
-    mbist_high = 0;
-    mbist_gate_edge = 0;
+    mbist_sampled = 0;
+    gate_first_edge = 0;
+    gate_last_edge = -1;
+    gate_rise_edge = -1;
+    gate_fall_edge = -1;
+    gate_breach_edge = -1;
     valid_out_count = 0;
     first_out_edge = -1;
     first_in_edge = -1;
