@@ -160,6 +160,7 @@ module trona_dpd_tb;
   int gate_rise_edge;
   int gate_fall_edge;
   int gate_breach_edge;
+  int gate_quiet_edges;
 
   // Output stream record for capture checks
   logic [127:0] out_history [HISTORY_DEPTH];
@@ -377,7 +378,10 @@ module trona_dpd_tb;
 
     // MBIST gate
     if (clk_edge >= gate_first_edge && clk_edge <= gate_last_edge) begin
-      if (out_valid === 1'b0 && out_data === '0) return;
+      if (out_valid === 1'b0 && out_data === '0) begin
+        gate_quiet_edges = gate_quiet_edges + 1;
+        return;
+      end
       if (out_valid !== 1'b1 || (out_data !== '0 && !reference_output(slot, out_data)))
         fail($sformatf("out_valid %b out_data %s at edge E + %0d = %0d, neither gated, zero nor the reference %s (input edge %0d)",
                        out_valid, lanes_text(out_data), clk_edge - gate_rise_edge, clk_edge, lanes_text(slot_old[slot]),
@@ -1814,6 +1818,53 @@ module trona_dpd_tb;
     wait_clk(40);
   endtask
 
+  // test_mbist pulses of one to eight cycles under full-rate traffic on a loaded set
+  // A pulse clears both loaded bits and leaves the staging contents undefined, so every pulse
+  // is preceded by a full staging load and a commit. The shared output check judges the gate
+  // window and every output around it.
+  task automatic test_mbist_pulse();
+    logic [63:0] words [TAPS * 64];
+    int quiet_before;
+
+    write_irq_enable(4'hF);
+    traffic = RANDOM;
+    for (int length = 1; length <= 8; length++) begin
+      random_words(words);
+      load_staging(words);
+      start_commit();
+      wait_commit(4'h0);
+      if (!switch_seen) fail($sformatf("commit ahead of the %0d-cycle pulse not seen in the output", length));
+      clear_irq(IRQ_COMMIT_DONE);
+      wait_clk($urandom_range(LATENCY, 3 * LATENCY));
+
+      quiet_before = gate_quiet_edges;
+      mbist_rise();
+      wait_clk(length - 1);
+      mbist_fall();
+      wait_clk(1);
+      if (gate_fall_edge - gate_rise_edge != length)
+        fail($sformatf("test_mbist was high at %0d clk edges, wanted %0d", gate_fall_edge - gate_rise_edge, length));
+
+      // Past the gate and the pipeline, with both sets unloaded
+      wait_clk(GATE_AFTER_FALL + LATENCY);
+      if (gate_quiet_edges - quiet_before != length + GATE_AFTER_FALL - GATE_AFTER_RISE + 1)
+        fail($sformatf("%0d gated outputs judged after a %0d-cycle test_mbist pulse", gate_quiet_edges - quiet_before,
+                       length));
+      $display("%0d-cycle test_mbist pulse: high at edges %0d to %0d, output gated at edges %0d to %0d", length,
+               gate_rise_edge, gate_fall_edge - 1, gate_first_edge, gate_last_edge);
+      expect_reg(ADDR_STATUS, quiet_status(0, 0), $sformatf("STATUS after a %0d-cycle test_mbist pulse", length));
+      expect_irq_status(irq_status, $sformatf("IRQ_STATUS after a %0d-cycle test_mbist pulse", length));
+    end
+
+    // A commit after the last pulse brings the outputs back
+    random_words(words);
+    load_staging(words);
+    start_commit();
+    wait_commit(4'h0);
+    if (!switch_seen) fail("commit after the last pulse not seen in the output");
+    wait_clk(100);
+  endtask
+
   // Capture on commit
 
   function automatic logic [31:0] capture_status(input bit armed, input bit waiting);
@@ -2437,6 +2488,7 @@ module trona_dpd_tb;
     gate_rise_edge = -1;
     gate_fall_edge = -1;
     gate_breach_edge = -1;
+    gate_quiet_edges = 0;
     valid_out_count = 0;
     first_out_edge = -1;
     first_in_edge = -1;
@@ -2489,10 +2541,11 @@ module trona_dpd_tb;
     plant_expectation();
 
     // Watchdog on simulated time
-    // The read-back of a full capture makes capture_commit the longest run
+    // The read-back of a full capture in capture_commit and the nine staging loads of
+    // mbist_pulse make these two the longest runs.
     fork
       begin
-        #((test_name == "capture_commit") ? 300000.0 : 200000.0);
+        #((test_name == "capture_commit" || test_name == "mbist_pulse") ? 300000.0 : 200000.0);
         fail("watchdog");
       end
     join_none
@@ -2504,7 +2557,8 @@ module trona_dpd_tb;
     judge_from_edge = clk_edge;
 
     case (test_name)
-      "workload", "commit", "capture", "apb", "resets", "mbist", "mbist_fault", "mbist_abort", "capture_commit":
+      "workload", "commit", "capture", "apb", "resets", "mbist", "mbist_fault", "mbist_abort", "mbist_pulse",
+      "capture_commit":
         bench_ready = 1;
       default: fail({"unknown test ", test_name});
     endcase
@@ -2576,6 +2630,14 @@ module trona_dpd_tb;
     wait (bench_ready);
     if (test_name == "mbist_abort") begin
       test_mbist_abort();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "mbist_pulse") begin
+      test_mbist_pulse();
       end_test();
     end
   end
