@@ -83,8 +83,7 @@
       "+test=mbist_fault +seed=8 +mbist_fault=u_phase2.u_tap1_gain",
       "+test=mbist_fault +seed=11 +mbist_fault=u_capture1",
       "+test=mbist_abort +seed=9",
-      "+test=capture_commit +seed=12",
-      "+test=mbist_pulse +seed=13"
+      "+test=capture_commit +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

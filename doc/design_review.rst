@@ -209,7 +209,7 @@ of this page. The testbench runs are part of the sign-off's bench check.
 .. |run_reset_core| replace:: ``+test=resets``
 .. |run_commit| replace:: ``+test=commit``
 .. |run_capture| replace:: ``+test=capture``
-.. |run_mbist_pulse| replace:: ``+test=mbist_pulse``
+.. |run_mbist_pulse| replace:: ``+test=mbist_abort``
 .. |top_signoff| replace:: trona_dpd_signoff_13
 .. |top_route| replace:: trona_dpd_route_13
 .. |phase_route| replace:: dpd_phase_route_6

@@ -730,7 +730,9 @@ Run                             What it covers
                                 accesses
 ``+test=mbist_fault`` (two)     a planted fault in ``u_phase2.u_tap1_gain`` and in
                                 ``u_capture1``, each seen in exactly its own fail bit
-``+test=mbist_abort``           ``test_mbist`` rising during a capture and during a copy
+``+test=mbist_abort``           ``test_mbist`` rising during a capture and during a copy, then
+                                pulses of one to eight cycles on a loaded set with traffic,
+                                every output against the model
 =============================== ==============================================================
 
 The project's own scripts add:
@@ -741,7 +743,9 @@ The project's own scripts add:
 - flat timing of both levels with extracted parasitics,
 - a floorplan and scan check of the placed design (utilization, keep-out, pin sides, macro
   orientation, chain count and lengths, routing layers, SLVT share, read-path depth),
-- the elaboration check that refuses ``TAPS = 4``.
+- the elaboration check that refuses ``TAPS = 4``,
+- the reset crossing check, which follows every asynchronous clear to the flops that read
+  it as data and fails where they are clocked outside that reset's domain.
 
 Coverage of lines and branches is measured on the RTL by every bench run together and must
 reach 90% of each. It runs in CI with the function checks at both levels, and the top reached

@@ -2541,11 +2541,11 @@ module trona_dpd_tb;
     plant_expectation();
 
     // Watchdog on simulated time
-    // The read-back of a full capture in capture_commit and the nine staging loads of
-    // mbist_pulse make these two the longest runs.
+    // The read-back of a full capture in capture_commit and the nine staging loads of the
+    // pulses in mbist_abort make these two the longest runs.
     fork
       begin
-        #((test_name == "capture_commit" || test_name == "mbist_pulse") ? 300000.0 : 200000.0);
+        #((test_name == "capture_commit") ? 300000.0 : (test_name == "mbist_abort") ? 500000.0 : 200000.0);
         fail("watchdog");
       end
     join_none
@@ -2557,7 +2557,7 @@ module trona_dpd_tb;
     judge_from_edge = clk_edge;
 
     case (test_name)
-      "workload", "commit", "capture", "apb", "resets", "mbist", "mbist_fault", "mbist_abort", "mbist_pulse",
+      "workload", "commit", "capture", "apb", "resets", "mbist", "mbist_fault", "mbist_abort",
       "capture_commit":
         bench_ready = 1;
       default: fail({"unknown test ", test_name});
@@ -2630,13 +2630,6 @@ module trona_dpd_tb;
     wait (bench_ready);
     if (test_name == "mbist_abort") begin
       test_mbist_abort();
-      end_test();
-    end
-  end
-
-  initial begin
-    wait (bench_ready);
-    if (test_name == "mbist_pulse") begin
       test_mbist_pulse();
       end_test();
     end
