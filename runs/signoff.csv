@@ -3,18 +3,18 @@ dpd_phase,bench_commit_cycles,216
 dpd_phase,bench_latency_cycles,13
 dpd_phase,bench_mbist_cycles,3242
 dpd_phase,bench_out_samples_per_kcycle,4000
-dpd_phase,cell_area_um2,3260.39
+dpd_phase,cell_area_um2,3221.57
 dpd_phase,core_area_um2,8863.71
 dpd_phase,die_area_um2,9069.93
 dpd_phase,excepted_endpoints,0
-dpd_phase,exceptions,5
-dpd_phase,hold_slack_ns,0.006743
+dpd_phase,exceptions,3
+dpd_phase,hold_slack_ns,0.009349
 dpd_phase,period_ns,0.868
-dpd_phase,power_mw,49.8409
-dpd_phase,setup_slack_ns,0.065186
-dpd_phase,synth_cells,24207
-dpd_phase,timed_endpoints,12544
-dpd_phase,wire_length_um,110126
+dpd_phase,power_mw,49.811
+dpd_phase,setup_slack_ns,0.071264
+dpd_phase,synth_cells,24110
+dpd_phase,timed_endpoints,12936
+dpd_phase,wire_length_um,107164
 trona_dpd,bench_commit_cycles,216
 trona_dpd,bench_latency_cycles,13
 trona_dpd,bench_mbist_cycles,3242
