@@ -110,7 +110,9 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 
 # Finishing, with two ECOs on the extracted database: a delay stage ahead of the top's tree
 # while the partitions trail its registers by more than TOP_LAG_LIMIT, and hold buffers.
-# Each is followed by repair rounds and a new final report when it changed anything.
+# Each is followed by repair rounds and a new final report when it changed anything. The hold
+# ECO runs again on each new report's extraction, because its own reroutes move the hold of
+# endpoints that it left alone (a tap bus input of u_phase0 went from over 2 ps to -9.6 ps).
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/trona_dpd/base
 define top_eco_rounds
 	if ! grep -qx "new_cells 0" $(TOP_REPORTS)/6_0_eco_figures.txt; then \
@@ -140,9 +142,12 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash $(PH
 	  LAG_ECO_SDC=$(ROOT)/constraints/trona_dpd/func.sdc LAG_ECO_LIMIT=$(TOP_LAG_LIMIT) \
 	  LAG_ECO_CELLS="$(TOP_LAG_CELLS)" LAG_FILES="$(TOP_REPORTS)/6_0_lags_slow.txt $(TOP_REPORTS)/6_0_lags_fast.txt"
 	$(call top_eco_rounds,lag_eco)
-	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco \
-	  HOLD_ECO_DB=$(TOP_RESULTS)/6_final.odb HOLD_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ECO_ARGS)
-	$(call top_eco_rounds,hold_eco)
+	for pass in 1 2 3; do \
+	  $(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco_$${pass} \
+	    HOLD_ECO_DB=$(TOP_RESULTS)/6_final.odb HOLD_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ECO_ARGS) || exit 1; \
+	  grep -qx "new_cells 0" $(TOP_REPORTS)/6_0_eco_figures.txt && break; \
+	  $(call top_eco_rounds,hold_eco_$${pass}); \
+	done
 	$(TOP_BACKEND_ORFS) do-gds
 	touch $@
 
