@@ -61,7 +61,8 @@ TOP_LAG_LIMIT := 12
 TOP_LAG_CELLS := $(foreach vt,L R,$(foreach size,2 3 4 5 6f 8 10 12,BUFx$(size)_ASAP7_75t_$(vt)))
 TOP_ECO_ARGS := HOLD_ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   HOLD_ECO_BUFFER=BUFx2_ASAP7_75t_R
-TOP_FINAL_IN := $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/eco_repair.tcl \
+# The finishing recipe is the order of its ECOs, so this file is one of its inputs.
+TOP_FINAL_IN := $(TOP_FLOW)/rules.mk $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/eco_repair.tcl \
                 $(TOP_FLOW)/lag_eco.tcl $(TOP_FLOW)/clock_procs.tcl $(ROOT)/scripts/phase_clock_arrival.tcl \
                 $(ROOT)/flow/common/eco_place.tcl $(ROOT)/flow/common/eco_route.tcl \
                 $(ROOT)/flow/common/report_corners.tcl

@@ -83,8 +83,8 @@ simulation and the reset-domain crossing check on RTL, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition through placement with our
 checks, the bad inputs of our checks, the partition's placed views, the top's synthesis and
 floorplan with its checks, and `signoff run --early` at both levels. Its last line counts the
-steps that passed and failed. From a clean clone with an empty HOME it passed 19 of 19 steps on
-9ed8538 in 914 s, beside a build at 4 threads.
+steps that passed and failed. From a clean clone with an empty HOME it passed 21 of 21 steps on
+bb949cb in 1,276 s, beside a build of the top at 8 threads.
 
 The whole build and sign-off is:
 
@@ -129,7 +129,7 @@ difference was not found. Run records `trona_dpd_route_16`, `trona_dpd_route_17`
 - The global-route and routing stages' database files differ in their bytes between runs that
   write the same DEF.
 - `eco_repair.tcl` grows its checking area with a conditional `lassign`, which is hard to read.
-- The bench (locked with the RTL of release 1.3): `start_commit_aligned` repeats the
+- The bench: `start_commit_aligned` repeats the
   bookkeeping of `start_commit`, the opening of `test_capture_commit` is repeated about 11
   times, the bench's capture-on-commit run stretches one `pclk` low phase, and in the case of
   two switches with no valid input between (*Trona-DPD design review*, row E1) the read-back,
