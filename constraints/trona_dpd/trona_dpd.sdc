@@ -101,6 +101,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports {test_so[*]}]
 # synchronizer at once, whose output then resets every flop of that domain, and rst_n also
 # enters the pclk domain through a plain two-flop synchronizer. In scan mode both pins are
 # passed to the flops. A bound of one core period keeps these paths short without a clock.
+# Each pin gets an arrival at zero on its own clock, without which the bound times nothing:
+# the first stage of the rst_n synchronizer on pclk would have no check at all.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous reset input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
