@@ -80,7 +80,7 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=mbist +seed=7",
-      "+test=mbist_fault +seed=8 +mbist_fault=u_phase2.u_tap1_gain",
+      "+test=mbist_fault +seed=8 +mbist_fault=u_tap1_gain",
       "+test=mbist_fault +seed=11 +mbist_fault=u_capture1",
       "+test=mbist_abort +seed=9",
       "+test=capture_commit +seed=12"

@@ -728,8 +728,8 @@ Run                             What it covers
                                 transfer, and an access in the first cycle after each
 ``+test=mbist``                 a full run with all 27 macros passing, status and protected
                                 accesses
-``+test=mbist_fault`` (two)     a planted fault in ``u_phase2.u_tap1_gain`` and in
-                                ``u_capture1``, each seen in exactly its own fail bit
+``+test=mbist_fault`` (two)     a planted fault in ``u_tap1_gain`` of all four partitions and
+                                in ``u_capture1``, each seen in exactly its own fail bits
 ``+test=mbist_abort``           ``test_mbist`` rising during a capture and during a copy, then
                                 pulses of one to eight cycles on a loaded set with traffic,
                                 every output against the model

@@ -995,12 +995,16 @@ module trona_dpd_tb;
     expect_irq_status(irq_status, "IRQ_STATUS after MBIST");
   endtask
 
+  // A table named without its partition is planted in all four, as the memory model matches
+  // the name against every instance path.
   task automatic plant_expectation();
     int phase;
     int tap;
+    bit phase_named;
     int position;
     fault_phase_bits = '0;
     fault_top_bits = '0;
+    phase_named = 0;
     if (!$value$plusargs("mbist_fault=%s", fault_text)) begin
       fault_text = "";
       return;
@@ -1008,14 +1012,18 @@ module trona_dpd_tb;
     for (int i = 0; i + 8 <= fault_text.len(); i++) begin
       if (fault_text.substr(i, i + 6) == "u_phase") begin
         phase = fault_text.getc(i + 7) - "0";
+        phase_named = 1;
         position = i + 8;
       end
     end
     for (int i = 0; i + 5 <= fault_text.len(); i++) begin
       if (fault_text.substr(i, i + 4) == "u_tap") begin
         tap = fault_text.getc(i + 5) - "0";
-        if (fault_text.substr(i + 7, fault_text.len() - 1) == "gain") fault_phase_bits[6 * phase + 2 * tap] = 1;
-        else fault_phase_bits[6 * phase + 2 * tap + 1] = 1;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (phase_named && lane != phase) continue;
+          if (fault_text.substr(i + 7, fault_text.len() - 1) == "gain") fault_phase_bits[6 * lane + 2 * tap] = 1;
+          else fault_phase_bits[6 * lane + 2 * tap + 1] = 1;
+        end
       end
     end
     for (int i = 0; i + 9 <= fault_text.len(); i++) begin
