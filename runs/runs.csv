@@ -148,3 +148,11 @@ trona_dpd_signoff_19,2026-12-25,f75c2f5 (make_signoff_7),trona_dpd,signoff,-69.5
 trona_dpd_flat_15,2026-12-25,f75c2f5 (make_signoff_7; databases of dpd_phase_route_9 and trona_dpd_route_19),trona_dpd,flat timing,-67.4,-113.9,-2.1,0,not judged,88876,58236 die,71.5,"FLAT FAIL on the top's setup and hold misses; the views read FF hold and SS setup at most 0.2 ps better than flat timing"
 make_signoff_7,2026-12-25,f75c2f5,both,make signoff,-69.5,-69.5,-2.1,0,0,88876,58236 die,71.5,"partition SIGNOFF PASS, top SIGNOFF FAIL, own scripts pass but FLAT FAIL; exit 2 after 143 min"
 trona_dpd_eco_30,2026-12-25,uncommitted before the finish_eco commit (copy of trona_dpd_eco_29),trona_dpd,6_final (lag and hold ECOs),not measured,not measured,not measured,0,0,not measured,not measured,not measured,"both ECOs through finish_eco: one BUFx5_L stage (2 nets routed) and 22 hold buffers (44 nets routed), no router violation"
+dpd_phase_route_10,2026-12-26,8985bfd (make_signoff_8),dpd_phase,6_final,71.3,0,9.3,0,0,23200,3221.6,52.89,"final DEF 1380ffea3f9b; the flow's final report read +60.8 ps of setup and no hold miss; 35 min to the views at 8 threads"
+dpd_phase_signoff_14,2026-12-26,8985bfd (database of dpd_phase_route_10),dpd_phase,signoff,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF FAIL on record alone: 3 exceptions (5 recorded), 12,936 timed endpoints (12,544) and 107,164 um of wire (110,130) moved with the registered mbist_select"
+dpd_phase_signoff_15,2026-12-26,8985bfd (database of dpd_phase_route_10),dpd_phase,signoff --record,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS: 28 checks, 16 figures written to runs/signoff.csv"
+trona_dpd_route_20,2026-12-26,99ac25a (make_signoff_8),trona_dpd,6_final,73.2,0,-4.2,0,0,12330,1679.4,71.5,"final DEF 33c3d950d58a; global route read -123.0 ps (out_data[94]) in the flow's view with 574 hold misses after 1,848 hold buffers; lag ECO BUFx12 leaves 18.7 ps at worst; hold ECO 141 endpoints and 201 buffers, 2,049 hold buffers in all; 70 min to GDS"
+trona_dpd_signoff_20,2026-12-26,99cdb0f (make_signoff_8; database of trona_dpd_route_20),trona_dpd,signoff,73.2,0,-4.2,0,0,12330,1679.4,71.5,"SIGNOFF FAIL: 27 passed; hold -4.2 ps at FF on 16 tap bus inputs of u_phase0 (open), record open, electrical failed on its pending row with nothing under it; port skew 43.3 ps, 221.5 mW, IR 1.75%, coverage 98.0% and 99.2%, mutants 30 of 30 and 18 of 20 (survivors 92 and 103)"
+dpd_phase_signoff_16,2026-12-26,99cdb0f (make_signoff_8; database of dpd_phase_route_10),dpd_phase,signoff,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS: 29 checks, lock compared, record within its band"
+trona_dpd_flat_16,2026-12-26,99cdb0f (make_signoff_8; databases of dpd_phase_route_10 and trona_dpd_route_20),trona_dpd,flat timing,71.3,0,-1.5,0,not judged,not measured,58236 die,71.5,"FLAT FAIL: unconstrained u_core_reset_pclk.meta/D in func and mbist, hold -1.5 ps at FF into u_phase0 and -0.7 ps at SS out of u_phase1, and the views read SS setup into u_phase1/tap_sample_cur[120] 1.8 ps better than flat timing"
+make_signoff_8,2026-12-26,8985bfd (partition) and 99ac25a (top),both,make signoff,73.2,0,-4.2,0,0,not measured,58236 die,71.5,"partition SIGNOFF PASS, top SIGNOFF FAIL on hold by 4.2 ps; SCAN, RESET-X and MBIST (3,232 cycles) pass, top final checks fail on 2,049 hold buffers, FLAT FAIL; exit 2 after 162 min"
