@@ -5,46 +5,52 @@ Release 1.4, not signed off
 ---------------------------
 
 Release 1.4 is a respin of the top with capture on commit in ``rtl/`` and ``tb/``, the RTL
-and bench of release 1.3 (*Trona-DPD integration notes*, section *Late changes*). The
-partition is that of release 1.2, and its final DEF is the same file. The respin also
+and bench of release 1.3 (*Trona-DPD integration notes*, section *Late changes*). It also
 derives the top's hold margins again (*Trona-DPD budgets*, section *Hold margins*), writes the
 partition's views so that the top never reads a boundary check better than flat timing does
 (section *Partition views against flat timing*, run record trona_dpd_view_flat_1), and adds
 two ECOs to the top's finishing stage, for the partitions' lag and for hold.
 
-The clean build ``make_signoff_7`` at f75c2f5 signed off the partition and failed the top:
+Release 1.4 also mends two asynchronous inputs, which changed both levels' RTL. ``test_mbist``
+reaches only its synchronizer, every BIST mux follows a register of the synchronized mode
+(``mbist_select`` at the partitions), and the output gate stays closed until every sample
+whose table reads the BIST leg took has left (*Trona-DPD interface*, section *Sample
+stream*). The APB slave takes the core reset through a plain two-flop synchronizer on
+``pclk``. Both levels were built again: the partition in ``make_signoff_8`` at 8985bfd, the top
+in that build and again in its finishing stage with the hold ECO repeated
+(trona_dpd_route_21).
 
 =================== ============================ ==========================================
 Level               Run                          Result
 =================== ============================ ==========================================
-Partition           dpd_phase_signoff_13         SIGNOFF PASS, 29 checks, lock compared;
-                                                 final DEF fe467a9b0efe, as in release 1.2
-Top                 trona_dpd_signoff_19         SIGNOFF FAIL, 27 of 30 checks passed:
-                                                 setup -69.5 ps (SS), hold -2.1 ps (FF),
-                                                 slew 618 ps at hold ECO buffers, record;
-                                                 port skew 24.4 ps, cell area 1,666.8 um2,
-                                                 1,942 hold buffers, 221.4 mW, IR 1.75%
-Own scripts         make_signoff_7               final checks, scan shift, four-state reset
-                                                 and MBIST (3,232 cycles) pass at both levels;
-                                                 1,942 hold buffers
-Flat timing         trona_dpd_flat_15            FLAT FAIL: setup -67.4 ps (SS), hold -2.1 ps
-                                                 (FF); the views read no boundary check more
-                                                 than 0.2 ps better than flat timing
+Partition           dpd_phase_signoff_16         SIGNOFF PASS, 29 checks, lock compared;
+                                                 final DEF 1380ffea3f9b
+Top                 trona_dpd_signoff_22         SIGNOFF PASS, 29 checks, figures recorded;
+                                                 setup +71.3 ps (SS), hold +2.0 ps (FF),
+                                                 port skew 42.6 ps, 221.6 mW, IR 1.75%
+Own scripts         make_signoff_8,              scan shift, four-state reset and MBIST
+                    trona_dpd_route_21           (3,232 cycles) pass at both levels; final
+                                                 checks pass at the partition and fail at
+                                                 the top on 2,093 hold buffers (goal 2,000)
+Flat timing         trona_dpd_flat_17            FLAT FAIL: setup +71.3 ps (SS) and hold
+                                                 +2.4 ps (FF) close, but the views read SS
+                                                 setup at one pin 1.5 ps better than flat
+                                                 timing (tolerance 1 ps)
 =================== ============================ ==========================================
 
 The table compares the respin with release 1.3 on the same workload.
 
 ================================ ======================== ====================
-Figure                           Release 1.3              make_signoff_7
+Figure                           Release 1.3              trona_dpd_route_21
 ================================ ======================== ====================
-Hold buffers at the top          4,386 (1.2)              1,942
-Top's cell area                  1,849.4 um2              1,666.8 um2
-Block power                      221.7 mW                 221.4 mW
-Setup at SS, top                 +21.8 ps                 -69.5 ps
-Hold at FF, top, sign-off        +7.1 ps                  -2.1 ps
-Port skew, worst corner          41.2 ps                  24.4 ps
-Routed wire length, top          253,747 um (1.2)         281,077 um
-Partition lag at SS              -0.1 to +19.5 ps (1.2)   +37.3 to +60.5 ps
+Hold buffers at the top          4,386 (1.2)              2,093
+Top's cell area                  1,849.4 um2              1,682.6 um2
+Block power                      221.7 mW                 221.6 mW
+Setup at SS, top                 +21.8 ps                 +71.3 ps
+Hold at FF, top, sign-off        +7.1 ps                  +2.0 ps
+Port skew, worst corner          41.2 ps                  42.6 ps
+Routed wire length, top          253,747 um (1.2)         261,132 um
+Partition lag at SS              -0.1 to +19.5 ps (1.2)   -11.6 to +13.3 ps
 ================================ ======================== ====================
 
 ``v1.4`` is not tagged, and ``make handoff`` was not run for release 1.4. The misses stand in

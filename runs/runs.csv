@@ -156,3 +156,7 @@ trona_dpd_signoff_20,2026-12-26,99cdb0f (make_signoff_8; database of trona_dpd_r
 dpd_phase_signoff_16,2026-12-26,99cdb0f (make_signoff_8; database of dpd_phase_route_10),dpd_phase,signoff,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS: 29 checks, lock compared, record within its band"
 trona_dpd_flat_16,2026-12-26,99cdb0f (make_signoff_8; databases of dpd_phase_route_10 and trona_dpd_route_20),trona_dpd,flat timing,71.3,0,-1.5,0,not judged,not measured,58236 die,71.5,"FLAT FAIL: unconstrained u_core_reset_pclk.meta/D in func and mbist, hold -1.5 ps at FF into u_phase0 and -0.7 ps at SS out of u_phase1, and the views read SS setup into u_phase1/tap_sample_cur[120] 1.8 ps better than flat timing"
 make_signoff_8,2026-12-26,8985bfd (partition) and 99ac25a (top),both,make signoff,73.2,0,-4.2,0,0,not measured,58236 die,71.5,"partition SIGNOFF PASS, top SIGNOFF FAIL on hold by 4.2 ps; SCAN, RESET-X and MBIST (3,232 cycles) pass, top final checks fail on 2,049 hold buffers, FLAT FAIL; exit 2 after 162 min"
+trona_dpd_route_21,2026-12-26,7053004 (final stage of trona_dpd_route_20 again),trona_dpd,6_final,71.3,0,2.0,0,0,not measured,not measured,71.5,"final DEF c591bb2b3767; the hold ECO in three passes on each new extraction: 141, 28 and 16 endpoints under 2 ps, 245 buffers, 2,093 hold buffers in all; the flow's final report kept 14 hold misses with the test pins free"
+trona_dpd_signoff_21,2026-12-26,7053004 (database of trona_dpd_route_21),trona_dpd,signoff --only parasitics slack electrical,71.3,0,2.0,0,not judged,not measured,not measured,71.5,"slack and electrical clean: each failed only because its pending row had nothing under it; setup +71.3 ps at SS, hold +2.0 ps at FF"
+trona_dpd_signoff_22,2026-12-26,af75ef7 with the bench of 88677ca (database of trona_dpd_route_21),trona_dpd,signoff --record,71.3,0,2.0,0,0,12374,1682.6,71.5,"SIGNOFF PASS: 29 checks, 17 figures written to runs/signoff.csv; port skew 42.6 ps, clock slew 28.2 ps, 221.6 mW, IR 1.75%, coverage 98.0% and 99.2%, mutants 30 of 30 and 19 of 20 (survivor 103); an earlier run on the same database failed levels, because that build folder lacked the partition's sign-off report, and loaded no partition power (22.3 mW), so its figures were not used"
+trona_dpd_flat_17,2026-12-26,af75ef7 (databases of dpd_phase_route_10 and trona_dpd_route_21),trona_dpd,flat timing,71.3,0,2.4,0,not judged,not measured,58236 die,71.5,"FLAT FAIL on the view comparison alone: setup +71.3 ps at SS and hold +2.4 ps at FF in every mode, no unconstrained endpoint, but the views read SS setup into u_phase1/tap_sample_cur[120] 1.5 ps better than flat timing (tolerance 1 ps)"
