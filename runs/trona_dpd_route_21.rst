@@ -17,7 +17,7 @@ Passes of the hold ECO::
 
 The final DEF is c591bb2b3767. trona_dpd_route_22 then built the top from synthesis at
 af75ef7, whose SDC gives ``rst_n`` and ``presetn`` an arrival, and wrote a byte-identical
-routed database.
+routed database and the same final DEF. Only the GDS header's date differs.
 
 ================================ =================== ===================
 Figure                           trona_dpd_route_20  trona_dpd_route_21

@@ -35,7 +35,7 @@ Figures of the partition of `make_signoff_8` (commit 8985bfd, `dpd_phase_signoff
 the top of trona_dpd_route_21, the finishing stage of `make_signoff_8` run again with the hold
 ECO repeated (commit 7053004), signed off at af75ef7 with the bench of 88677ca
 (`trona_dpd_signoff_22`). trona_dpd_route_22 rebuilt the top from synthesis at af75ef7 and
-wrote the same routed database. Release 1.3's figures are in *Trona-DPD releases*.
+wrote the same final DEF (c591bb2b3767). Release 1.3's figures are in *Trona-DPD releases*.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
