@@ -120,6 +120,8 @@ of the views with flat timing at one boundary pin, and the partitions' lag. Run 
   extraction: trona_dpd_route_21 needed three passes (141, 28 and 16 endpoints under 2 ps).
 - Every BIST mux is selected by a register, so both of its legs are timed in every mode. The
   modes' case analysis on `test_mbist` holds only the input of its synchronizer.
+- Port skew at the top is 42.6 ps, 0.8 ps inside its limit of 43.4 ps (24.4 ps in
+  make_signoff_7), so a small change of the top's tree can break it.
 - The lag ECO adds one stage ahead of the whole top tree, which cannot bring one partition
   that trails the others into line.
 - The partition views' latency files are measured with an ideal clock at `clk`, so the lags
