@@ -92,7 +92,8 @@ lock,design,bench,coverage,mutants` at both levels, the partition through placem
 checks, the bad inputs of our checks, the partition's placed views, the top's synthesis and
 floorplan with its checks, and `signoff run --early` at both levels. Its last line counts the
 steps that passed and failed. From a clean clone with an empty HOME it passed 21 of 21 steps on
-15b2c16 in 1,426 s, at low priority beside a build of the top at 8 threads.
+c9eddac in 1,678 s and on bb949cb in 1,276 s, each beside builds of the top at 8 threads, which
+is over the 20 minutes that CI aims at.
 
 The whole build and sign-off is:
 
