@@ -1001,6 +1001,7 @@ module trona_dpd_tb;
     int phase;
     int tap;
     bit phase_named;
+    int flag;
     int position;
     fault_phase_bits = '0;
     fault_top_bits = '0;
@@ -1019,10 +1020,9 @@ module trona_dpd_tb;
     for (int i = 0; i + 5 <= fault_text.len(); i++) begin
       if (fault_text.substr(i, i + 4) == "u_tap") begin
         tap = fault_text.getc(i + 5) - "0";
+        flag = (fault_text.substr(i + 7, fault_text.len() - 1) == "gain") ? 2 * tap : 2 * tap + 1;
         for (int lane = 0; lane < 4; lane++) begin
-          if (phase_named && lane != phase) continue;
-          if (fault_text.substr(i + 7, fault_text.len() - 1) == "gain") fault_phase_bits[6 * lane + 2 * tap] = 1;
-          else fault_phase_bits[6 * lane + 2 * tap + 1] = 1;
+          if (!phase_named || lane == phase) fault_phase_bits[6 * lane + flag] = 1;
         end
       end
     end
