@@ -118,25 +118,25 @@ buffers only.
      - Lockup latch
    * - top 0
      - ``test_si[0]``, ``test_so[0]``
-     - 235
+     - 236
      - ``pclk``, then ``clk``
      - ``scan_lockup_0`` (``DLLx1`` on ``pclk``) after the last ``pclk`` flop
-   * - top 1 to 3
+   * - top 1 and 2
+     - ``test_si[n]``, ``test_so[n]``
+     - 236
+     - ``clk``
+     - none
+   * - top 3 to 7
      - ``test_si[n]``, ``test_so[n]``
      - 235
      - ``clk``
      - none
-   * - top 4 to 7
-     - ``test_si[n]``, ``test_so[n]``
-     - 234
-     - ``clk``
-     - none
-   * - partition 0 to 2
+   * - partition 0 to 3
      - partition ``test_si[k]``, ``test_so[k]``
      - 245
      - ``clk``
      - none
-   * - partition 3 to 6
+   * - partition 4 to 6
      - partition ``test_si[k]``, ``test_so[k]``
      - 244
      - ``clk``
@@ -147,16 +147,18 @@ The top pins of partition chain k are ``test_si`` and ``test_so`` 8 + k for ``u_
 chain 2 of ``u_phase2`` is shifted in at ``test_si[24]`` and out at ``test_so[24]``, and
 holds 245 flops.
 
-The top has 1,876 scan flops, which its eight chains take as 235, 235, 235, 235, 234, 234, 234
-and 234, and a partition has 1,711, which its seven chains take as 245, 245, 245, 244, 244, 244
-and 244. That is 8,720 scan flops in all. The longest chain is 4.7% longer than the shortest,
+The top has 1,883 scan flops, which its eight chains take as 236, 236, 236, 235, 235, 235, 235
+and 235, and a partition has 1,712, which its seven chains take as 245, 245, 245, 245, 244, 244
+and 244. That is 8,731 scan flops in all. The longest chain is 4.3% longer than the shortest,
 inside the specification's 10%, and a pattern takes 245 shift cycles, 2.45 us at 100 MHz. The
-four flops of the two reset synchronizers are the only flops on no chain, because they have an
-asynchronous reset and the kit has no scan cell with one.
+four flops of the two reset synchronizers with an asynchronous clear, ``u_core_reset`` and
+``u_apb_reset``, are the only flops on no chain, because the kit has no scan cell with an
+asynchronous reset.
 
-Chain 0 starts with the flops of the ``pclk`` domain (the APB slave and its side of the
-handshake, 85 flops in run trona_dpd_route_10), then the lockup latch, then ``clk`` flops. It
-is the only place where a chain changes clock. The latch is transparent while ``pclk`` is
+Chain 0 starts with the flops of the ``pclk`` domain (the APB slave with its side of the
+handshake, the interrupt synchronizer and the core-reset synchronizer ``u_core_reset_pclk``, 87
+flops in run trona_dpd_route_21), then the lockup latch, then ``clk`` flops. It is the only
+place where a chain changes clock. The latch is transparent while ``pclk`` is
 low. It holds the last ``pclk`` flop's value through the high phase, and the first ``clk``
 flop takes it at the next rising edge. This needs both clocks in phase during shift.
 
@@ -173,8 +175,8 @@ Cells and polarity
 Every flop on a chain is an ``SDFH`` cell (mux-D scan, rising edge), which has only an
 inverting output ``QN``, and each ``QN`` drives the next ``SI``. A value therefore inverts at
 every flop. At ``test_so`` the stream is the ``test_si`` stream delayed by the chain length,
-inverted when the length is odd. Chains of 234 and 244 flops come out as shifted in, and
-chains of 245 inverted. The pattern tool must take the polarity of each cell from the
+inverted when the length is odd. Chains of 236 and 244 flops come out as shifted in, and
+chains of 235 and 245 inverted. The pattern tool must take the polarity of each cell from the
 netlist. Each ``test_so`` follows the last flop of its chain through a buffer in every mode,
 so it is unknown until that flop is loaded.
 
@@ -210,11 +212,12 @@ Chains as built
 ~~~~~~~~~~~~~~~
 
 The first and last flops below were traced with the hand-off's chain tracer
-(``scripts/handoff_chains.tcl``) on the final databases of runs trona_dpd_route_10 (top) and
-dpd_phase_route_5 (partition). The scan shift simulation (``make top-gatesim``, ``make
-phase-gatesim``) checks every chain at these lengths, with 234 and 244 flops coming out as
-shifted in and 245 inverted. Instance names carry the suffix that synthesis gave the flop
-(``$_DFF_P_`` and the like).
+(``scripts/handoff_chains.tcl``) on the final databases of runs trona_dpd_route_21 (top) and
+dpd_phase_route_10 (partition). The scan shift simulation (``make top-gatesim``, ``make
+phase-gatesim``) checks every chain at these lengths, with 236 and 244 flops coming out as
+shifted in and 235 and 245 inverted. On those databases it passed for all 36 chains through
+the top and for the seven chains of the partition alone. Instance names carry the suffix that
+synthesis gave the flop (``$_DFF_P_`` and the like).
 
 .. list-table::
    :header-rows: 1
@@ -225,67 +228,67 @@ shifted in and 245 inverted. Instance names carry the suffix that synthesis gave
      - First flop
      - Last flop
    * - top 0
-     - 234
-     - ``u_apb_slave.request_addr[10]$_DFFE_PP_`` (``pclk``)
-     - ``u_mbist.u_top_march.address[4]$_SDFFE_PP0P_``
+     - 236
+     - ``u_apb_slave.request_addr[0]$_DFFE_PP_`` (``pclk``)
+     - ``u_mbist.u_top_march.address[6]$_SDFFE_PP0P_``
    * - top 1
-     - 234
-     - ``u_core_regs.wdata[27]$_DFFE_PP_``
-     - ``u_core_regs.wdata[14]$_DFFE_PP_``
+     - 236
+     - ``u_mbist_mode_sync.q$_DFF_P_``
+     - ``u_core_regs.response_rdata[26]$_SDFFCE_PN0P_``
    * - top 2
-     - 234
-     - ``u_capture.ram_wdata[32]$_DFF_P_``
-     - ``u_capture.ram_wdata[34]$_DFF_P_``
+     - 236
+     - ``u_mbist.settle[2]$_SDFFE_PP0P_``
+     - ``u_commit.mid_entry[4]$_DFF_P_``
    * - top 3
-     - 234
-     - ``u_commit.mid_data[33]$_DFF_P_``
-     - ``u_input_stage.input_samples[115]$_SDFF_PP0_``
+     - 235
+     - ``u_mbist.phase_fail_sampled[16]$_DFF_P_``
+     - ``u_input_stage.input_samples[124]$_SDFF_PP0_``
    * - top 4
-     - 234
-     - ``u_input_stage.smaller[0][2]$_DFF_P_``
-     - ``u_input_stage.input_samples[70]$_SDFF_PP0_``
+     - 235
+     - ``u_mbist.phase_fail_sampled[10]$_DFF_P_``
+     - ``u_input_stage.input_samples[1]$_SDFF_PP0_``
    * - top 5
-     - 234
-     - ``u_input_stage.magnitude_samples[33]$_DFF_P_``
-     - ``u_input_stage.input_samples[89]$_SDFF_PP0_``
+     - 235
+     - ``u_tap_network.tap_valid$_SDFF_PN0_``
+     - ``u_input_stage.index_samples[61]$_DFF_P_``
    * - top 6
-     - 234
-     - ``u_tap_network.tap_sample_prev[0]$_DFF_P_``
-     - ``u_tap_network.tap_index_cur[10]$_DFF_P_``
+     - 235
+     - ``u_tap_network.tap_sample_prev[35]$_DFF_P_``
+     - ``u_tap_network.tap_index_prev[12]$_DFF_P_``
    * - top 7
-     - 234
-     - ``u_tap_network.tap_sample_prev[61]$_DFF_P_``
+     - 235
+     - ``u_tap_network.tap_index_prev[11]$_DFF_P_``
      - ``u_output_stage.out_data[127]$_SDFF_PN0_``
    * - partition 0
      - 245
-     - ``multiply_stage[0].u_multiply/imag_carry_q[2]$_DFF_P_``
-     - ``mbist_addr_q[1]$_DFF_P_``
+     - ``multiply_stage[0].u_multiply/imag_sum_q[0]$_DFF_P_``
+     - ``mbist_addr_q[3]$_DFF_P_``
    * - partition 1
      - 245
-     - ``coef_cross_q[0]$_DFF_P_``
-     - ``coef_cross_q[16]$_DFF_P_``
+     - ``mbist_addr_q[1]$_DFF_P_``
+     - ``coef_gain_q[21]$_DFF_P_``
    * - partition 2
      - 245
      - ``coef_cross_q[29]$_DFF_P_``
-     - ``tap_sample_prev_q[32]$_DFF_P_``
-   * - partition 3
-     - 244
      - ``tap_sample_prev_q[33]$_DFF_P_``
-     - ``tap_sample_prev_q[40]$_DFF_P_``
+   * - partition 3
+     - 245
+     - ``tap_sample_prev_q[37]$_DFF_P_``
+     - ``tap_sample_cur_q[103]$_DFF_P_``
    * - partition 4
      - 244
-     - ``tap_sample_cur_q[110]$_DFF_P_``
-     - ``tap_sample_prev_q[49]$_DFF_P_``
+     - ``tap_sample_prev_q[45]$_DFF_P_``
+     - ``tap_sample_cur_q[111]$_DFF_P_``
    * - partition 5
      - 244
-     - ``tap_sample_cur_q[115]$_DFF_P_``
-     - ``tap_sample_prev_q[56]$_DFF_P_``
+     - ``tap_sample_prev_q[54]$_DFF_P_``
+     - ``tap_sample_prev_q[58]$_DFF_P_``
    * - partition 6
      - 244
-     - ``tap_sample_prev_q[63]$_DFF_P_``
-     - ``tap_index_prev_q[7]$_DFF_P_``
+     - ``tap_sample_cur_q[62]$_DFF_P_``
+     - ``tap_index_prev_q[1]$_DFF_P_``
 
-Top chain 0 holds 85 ``pclk`` flops, then ``scan_lockup_0``, then 150 ``clk`` flops. Every
+Top chain 0 holds 87 ``pclk`` flops, then ``scan_lockup_0``, then 149 ``clk`` flops. Every
 other chain is on ``clk`` alone. Partition chain k of ``u_phase<p>`` has the same flops in every
 copy, under the prefix ``u_phase<p>/``.
 
@@ -407,7 +410,7 @@ read. ``out_valid`` is low and ``out_data`` zero from the third ``clk`` edge aft
 *Sample stream*). After the run the tables, staging and capture memories hold test patterns,
 and the outputs are zero until a commit has loaded a set and switched to it.
 
-On the gate netlists of runs trona_dpd_route_10 and dpd_phase_route_5, ``make
+On the gate netlists of runs trona_dpd_route_21 and dpd_phase_route_10, ``make
 top-mbist-gatesim`` counted 3,232 ``clk`` cycles from the rise of ``test_mbist`` to
 ``apb_irq``, about 2.8 us, against the specification's 40,000. The interrupt lags the
 controller's own done flag by the clock crossing, so the count is a bound from above. The
