@@ -128,7 +128,7 @@ therefore holds in all four placements. Flat timing checks this below.
 
 A later change of ``dpd_phase`` must keep these budgets, the pin positions of its LEF, the
 first 36 um of its pin edge free of signal pins, its seven scan chains within 10% of the
-top's 234 flops, 1% static IR drop,
+top's 235 and 236 flops, 1% static IR drop,
 and the register clock latency in its timing views, because the top's clock tree is balanced
 against that latency.
 
@@ -175,24 +175,23 @@ carry that delay, so sign-off and flat timing see it, but the lags in this secti
      - Aimed at the ``clk`` pin
      - Measured at ``u_phase0`` to ``u_phase3``
    * - SS
-     - 416.6 ps
-     - 173.1 ps
-     - 243.5 ps
-     - 280.7, 303.9, 288.1, 290.9 ps
+     - 519.3 ps
+     - 180.8 ps
+     - 338.5 ps
+     - 351.8, 326.9, 333.1, 339.0 ps
    * - FF
-     - 273.5 ps
-     - 107.8 ps
-     - 165.7 ps
-     - 179.1, 208.6, 178.4, 197.7 ps
+     - 328.6 ps
+     - 112.3 ps
+     - 216.3 ps
+     - 219.2, 232.5, 203.4, 233.2 ps
 
-These are figures of the final database of run trona_dpd_route_18, the same DEF as
-make_signoff_7's, read by ``make top-clock-arrival`` (``scripts/phase_clock_arrival.tcl``, one
-OpenROAD session a corner). The partitions' registers trail the top's by +37.3, +60.5, +44.6
-and +47.4 ps at SS and by +13.3, +42.9, +12.7 and +32.0 ps at FF, which misses the aim at
-every copy. Global route had them at -9.2 to +8.4 ps (SS), and extraction read them 24 to 37
-ps later before the lag ECO. That build's lag ECO then made them 13 to 27 ps later still (run
-record make_signoff_7). In release 1.2 (trona_dpd_route_13) they stood at -0.1 to +19.5 ps
-(SS) and -3.3 to +6.6 ps (FF).
+These are figures of the final database of run trona_dpd_route_21, the release's top, read by
+``make top-clock-arrival`` (``scripts/phase_clock_arrival.tcl``, one OpenROAD session a
+corner). The partitions' registers stand at +13.3, -11.6, -5.4 and +0.4 ps against the top's at
+SS, and at +3.0, +16.2, -12.8 and +16.9 ps at FF. ``u_phase0`` misses the aim by 1.3 ps at SS,
+and ``u_phase1``, ``u_phase2`` and ``u_phase3`` miss it by 4.2, 0.8 and 4.9 ps at FF. The lag
+ECO's single stage ahead of the top's tree moves the four lags together, and no common shift
+brings a spread of 24.9 ps at SS or 29.7 ps at FF inside the 24 ps that the aim allows.
 
 Boundary slack in flat timing
 -----------------------------
