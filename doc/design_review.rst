@@ -87,7 +87,7 @@ of this page. The testbench runs are part of the sign-off's bench check.
      - medium
      - Chain counts are derived from both levels' flop counts at synthesis, and the 10% rule
        spans both levels. The design has seven chains a partition of 244 or 245 flops and
-       eight at the top of 234, 36 in all.
+       eight at the top of 235 or 236, 36 in all.
      - the chain check of ``make top-final-checks`` over both levels and the scan shift
        simulation through every chain (``make phase-gatesim``, ``make top-gatesim``), on
        |phase_route| and |top_route|

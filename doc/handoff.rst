@@ -96,7 +96,7 @@ Chain file
 
 ``LEVEL_chains.txt`` is traced on the final database. After two comment lines, each chain opens
 with a line ``chain N SCAN_IN SCAN_OUT FLOPS`` (for example ``chain 6 test_si[6] test_so[6]
-234``), followed by one line ``flop INSTANCE CELL`` or ``latch INSTANCE CELL`` for each cell in
+235``), followed by one line ``flop INSTANCE CELL`` or ``latch INSTANCE CELL`` for each cell in
 shift order, from the scan input to the scan output. The top's file also lists the partition
 chains, with each flop named under its instance (``u_phase0/...``). Only the lockup latch
 ``scan_lockup_0`` on chain 0 is not counted as a flop. Names are those of the netlist, without

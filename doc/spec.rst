@@ -400,18 +400,18 @@ Chains (partition, top) Partition    Top          Spread       Total
 ======================= ============ ============ ============ ===========
 
 On these estimates five chains a partition and four at the top meet the 10% rule, with 24
-chains in all. Synthesis then gave more flops at the top than the estimate, and the narrowed
-tap bus left the partition with 1,711 scan flops and the top with 1,872 (runs dpd_phase_route_2
-and trona_dpd_route_6). Five chains a partition and six at the top then held 342 or 343 and
-312 flops, 9.9% apart, so one more partition flop would have broken the rule. We therefore use
-seven chains in each partition and eight at the top:
+chains in all. The top has more flops than the estimate: the final databases have 1,712 scan
+flops in a partition and 1,883 at the top (runs dpd_phase_route_10 and trona_dpd_route_21).
+Five chains a partition and six at the top would hold 342 or 343 and 313 or 314 flops, 9.6%
+apart, so nine more partition flops would break the rule. We therefore use seven chains in each
+partition and eight at the top:
 
 ======================= ============ ============ ============ ===========
 Chains (partition, top) Partition    Top          Spread       Total
 ======================= ============ ============ ============ ===========
-5, 6                    343          312          9.9%         26
-6, 7                    286          268          7.1%         31
-7, 8                    245          234          4.7%         36
+5, 6                    343          314          9.6%         26
+6, 7                    286          269          6.3%         31
+7, 8                    245          236          4.3%         36
 ======================= ============ ============ ============ ===========
 
 Seven and eight leave more than five points to the 10% rule and 36 chains against the limit of
