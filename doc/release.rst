@@ -36,6 +36,9 @@ Flat timing         trona_dpd_flat_17            FLAT FAIL: setup +71.3 ps (SS) 
                                                  +2.4 ps (FF) close, but the views read SS
                                                  setup at one pin 1.5 ps better than flat
                                                  timing (tolerance 1 ps)
+Hand-off            make handoff on              HANDOFF PASS, 28 files, 234 s; every
+                    trona_dpd_route_22           mode's written SDC read alone gives the
+                                                 source's slack within 0.01 ps
 =================== ============================ ==========================================
 
 The table compares the respin with release 1.3 on the same workload.
@@ -53,8 +56,11 @@ Routed wire length, top          253,747 um (1.2)         261,132 um
 Partition lag at SS              -0.1 to +19.5 ps (1.2)   -11.6 to +13.3 ps
 ================================ ======================== ====================
 
-``v1.4`` is not tagged, and ``make handoff`` was not run for release 1.4. The misses stand in
-``signoff/pending``, and the README lists them with the weaknesses found.
+trona_dpd_route_22 rebuilt the top from synthesis at af75ef7 and wrote a ``6_final.odb``
+byte-identical to trona_dpd_route_21's, and ``make handoff`` ran on it and on the partition of
+dpd_phase_route_10 at 2acf703. ``v1.4`` is not tagged, and ``signoff run --release`` was not run
+at either level. The misses stand in ``signoff/pending``, and the README lists them with the
+weaknesses found.
 
 Release 1.3
 -----------

@@ -92,8 +92,8 @@ lock,design,bench,coverage,mutants` at both levels, the partition through placem
 checks, the bad inputs of our checks, the partition's placed views, the top's synthesis and
 floorplan with its checks, and `signoff run --early` at both levels. Its last line counts the
 steps that passed and failed. From a clean clone with an empty HOME it passed 21 of 21 steps on
-c9eddac in 1,678 s and on bb949cb in 1,276 s, each beside builds of the top at 8 threads, which
-is over the 20 minutes that CI aims at.
+c9eddac in 1,678 s, on bb949cb in 1,276 s and on f8d8d34 in 1,209 s, each beside other runs of
+8 threads, which is over the 20 minutes that CI aims at.
 
 The whole build and sign-off is:
 
@@ -104,7 +104,9 @@ It builds the partition to GDS and its views, and the top to GDS against them, t
 scan shift and four-state reset on the final netlists, MBIST of all 27 macros on them, and
 flat timing of both netlists, which also compares the top's timing on the views with it.
 `make handoff` collects the GDS, netlists, abstracts, Liberty, SPEF and resolved SDC of both
-levels in `build/handoff`. `eco/capture_on_commit` keeps the patches and scripts of the release
+levels in `build/handoff`. On the final databases of dpd_phase_route_10 and trona_dpd_route_22
+(the same `6_final.odb` as trona_dpd_route_21) at 2acf703 it gave HANDOFF PASS with 28 files,
+in 234 s after the top's views. `eco/capture_on_commit` keeps the patches and scripts of the release
 1.3 ECO, which the flow no longer runs since the change is in `rtl/`; they run at 237f91d. Every stage reruns when the hash of its inputs changes, and runs
 repeat exactly at a fixed thread count (trona_dpd_route_18 and `make_signoff_7` wrote the same
 top DEF). The flow is described in *Trona-DPD integration notes*, the budgets and margins in
@@ -134,8 +136,9 @@ of the views with flat timing at one boundary pin, and the partitions' lag. Run 
 - Data slew at the partition pins reaches 824 ps at SS (release 1.2's top), and the view pins
   carry no slew limit, so sign-off does not judge those top wires.
 - The top's view SDC still sets a 10 fF load on every output, which its hand-off views count
-  on top of the chip's own load. The top's hand-off views were written on a copy of
-  trona_dpd_route_16 only; 38 of its ports keep the model's checks without the derate.
+  on top of the chip's own load. 38 of the top's ports keep the model's checks without the
+  derate (`make handoff` on trona_dpd_route_22, whose final database is byte-identical to
+  trona_dpd_route_21's).
 - Writing the views takes about 3 minutes a corner, in CI too.
 - The port tap search is coarse: moving one group's trunk can move the worst port register by
   20 to 40 ps on the global routes. The flow keeps the best set of taps that it measured.
