@@ -106,11 +106,13 @@ flat timing of both netlists, which also compares the top's timing on the views 
 `make handoff` collects the GDS, netlists, abstracts, Liberty, SPEF and resolved SDC of both
 levels in `build/handoff`. On the final databases of dpd_phase_route_10 and trona_dpd_route_22
 (the same `6_final.odb` as trona_dpd_route_21) at 2acf703 it gave HANDOFF PASS with 28 files,
-in 234 s after the top's views. `eco/capture_on_commit` keeps the patches and scripts of the release
-1.3 ECO, which the flow no longer runs since the change is in `rtl/`; they run at 237f91d. Every stage reruns when the hash of its inputs changes, and runs
-repeat exactly at a fixed thread count (trona_dpd_route_18 and `make_signoff_7` wrote the same
-top DEF). The flow is described in *Trona-DPD integration notes*, the budgets and margins in
-*Trona-DPD budgets*, and each run that decided something in `runs/`.
+in 234 s after the top's views. `eco/capture_on_commit` keeps the patches and scripts of the
+release 1.3 ECO, which the flow no longer runs since the change is in `rtl/`; they run at
+237f91d. Every stage reruns when the hash of its inputs changes, and runs repeat exactly at a
+fixed thread count (trona_dpd_route_18 and `make_signoff_7` wrote the same top DEF, and
+trona_dpd_route_22 the same as trona_dpd_route_21). The flow is described in *Trona-DPD
+integration notes*, the budgets and margins in *Trona-DPD budgets*, and each run that decided
+something in `runs/`.
 
 ## Open items
 
