@@ -1,8 +1,8 @@
 Trona-DPD releases
 ==================
 
-Release 1.4, not signed off
----------------------------
+Release 1.4, not tagged
+-----------------------
 
 Release 1.4 is a respin of the top with capture on commit in ``rtl/`` and ``tb/``, the RTL
 and bench of release 1.3 (*Trona-DPD integration notes*, section *Late changes*). It also
@@ -36,6 +36,9 @@ Flat timing         trona_dpd_flat_17            FLAT FAIL: setup +71.3 ps (SS) 
                                                  +2.4 ps (FF) close, but the views read SS
                                                  setup at one pin 1.5 ps better than flat
                                                  timing (tolerance 1 ps)
+Partition           dpd_phase_release_17         SIGNOFF PASS with ``--release``, 29 checks
+Top                 trona_dpd_release_23         SIGNOFF PASS with ``--release``, 30 checks,
+                                                 ``levels`` included
 Hand-off            make handoff on              HANDOFF PASS, 28 files, 234 s; every
                     trona_dpd_route_22           mode's written SDC read alone gives the
                                                  source's slack within 0.01 ps
@@ -58,9 +61,10 @@ Partition lag at SS              -0.1 to +19.5 ps (1.2)   -11.6 to +13.3 ps
 
 trona_dpd_route_22 rebuilt the top from synthesis at af75ef7 and wrote a ``6_final.odb``
 byte-identical to trona_dpd_route_21's, and ``make handoff`` ran on it and on the partition of
-dpd_phase_route_10 at 2acf703. ``v1.4`` is not tagged, and ``signoff run --release`` was not run
-at either level. The misses stand in ``signoff/pending``, and the README lists them with the
-weaknesses found.
+dpd_phase_route_10 at 2acf703, and so did ``signoff run --release`` at both levels. ``v1.4`` is
+not tagged, because three of our own checks miss: the top's hold buffers, the views against flat
+timing at one pin and the partitions' lag. The misses stand in ``signoff/pending``, and the
+README lists them with the weaknesses found.
 
 Release 1.3
 -----------

@@ -161,3 +161,5 @@ trona_dpd_signoff_21,2026-12-26,7053004 (database of trona_dpd_route_21),trona_d
 trona_dpd_signoff_22,2026-12-26,af75ef7 with the bench of 88677ca (database of trona_dpd_route_21),trona_dpd,signoff --record,71.3,0,2.0,0,0,12374,1682.6,71.5,"SIGNOFF PASS: 29 checks, 17 figures written to runs/signoff.csv; port skew 42.6 ps, clock slew 28.2 ps, 221.6 mW, IR 1.75%, coverage 98.0% and 99.2%, mutants 30 of 30 and 19 of 20 (survivor 103); an earlier run on the same database failed levels, because that build folder lacked the partition's sign-off report, and loaded no partition power (22.3 mW), so its figures were not used"
 trona_dpd_flat_17,2026-12-26,af75ef7 (databases of dpd_phase_route_10 and trona_dpd_route_21),trona_dpd,flat timing,71.3,0,2.4,0,not judged,not measured,58236 die,71.5,"FLAT FAIL on the view comparison alone: setup +71.3 ps at SS and hold +2.4 ps at FF in every mode, no unconstrained endpoint, but the views read SS setup into u_phase1/tap_sample_cur[120] 1.5 ps better than flat timing (tolerance 1 ps)"
 trona_dpd_route_22,2026-12-26,af75ef7,trona_dpd,6_final,71.3,0,2.0,0,0,12374,1682.6,71.5,"the top from synthesis with the SDC that gives rst_n and presetn an arrival: 5_route.odb byte-identical to trona_dpd_route_20's and the final DEF the same as trona_dpd_route_21's (c591bb2b3767); hold ECO passes of 141, 28 and 16 endpoints as there"
+dpd_phase_release_17,2026-12-26,2acf703 (database of dpd_phase_route_10),dpd_phase,signoff --release,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS with the release bars: 29 checks, lock compared, record within its band; 528 s at 8 cores"
+trona_dpd_release_23,2026-12-26,2acf703 (database of trona_dpd_route_22; 6_final.odb byte-identical to trona_dpd_route_21's),trona_dpd,signoff --release,71.3,0,2.0,0,0,12374,1682.6,71.5,"SIGNOFF PASS with the release bars: 30 checks, levels against dpd_phase_release_17, record within its band; mutants survivor 103 as before; 873 s at 8 cores"

@@ -22,9 +22,9 @@ asynchronous inputs mended (`test_mbist` reaches only its synchronizer and every
 follows a registered select, and the APB slave takes the core reset through a plain
 synchronizer), the hold margins derived again, partition views that read boundary checks as
 flat timing does, and two ECOs of the finishing stage. Both levels were built again for the
-mended RTL. The partition signs off, and the top passes `signoff run` with its figures
-recorded, but three of our own checks miss, so release 1.4 is **not signed off** and `v1.4`
-is not tagged: the top has 2,093 hold buffers against the project's goal of 2,000, flat
+mended RTL. Both levels give SIGNOFF PASS with the release bars (`dpd_phase_release_17`,
+`trona_dpd_release_23`) and `make handoff` passes on them, but three of our own checks miss,
+so release 1.4 is **not released** and `v1.4` is not tagged: the top has 2,093 hold buffers against the project's goal of 2,000, flat
 timing closes in every mode but reads the partition views 1.5 ps optimistic at one boundary
 pin against its 1 ps tolerance, and the partitions' clocks lag the top's registers by up to
 16.9 ps against an aim of 12. *Trona-DPD releases* give the history of each release.
