@@ -191,7 +191,11 @@ corner). The partitions' registers stand at +13.3, -11.6, -5.4 and +0.4 ps again
 SS, and at +3.0, +16.2, -12.8 and +16.9 ps at FF. ``u_phase0`` misses the aim by 1.3 ps at SS,
 and ``u_phase1``, ``u_phase2`` and ``u_phase3`` miss it by 4.2, 0.8 and 4.9 ps at FF. The lag
 ECO's single stage ahead of the top's tree moves the four lags together, and no common shift
-brings a spread of 24.9 ps at SS or 29.7 ps at FF inside the 24 ps that the aim allows.
+brings a spread of 24.9 ps at SS or 29.7 ps at FF inside the 24 ps that the aim allows. The
+spread comes mostly from the last trunk segments of ``u_phase1`` and ``u_phase3``, which global
+routing detoured through the gaps beside the keep-out: their ``clk`` pins see 204 and 162 ps
+of slew and 61 and 48 ps of wire delay at SS, against 86 and 69 ps of slew at the other two,
+and that wire delay stays the same at FF while the top's tree gets faster.
 
 Boundary slack in flat timing
 -----------------------------

@@ -129,6 +129,16 @@ of the views with flat timing at one boundary pin, and the partitions' lag. Run 
   make_signoff_7), so a small change of the top's tree can break it.
 - The lag ECO adds one stage ahead of the whole top tree, which cannot bring one partition
   that trails the others into line.
+- The trunks to `u_phase1` and `u_phase3` pass the thermal keep-out through the gaps beside it,
+  and global routing gave their last segments 148 and 200 um of wire for the 74 and 68 um from
+  the last repeater to the `clk` pin, `u_phase1`'s with 121 um on M2 and M3, below the M4
+  floor that the routing settings give clock nets. Those pins see 204 and 162 ps of slew and
+  61 and 48 ps of wire delay at SS, against 86 and 69 ps of slew and 24 and 18 ps at
+  `u_phase0` and `u_phase2`. The wire delay does not shrink at FF as the top's tree does, so
+  these two copies trail by 28 and 17 ps more at FF than at SS. This was read on the
+  databases of trona_dpd_route_22 (the final one byte-identical to trona_dpd_route_21's),
+  with `report_checks -format full_clock_expanded` to a partition input on the final SPEF and
+  from those nets' global-route guides and routed wires, in sessions outside the flow.
 - The partition views' latency files are measured with an ideal clock at `clk`, so the lags
   that the flow aims with read about 10 ps short at the trunks' slew. The views' checks carry
   the slew.
