@@ -30,6 +30,15 @@ if {[llength $phases] != 4} {
 # port westwards to the free column between the capture and staging macros, since the staging
 # macro and the south-west partition close the way north, and run along the spine edge to the
 # pin.
+#
+# The last repeater stands on the spine edge right below the pin. Global routing keeps clock
+# nets on the clock layers only where they drive other clock buffers: a net into a register's
+# or a partition's clock pin is routed as a signal. With the last repeater up to 74 um from the
+# pin, the nets into u_phase1 and u_phase3 were detoured through the gaps beside the keep-out
+# onto 148 and 200 um of wire, partly on M2 and M3, and their pins saw 204 and 162 ps of slew
+# at SS against 86 and 69 ps at the other two. That wire delay does not scale with the corner
+# as the top's tree does, and those two copies trailed 28 and 17 ps more at FF than at SS
+# (run trona_dpd_route_21).
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [$port_box xMin]
 set port_y [expr {[$port_box yMax] + 4000}]
@@ -67,8 +76,17 @@ foreach phase $phases {
   # The run along the spine keeps 1.5 um off the partition's edge, inside the spine's rows.
   set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
   set spine_y [expr {$pin_y < $die_middle ? $pin_y + 1500 : $pin_y - 1500}]
-  set waypoints [list $x $port_y $channel_x $port_y $channel_x $spine_y $pin_x $spine_y $pin_x $pin_y]
-  set repeaters [clock_trunk $driver $pin $waypoints $span $repeater_master clktrunk_[$phase getName]]
+  $pin disconnect
+  set pin_buffer [odb::dbInst_create $block $repeater_master clktrunk_[$phase getName]_pin]
+  $pin_buffer setLocation $pin_x $spine_y
+  $pin_buffer setPlacementStatus PLACED
+  set stub [odb::dbNet_create $block clktrunk_[$phase getName]_net_pin]
+  $stub setSigType CLOCK
+  [$pin_buffer findITerm Y] connect $stub
+  $pin connect $stub
+  set waypoints [list $x $port_y $channel_x $port_y $channel_x $spine_y $pin_x $spine_y]
+  set repeaters [clock_trunk $driver [$pin_buffer findITerm A] $waypoints $span $repeater_master \
+    clktrunk_[$phase getName]]
   utl::info FLW 706 "cts_balance: [$phase getName] clock trunk with $repeaters repeaters"
 }
 detailed_placement

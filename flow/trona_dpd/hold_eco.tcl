@@ -9,6 +9,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_ECO_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The final report's own extraction, read and not redone here, since extract_parasitics
+# rewrites every wire of the database and drops the router's patches. It is read before the
+# SDC, because the port budgets count from the register nearest the mean clock arrival, which
+# the SDC chooses when it is sourced: chosen without parasitics, it stood apart from the one that
+# sign-off chooses on the same SPEF, and 46 input-port endpoints that this ECO passed missed
+# hold at sign-off by up to 14.2 ps at FF (run trona_dpd_route_23). It is read again after the
+# SDC, since a load that the SDC sets is timed wrongly until then.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(HOLD_ECO_SPEF)
+}
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -21,8 +31,6 @@ set margin $::env(HOLD_ECO_MARGIN)
 set setup_margin $::env(HOLD_ECO_SETUP_MARGIN)
 set buffer_cell $::env(HOLD_ECO_BUFFER)
 
-# The final report's own extraction, read and not redone here, since extract_parasitics
-# rewrites every wire of the database and drops the router's patches.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(HOLD_ECO_SPEF)
 }
