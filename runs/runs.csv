@@ -163,3 +163,10 @@ trona_dpd_flat_17,2026-12-26,af75ef7 (databases of dpd_phase_route_10 and trona_
 trona_dpd_route_22,2026-12-26,af75ef7,trona_dpd,6_final,71.3,0,2.0,0,0,12374,1682.6,71.5,"the top from synthesis with the SDC that gives rst_n and presetn an arrival: 5_route.odb byte-identical to trona_dpd_route_20's and the final DEF the same as trona_dpd_route_21's (c591bb2b3767); hold ECO passes of 141, 28 and 16 endpoints as there"
 dpd_phase_release_17,2026-12-26,2acf703 (database of dpd_phase_route_10),dpd_phase,signoff --release,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS with the release bars: 29 checks, lock compared, record within its band; 528 s at 8 cores"
 trona_dpd_release_23,2026-12-26,2acf703 (database of trona_dpd_route_22; 6_final.odb byte-identical to trona_dpd_route_21's),trona_dpd,signoff --release,71.3,0,2.0,0,0,12374,1682.6,71.5,"SIGNOFF PASS with the release bars: 30 checks, levels against dpd_phase_release_17, record within its band; mutants survivor 103 as before; 873 s at 8 cores"
+trona_dpd_route_23,2026-12-26,uncommitted before 4173890 (35aaf84 with a repeater at each partition clk pin; from the tree stage on a copy of trona_dpd_route_22's build),trona_dpd,6_final,52.8,0,-18.2,0,0,not measured,1664.9,71.5,"lags -9.2 to +11.6 ps at SS and -11.0 to +3.7 ps at FF; at global route the FF lags stood within 17.5 ps of each other (47.0 ps in trona_dpd_route_22); the repair at global route stopped with 62 hold misses at FF (RSZ-0064), and the hold ECO fixed 90 and 3 endpoints; 1,827 hold buffers; final DEF not kept"
+trona_dpd_signoff_24,2026-12-26,uncommitted before 4173890 (database of trona_dpd_route_23),trona_dpd,signoff,52.8,0,-18.2,0,0,not measured,1664.9,71.5,"SIGNOFF FAIL on slack and record: hold -14.2 ps at FF (in_data[81] into u_input_stage.input_samples[81]) on 46 endpoints and -18.2 ps at SS (test_si[3] into u_mbist.phase_fail_sampled[16]) on 12, all from input ports, which the hold ECO had passed because it chose the port budgets' reference register before reading the SPEF; every other check passed"
+trona_dpd_flat_18,2026-12-26,uncommitted before 4173890 (databases of dpd_phase_route_10 and trona_dpd_route_23),trona_dpd,flat timing,48.5,0,-14.4,0,not judged,not measured,58236 die,71.5,"FLAT FAIL on the same input-port hold misses (-14.4 ps at SS, -14.0 ps at FF); boundary hold +4.7 ps at FF at worst"
+trona_dpd_route_24,2026-12-26,4173890 (final stage of trona_dpd_route_23 again),trona_dpd,6_final,52.8,0,2.0,0,0,12199,1671.0,71.5,"final DEF 3faf28d8583d; the hold ECO, now reading the SPEF before the SDC, started from -57.2 ps at FF on 131 endpoints and fixed 156 and 3 endpoints under 2 ps with 220 buffers; 1,910 hold buffers in all; lags -10.1 to +11.4 ps at SS and -10.9 to +3.7 ps at FF; final checks pass; 22 min for the final stage at 8 threads"
+trona_dpd_signoff_25,2026-12-26,4173890 (database of trona_dpd_route_24),trona_dpd,signoff,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF FAIL on record alone: setup 52.8 ps against the recorded 71.3 ps (band 17.4 ps) and 253,705 um of wire against 261,130 (band 5,220); port skew 35.1 ps, clock slew 25.2 ps, 221.7 mW, IR 1.75%"
+trona_dpd_flat_19,2026-12-26,4173890 (databases of dpd_phase_route_10 and trona_dpd_route_24),trona_dpd,flat timing,49.7,0,2.0,0,not judged,not measured,58236 die,71.5,"FLAT PASS: setup +49.7 ps at SS and hold +2.0 ps at FF in every mode; boundary setup +57.0 ps and hold +4.7 ps at worst; the views read no judged check better than flat timing, the closest being SS setup into u_phase0/tap_sample_cur[17], 0.1 ps worse on the views"
+trona_dpd_signoff_26,2026-12-26,4173890 (database of trona_dpd_route_24),trona_dpd,signoff --record,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF PASS: 29 checks, 17 figures written to runs/signoff.csv; port skew 35.1 ps, clock slew 25.2 ps, 221.7 mW, IR 1.75%, coverage 98.0% and 99.2%, mutants 30 of 30 and 19 of 20 (survivor 103); 1,010 s at 8 cores"

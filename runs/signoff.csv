@@ -19,19 +19,19 @@ trona_dpd,bench_commit_cycles,216
 trona_dpd,bench_latency_cycles,13
 trona_dpd,bench_mbist_cycles,3242
 trona_dpd,bench_out_samples_per_kcycle,4000
-trona_dpd,cell_area_um2,1682.59
+trona_dpd,cell_area_um2,1670.97
 trona_dpd,core_area_um2,58143.9
 trona_dpd,die_area_um2,58236
 trona_dpd,excepted_endpoints,1410
 trona_dpd,exceptions,15
-trona_dpd,hold_slack_ns,0.00203
+trona_dpd,hold_slack_ns,0.002032
 trona_dpd,max_delays_ns,10.868
 trona_dpd,period_ns,0.868
-trona_dpd,power_mw,221.593
-trona_dpd,setup_slack_ns,0.07134
+trona_dpd,power_mw,221.676
+trona_dpd,setup_slack_ns,0.05278
 trona_dpd,synth_cells,8658
 trona_dpd,timed_endpoints,16948
-trona_dpd,wire_length_um,261132
+trona_dpd,wire_length_um,253705
 trona_dpd-capture_on_commit,bench_commit_cycles,216
 trona_dpd-capture_on_commit,bench_latency_cycles,13
 trona_dpd-capture_on_commit,bench_mbist_cycles,3242
