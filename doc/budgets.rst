@@ -161,9 +161,11 @@ The arrival we aim for at a ``clk`` pin is the mean arrival at the top's registe
 partition's own register latency, which its timing views record in
 ``views/dpd_phase_CORNER_latency.txt``. The top's mean arrival is taken under the top's
 sign-off SDC, with a ``BUFx4_ASAP7_75t_R`` driving ``clk``. The latency is taken with an ideal
-clock at the ``clk`` pin. At the 60 to 125 ps of slew that the trunks deliver, the partitions'
-registers are clocked about 10 ps later than that (trona_dpd_view_flat_1). The views' checks
-carry that delay, so sign-off and flat timing see it, but the lags in this section do not.
+clock at the ``clk`` pin. The trunks' last repeaters deliver 17 to 20 ps of slew at SS and 10
+to 12 ps at FF (trona_dpd_route_24). At the 60 to 125 ps that earlier trunks delivered, the
+partitions' registers were clocked about 10 ps later than the ideal clock gives
+(trona_dpd_view_flat_1). The views' checks carry the slew at the pin, so sign-off and flat
+timing see it, but the lags in this section do not.
 
 .. list-table::
    :header-rows: 1
@@ -175,27 +177,25 @@ carry that delay, so sign-off and flat timing see it, but the lags in this secti
      - Aimed at the ``clk`` pin
      - Measured at ``u_phase0`` to ``u_phase3``
    * - SS
-     - 519.3 ps
+     - 513.0 ps
      - 180.8 ps
-     - 338.5 ps
-     - 351.8, 326.9, 333.1, 339.0 ps
+     - 332.2 ps
+     - 325.4, 322.1, 334.7, 343.6 ps
    * - FF
-     - 328.6 ps
+     - 324.8 ps
      - 112.3 ps
-     - 216.3 ps
-     - 219.2, 232.5, 203.4, 233.2 ps
+     - 212.5 ps
+     - 201.6, 212.6, 203.2, 216.2 ps
 
-These are figures of the final database of run trona_dpd_route_21, the release's top, read by
+These are figures of the final database of run trona_dpd_route_24, the release's top, read by
 ``make top-clock-arrival`` (``scripts/phase_clock_arrival.tcl``, one OpenROAD session a
-corner). The partitions' registers stand at +13.3, -11.6, -5.4 and +0.4 ps against the top's at
-SS, and at +3.0, +16.2, -12.8 and +16.9 ps at FF. ``u_phase0`` misses the aim by 1.3 ps at SS,
-and ``u_phase1``, ``u_phase2`` and ``u_phase3`` miss it by 4.2, 0.8 and 4.9 ps at FF. The lag
-ECO's single stage ahead of the top's tree moves the four lags together, and no common shift
-brings a spread of 24.9 ps at SS or 29.7 ps at FF inside the 24 ps that the aim allows. The
-spread comes mostly from the last trunk segments of ``u_phase1`` and ``u_phase3``, which global
-routing detoured through the gaps beside the keep-out: their ``clk`` pins see 204 and 162 ps
-of slew and 61 and 48 ps of wire delay at SS, against 86 and 69 ps of slew at the other two,
-and that wire delay stays the same at FF while the top's tree gets faster.
+corner). The partitions' registers stand at -6.8, -10.1, +2.5 and +11.4 ps against the top's at
+SS, and at -10.9, +0.1, -9.3 and +3.7 ps at FF, inside the aim at every copy and both corners.
+Each trunk ends in a repeater right at the partition's ``clk`` pin (*Trona-DPD
+specification*, section *Clocking*), so the pins see about the same slew and the trunks scale
+with the corner alike. Before that (trona_dpd_route_21) the last segments into ``u_phase1``
+and ``u_phase3`` were routed as signals through the gaps beside the keep-out, their pins saw
+204 and 162 ps of slew at SS, and those copies trailed 28 and 17 ps more at FF than at SS.
 
 Boundary slack in flat timing
 -----------------------------

@@ -145,7 +145,7 @@ of this page. The testbench runs are part of the sign-off's bench check.
        run fails if a partition has no load.
      - the top's ``ir`` check, which failed at 5.8% on a sparse grid in trona_dpd_signoff_1,
        passed first in trona_dpd_signoff_2 (1.71%, each partition at 49.9 mW) and last in
-       trona_dpd_signoff_22 (1.75%)
+       trona_dpd_signoff_26 (1.75%)
 
    * - E1
      - A capture is armed on commit, the switch comes while ``in_valid`` is low, and no valid
@@ -210,8 +210,8 @@ of this page. The testbench runs are part of the sign-off's bench check.
 .. |run_commit| replace:: ``+test=commit``
 .. |run_capture| replace:: ``+test=capture``
 .. |run_mbist_pulse| replace:: ``+test=mbist_abort``
-.. |top_signoff| replace:: trona_dpd_signoff_22
-.. |top_route| replace:: trona_dpd_route_21
+.. |top_signoff| replace:: trona_dpd_signoff_26
+.. |top_route| replace:: trona_dpd_route_24
 .. |phase_route| replace:: dpd_phase_route_10
 .. |run_capture_commit| replace:: ``+test=capture_commit``
 .. |eco_signoff| replace:: capture_on_commit_release_4

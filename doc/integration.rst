@@ -211,8 +211,8 @@ Late changes
 Release 1.3 added capture on commit (*Trona-DPD interface*, section *Capture*) as an ECO on
 the routed top of release 1.2, with the RTL and scripts of 1.2 left as they were. Its patches,
 ECO stage and sign-off configuration build from commit 237f91d. Release 1.4 has the change in
-``rtl/`` and ``tb/`` and builds the top again from that RTL. The partition is the same as in
-release 1.2, and its final DEF is the same file.
+``rtl/`` and ``tb/`` and builds the top again from that RTL. Its asynchronous-input mends
+changed the partition's RTL too, and the partition was built again (``make_signoff_8``).
 
 The top's finishing stage makes two ECOs of its own on the extracted final database, each
 with only the cells it needs:
@@ -223,7 +223,10 @@ with only the cells it needs:
    judged by how far it moves the top's mean register arrival at each corner, and the choice
    leaves the largest lag nearest zero.
 #. Every endpoint under 2 ps of hold at SS or FF gets buffers next to it
-   (``flow/trona_dpd/hold_eco.tcl``), as long as each leaves 20 ps of setup.
+   (``flow/trona_dpd/hold_eco.tcl``), as long as each leaves 20 ps of setup. It reads the
+   extraction before the SDC, so that the port budgets count from a reference register
+   chosen on the extracted clock, as at sign-off, and it runs again on each new extraction, at
+   most three passes, since its own reroutes move endpoints that it left alone.
 
 Both place their cells in free stretches of the rows, where no other cell stands and no other
 net has an M1 or M2 wire, and every other cell stays where it is. Only the nets whose pins

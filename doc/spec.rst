@@ -401,7 +401,7 @@ Chains (partition, top) Partition    Top          Spread       Total
 
 On these estimates five chains a partition and four at the top meet the 10% rule, with 24
 chains in all. The top has more flops than the estimate: the final databases have 1,712 scan
-flops in a partition and 1,883 at the top (runs dpd_phase_route_10 and trona_dpd_route_21).
+flops in a partition and 1,883 at the top (runs dpd_phase_route_10 and trona_dpd_route_24).
 Five chains a partition and six at the top would hold 342 or 343 and 313 or 314 flops, 9.6%
 apart, so nine more partition flops would break the rule. We therefore use seven chains in each
 partition and eight at the top:
@@ -561,11 +561,16 @@ clock pin that still sees more than 45 ps of slew at the slow corner gets a buff
 
 Each partition is fed from a buffer at the clock port over a trunk with a repeater every
 80 um. The trunks leave the port westwards to the free column at x = 30 um, since the staging
-macro and the south-west partition close the way north, and run along the spine's edge to the
-clk pin. A trunk that is mostly repeaters scales with the corner as the top's register tree
-does. Left to the generic repair of long clock wires, the branches were mostly wire, the
-partitions' registers ran 43 ps ahead of the top's at the slow corner and level at the fast
-one, and the pins saw up to 194 ps of slew. Delay stages then go ahead of the top's register
+macro and the south-west partition close the way north, and run along the spine's edge to a
+last repeater right below the clk pin. A trunk that is mostly repeaters scales with the corner
+as the top's register tree does. Left to the generic repair of long clock wires, the branches
+were mostly wire, the partitions' registers ran 43 ps ahead of the top's at the slow corner and
+level at the fast one, and the pins saw up to 194 ps of slew. The last repeater stands at the
+pin because global routing keeps clock nets on M4 and above only where they drive clock
+buffers, and routes a net into a clock pin as a signal: with the last repeater up to 74 um
+away, the nets into ``u_phase1`` and ``u_phase3`` were detoured through the gaps beside the
+keep-out onto 148 and 200 um of wire, partly on M2 and M3, and their pins saw 204 and 162 ps
+of slew at the slow corner (run trona_dpd_route_21). Delay stages then go ahead of the top's register
 tree while the partitions' registers would trail the top's, and ahead of each partition that
 leads by more than 8 ps, which brings the four clk pins within about 15 ps of each other.
 

@@ -157,7 +157,7 @@ asynchronous reset.
 
 Chain 0 starts with the flops of the ``pclk`` domain (the APB slave with its side of the
 handshake, the interrupt synchronizer and the core-reset synchronizer ``u_core_reset_pclk``, 87
-flops in run trona_dpd_route_21), then the lockup latch, then ``clk`` flops. It is the only
+flops in run trona_dpd_route_24), then the lockup latch, then ``clk`` flops. It is the only
 place where a chain changes clock. The latch is transparent while ``pclk`` is
 low. It holds the last ``pclk`` flop's value through the high phase, and the first ``clk``
 flop takes it at the next rising edge. This needs both clocks in phase during shift.
@@ -212,7 +212,7 @@ Chains as built
 ~~~~~~~~~~~~~~~
 
 The first and last flops below were traced with the hand-off's chain tracer
-(``scripts/handoff_chains.tcl``) on the final databases of runs trona_dpd_route_21 (top) and
+(``scripts/handoff_chains.tcl``) on the final databases of runs trona_dpd_route_24 (top) and
 dpd_phase_route_10 (partition). The scan shift simulation (``make top-gatesim``, ``make
 phase-gatesim``) checks every chain at these lengths, with 236 and 244 flops coming out as
 shifted in and 235 and 245 inverted. On those databases it passed for all 36 chains through
@@ -410,7 +410,7 @@ read. ``out_valid`` is low and ``out_data`` zero from the third ``clk`` edge aft
 *Sample stream*). After the run the tables, staging and capture memories hold test patterns,
 and the outputs are zero until a commit has loaded a set and switched to it.
 
-On the gate netlists of runs trona_dpd_route_21 and dpd_phase_route_10, ``make
+On the gate netlists of runs trona_dpd_route_24 and dpd_phase_route_10, ``make
 top-mbist-gatesim`` counted 3,232 ``clk`` cycles from the rise of ``test_mbist`` to
 ``apb_irq``, about 2.8 us, against the specification's 40,000. The interrupt lags the
 controller's own done flag by the clock crossing, so the count is a bound from above. The

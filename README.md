@@ -12,7 +12,7 @@ design is full scan.
 
 ![trona_dpd final layout](doc/images/trona_dpd_final.png)
 
-The top of trona_dpd_route_21: the four partitions (red) in a 2 x 2 block flush with the east
+The top of trona_dpd_route_24: the four partitions (red) in a 2 x 2 block flush with the east
 edge, the spine between their pin edges with the top's own cells and the thermal keep-out
 (black), the capture and staging macros (green) in the west region, and the clock wires.
 
@@ -21,21 +21,19 @@ the signed-off release. This branch holds release 1.4: capture on commit in the 
 asynchronous inputs mended (`test_mbist` reaches only its synchronizer and every BIST mux
 follows a registered select, and the APB slave takes the core reset through a plain
 synchronizer), the hold margins derived again, partition views that read boundary checks as
-flat timing does, and two ECOs of the finishing stage. Both levels were built again for the
-mended RTL. Both levels give SIGNOFF PASS with the release bars (`dpd_phase_release_17`,
-`trona_dpd_release_23`) and `make handoff` passes on them, but three of our own checks miss,
-so release 1.4 is **not released** and `v1.4` is not tagged: the top has 2,093 hold buffers against the project's goal of 2,000, flat
-timing closes in every mode but reads the partition views 1.5 ps optimistic at one boundary
-pin against its 1 ps tolerance, and the partitions' clocks lag the top's registers by up to
-16.9 ps against an aim of 12. *Trona-DPD releases* give the history of each release.
+flat timing does, two ECOs of the finishing stage, and a repeater right at each partition's
+`clk` pin. Both levels were built again for the mended RTL. Both levels give SIGNOFF PASS
+with the release bars (`dpd_phase_release_17`, `trona_dpd_release_27`), flat timing passes,
+our own final checks, scan shift, four-state reset and MBIST pass, and `make handoff` passes
+on the final databases. *Trona-DPD releases* give the history of each release.
 
 ## Targets
 
 Figures of the partition of `make_signoff_8` (commit 8985bfd, `dpd_phase_signoff_16`) and of
-the top of trona_dpd_route_21, the finishing stage of `make_signoff_8` run again with the hold
-ECO repeated (commit 7053004), signed off at af75ef7 with the bench of 88677ca
-(`trona_dpd_signoff_22`). trona_dpd_route_22 rebuilt the top from synthesis at af75ef7 and
-wrote the same final DEF (c591bb2b3767). Release 1.3's figures are in *Trona-DPD releases*.
+the top of trona_dpd_route_24 (commit 4173890: the top of trona_dpd_route_22 built again from
+its tree stage with a repeater at each partition `clk` pin, and the hold ECO reading the
+extraction before the SDC), signed off with `--record` as `trona_dpd_signoff_26`. Release
+1.3's figures are in *Trona-DPD releases*.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -44,32 +42,32 @@ wrote the same final DEF (c591bb2b3767). Release 1.3's figures are in *Trona-DPD
 | Commit into all 24 tables | at most 256 cycles | 216 (from the APB select of the write) | same | met on RTL |
 | Capture on commit | first stored cycle is the first output under the new set | exact in every case of *Requests that meet* | bench `+test=capture_commit`, gate simulation in sign-off | met |
 | Output gate at `test_mbist` | every output gated, zero or the loaded set's value | gated from the third edge after the rise through the eleventh after the fall, for pulses of 1 to 8 cycles | bench `+test=mbist_abort` | met on RTL |
-| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists, with the per-macro status read over APB; 3,242 by the bench's own count on RTL | `make top-mbist-gatesim` on trona_dpd_route_21 | met |
+| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists, with the per-macro status read over APB; 3,242 by the bench's own count on RTL | `make top-mbist-gatesim` on trona_dpd_route_24 | met |
 | Setup at SS, partition | WNS >= 0 | +71.3 ps | `dpd_phase_signoff_16` | met, signed off |
 | Hold at FF, partition | WNS >= 0 | +9.3 ps | `dpd_phase_signoff_16` | met, signed off |
-| Setup at SS, top | WNS >= 0 | +71.3 ps | `trona_dpd_signoff_22` | met |
-| Hold at FF, top | WNS >= 0 | +2.0 ps | `trona_dpd_signoff_22` | met |
-| Slew, top | 320 ps | no pin over | `trona_dpd_signoff_22` | met |
-| Port skew, top | 43.4 ps (5% of the period) | 42.6 ps, 0.8 ps inside the limit (24.4 ps in make_signoff_7) | `trona_dpd_signoff_22` | met |
-| Clock slew, top | 60 ps at TT | 28.2 ps | `trona_dpd_signoff_22` | met |
-| Flat timing across both levels | closes in every mode at SS and FF | setup +71.3 ps (SS), hold +2.4 ps (FF); the views read SS setup into `u_phase1/tap_sample_cur[120]` 1.5 ps better than flat timing, against a tolerance of 1 ps | `trona_dpd_flat_17` | timing met; **FLAT FAIL** on the view comparison, in `signoff/pending` |
-| Static IR drop | 1% partition, 2% top | 0.59% partition, 1.75% top | `dpd_phase_signoff_16`, `trona_dpd_signoff_22` | met |
+| Setup at SS, top | WNS >= 0 | +52.8 ps | `trona_dpd_signoff_26` | met, signed off |
+| Hold at FF, top | WNS >= 0 | +2.0 ps | `trona_dpd_signoff_26` | met, signed off |
+| Slew, top | 320 ps | no pin over | `trona_dpd_signoff_26` | met |
+| Port skew, top | 43.4 ps (5% of the period) | 35.1 ps (42.6 ps in trona_dpd_signoff_22) | `trona_dpd_signoff_26` | met |
+| Clock slew, top | 60 ps at TT | 25.2 ps | `trona_dpd_signoff_26` | met |
+| Flat timing across both levels | closes in every mode at SS and FF, views no more than 1 ps optimistic | setup +49.7 ps (SS), hold +2.0 ps (FF), boundary hold +4.7 ps; no judged boundary check reads better on the views | `trona_dpd_flat_19` | met, FLAT PASS |
+| Static IR drop | 1% partition, 2% top | 0.59% partition, 1.75% top | `dpd_phase_signoff_16`, `trona_dpd_signoff_26` | met |
 | DRC, LVS, routing | clean | clean at both levels | same runs | met |
-| Power | reported | 49.8 mW a partition; 221.6 mW for the block (221.7 mW in release 1.3) | same runs | reported |
-| Top's cell area (project goal) | at most 1,700 um2 | 1,682.6 um2 (1,849.4 in release 1.3) | `trona_dpd_signoff_22` | met |
-| Hold buffers at the top (project goal) | at most 2,000 | 2,093 (152.6 um2): 1,848 from the repair at global route and 245 from three passes of the hold ECO | `make top-final-checks` on trona_dpd_route_21 | **missed**, in `signoff/pending` |
-| Partition lag behind the top's registers | within 12 ps at SS and FF (*Trona-DPD budgets*) | -11.6 to +13.3 ps at SS, -12.8 to +16.9 ps at FF | `make top-clock-arrival` on trona_dpd_route_21 | **missed**, in `signoff/pending` |
+| Power | reported | 49.8 mW a partition; 221.7 mW for the block (221.7 mW in release 1.3) | same runs | reported |
+| Top's cell area (project goal) | at most 1,700 um2 | 1,671.0 um2 (1,849.4 in release 1.3) | `trona_dpd_signoff_26` | met |
+| Hold buffers at the top (project goal) | at most 2,000 | 1,910 (139.2 um2): 1,690 before the finishing stage and 220 from two passes of the hold ECO | `make top-final-checks` on trona_dpd_route_24 | met |
+| Partition lag behind the top's registers | within 12 ps at SS and FF (*Trona-DPD budgets*) | -10.1 to +11.4 ps at SS, -10.9 to +3.7 ps at FF | `make top-clock-arrival` on trona_dpd_route_24 | met |
 | Partition cells | 24,000 planned | 24,110 synthesized, 23,200 on the final database | `dpd_phase_signoff_16` | near the plan |
-| Top's own cells | 8,700 planned | 8,658 synthesized, 12,374 on the final database | `trona_dpd_signoff_22` | as planned |
+| Top's own cells | 8,700 planned | 8,658 synthesized, 12,199 on the final database | `trona_dpd_signoff_26` | as planned |
 | SRAM macros | 27 | 24 `fakeregfile_64x64`, 1 `fakeram_256x64`, 2 `fakeram_256x128` | RTL | met |
 | Partition utilization | 53% | 52.89% | `make phase-final-checks` in `make_signoff_8` | met |
-| SLVT share | at most 28% | 0.3% partition, 12.6% top | final checks | met |
-| Scan chains | at most 600 flops, within 10%, at most 40 at the top | 7 x 244 to 245 per partition, 3 x 236 and 5 x 235 at the top; 36 chains, 4.3% apart | final checks; scan shift of every chain on trona_dpd_route_21 | met |
+| SLVT share | at most 28% | 0.3% partition, 12.8% top | final checks | met |
+| Scan chains | at most 600 flops, within 10%, at most 40 at the top | 7 x 244 to 245 per partition, 3 x 236 and 5 x 235 at the top; 36 chains, 4.3% apart | final checks; scan shift of every chain on trona_dpd_route_24 | met |
 | Read data to first flop | at most 8 gates | 3 in the partition, 6 at the top | final checks | met |
-| Reset to known outputs | no control output unknown after reset (Icarus) | none unknown on the final netlists of both levels | `tests/gatesim/reset_x.sh` on trona_dpd_route_21 | met |
+| Reset to known outputs | no control output unknown after reset (Icarus) | none unknown on the final netlists of both levels | `tests/gatesim/reset_x.sh` on trona_dpd_route_24 | met |
 | Reset-domain crossings | no flop reads another domain's asynchronously cleared reset | 4 asynchronously cleared flops, 75 readers, all in their own domain | `make reset-crossing`, in CI | met on RTL |
-| Coverage | 90% of lines and branches | 98.0% of lines, 99.2% of branches | `trona_dpd_signoff_22` | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (survivor `u_phase2.tap_valid_q` stuck at 1) | `trona_dpd_signoff_22` | met |
+| Coverage | 90% of lines and branches | 98.0% of lines, 99.2% of branches | `trona_dpd_signoff_26` | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (survivor `u_phase2.tap_valid_q` stuck at 1) | `trona_dpd_signoff_26` | met |
 
 Every figure that touches a memory rests on the kit's typical-only SRAM views and is an
 estimate.
@@ -104,9 +102,8 @@ It builds the partition to GDS and its views, and the top to GDS against them, t
 scan shift and four-state reset on the final netlists, MBIST of all 27 macros on them, and
 flat timing of both netlists, which also compares the top's timing on the views with it.
 `make handoff` collects the GDS, netlists, abstracts, Liberty, SPEF and resolved SDC of both
-levels in `build/handoff`. On the final databases of dpd_phase_route_10 and trona_dpd_route_22
-(the same `6_final.odb` as trona_dpd_route_21) at 2acf703 it gave HANDOFF PASS with 28 files,
-in 234 s after the top's views. `eco/capture_on_commit` keeps the patches and scripts of the
+levels in `build/handoff`. On the final databases of dpd_phase_route_10 and trona_dpd_route_24
+it gave HANDOFF PASS with 28 files. `eco/capture_on_commit` keeps the patches and scripts of the
 release 1.3 ECO, which the flow no longer runs since the change is in `rtl/`; they run at
 237f91d. Every stage reruns when the hash of its inputs changes, and runs repeat exactly at a
 fixed thread count (trona_dpd_route_18 and `make_signoff_7` wrote the same top DEF, and
@@ -116,32 +113,35 @@ something in `runs/`.
 
 ## Open items
 
-`signoff/pending` lists what release 1.4 still misses: the top's hold buffers, the comparison
-of the views with flat timing at one boundary pin, and the partitions' lag. Run records
-`make_signoff_8` and `trona_dpd_route_21` give the figures. Weaknesses that stand:
+`signoff/pending` is empty. Run records `make_signoff_8` and `trona_dpd_route_24` give the
+figures of release 1.4. Weaknesses that stand:
 
 - The hold ECO does not check slew and may stack eight buffers on one endpoint. Its own
   reroutes move the hold of endpoints that it left alone, so it runs again on each new
-  extraction: trona_dpd_route_21 needed three passes (141, 28 and 16 endpoints under 2 ps).
+  extraction: trona_dpd_route_24 needed two (156 and 3 endpoints under 2 ps). The ECO judges
+  both corners in one session, and sign-off each corner in its own, so the reference register
+  of the port budgets can still differ between them.
 - Every BIST mux is selected by a register, so both of its legs are timed in every mode. The
   modes' case analysis on `test_mbist` holds only the input of its synchronizer.
-- Port skew at the top is 42.6 ps, 0.8 ps inside its limit of 43.4 ps (24.4 ps in
-  make_signoff_7), so a small change of the top's tree can break it.
+- Port skew at the top is 35.1 ps against its limit of 43.4 ps; it was 42.6 ps in
+  trona_dpd_route_21 and 24.4 ps in make_signoff_7, so it moves by several ps with any change
+  of the top's tree.
 - The lag ECO adds one stage ahead of the whole top tree, which cannot bring one partition
-  that trails the others into line.
-- The trunks to `u_phase1` and `u_phase3` pass the thermal keep-out through the gaps beside it,
-  and global routing gave their last segments 148 and 200 um of wire for the 74 and 68 um from
-  the last repeater to the `clk` pin, `u_phase1`'s with 121 um on M2 and M3, below the M4
-  floor that the routing settings give clock nets. Those pins see 204 and 162 ps of slew and
-  61 and 48 ps of wire delay at SS, against 86 and 69 ps of slew and 24 and 18 ps at
-  `u_phase0` and `u_phase2`. The wire delay does not shrink at FF as the top's tree does, so
-  these two copies trail by 28 and 17 ps more at FF than at SS. This was read on the
-  databases of trona_dpd_route_22 (the final one byte-identical to trona_dpd_route_21's),
-  with `report_checks -format full_clock_expanded` to a partition input on the final SPEF and
-  from those nets' global-route guides and routed wires, in sessions outside the flow.
+  that trails the others into line. trona_dpd_route_24 needed no such correction: its lags
+  spread over 21.5 ps at SS and 14.6 ps at FF.
+- Setup at SS fell from +71.3 ps (trona_dpd_route_21) to +52.8 ps, on the output port
+  `out_data[30]`, whose path holds three buffers that the repair at global route put in for
+  hold.
+- The repair at global route stopped with 62 hold misses at FF (RSZ-0064) in
+  trona_dpd_route_23 and 24, which the hold ECO then fixed.
+- Global routing keeps clock nets on M4 and above only where they drive clock buffers. The
+  nets into the partitions' `clk` pins are routed as signals, so the trunks end in a repeater
+  right at each pin (*Trona-DPD specification*, section *Clocking*); without it
+  trona_dpd_route_21's pins saw up to 204 ps of slew (run record trona_dpd_route_24). The
+  nets into the top's own register and macro clock pins are routed as signals too.
 - The partition views' latency files are measured with an ideal clock at `clk`, so the lags
-  that the flow aims with read about 10 ps short at the trunks' slew. The views' checks carry
-  the slew.
+  that the flow aims with read short by the delay that the 17 to 20 ps of slew at the pins
+  (SS, trona_dpd_route_24) adds inside the partition. The views' checks carry the slew.
 - The views read hold out of a partition at SS and setup out of it at FF up to 63 and 40 ps
   better than flat timing, since one clock-to-output table serves both; only flat timing
   judges those two.
@@ -149,8 +149,7 @@ of the views with flat timing at one boundary pin, and the partitions' lag. Run 
   carry no slew limit, so sign-off does not judge those top wires.
 - The top's view SDC still sets a 10 fF load on every output, which its hand-off views count
   on top of the chip's own load. 38 of the top's ports keep the model's checks without the
-  derate (`make handoff` on trona_dpd_route_22, whose final database is byte-identical to
-  trona_dpd_route_21's).
+  derate (`make handoff` on trona_dpd_route_24).
 - Writing the views takes about 3 minutes a corner, in CI too.
 - The port tap search is coarse: moving one group's trunk can move the worst port register by
   20 to 40 ps on the global routes. The flow keeps the best set of taps that it measured.
