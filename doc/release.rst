@@ -1,8 +1,8 @@
 Trona-DPD releases
 ==================
 
-Release 1.4, not tagged
------------------------
+Release 1.4
+-----------
 
 Release 1.4 is a respin of the top with capture on commit in ``rtl/`` and ``tb/``, the RTL
 and bench of release 1.3 (*Trona-DPD integration notes*, section *Late changes*). It also
@@ -16,55 +16,53 @@ reaches only its synchronizer, every BIST mux follows a register of the synchron
 (``mbist_select`` at the partitions), and the output gate stays closed until every sample
 whose table reads the BIST leg took has left (*Trona-DPD interface*, section *Sample
 stream*). The APB slave takes the core reset through a plain two-flop synchronizer on
-``pclk``. Both levels were built again: the partition in ``make_signoff_8`` at 8985bfd, the top
-in that build and again in its finishing stage with the hold ECO repeated
-(trona_dpd_route_21).
+``pclk``. Both levels were built again: the partition in ``make_signoff_8`` at 8985bfd, and
+the top in that build and again from its tree stage at 4173890, where each partition trunk ends
+in a repeater right at the ``clk`` pin and the hold ECO reads the extraction before the SDC
+(run record trona_dpd_route_24).
 
 =================== ============================ ==========================================
 Level               Run                          Result
 =================== ============================ ==========================================
 Partition           dpd_phase_signoff_16         SIGNOFF PASS, 29 checks, lock compared;
                                                  final DEF 1380ffea3f9b
-Top                 trona_dpd_signoff_22         SIGNOFF PASS, 29 checks, figures recorded;
-                                                 setup +71.3 ps (SS), hold +2.0 ps (FF),
-                                                 port skew 42.6 ps, 221.6 mW, IR 1.75%
-Own scripts         make_signoff_8,              scan shift, four-state reset and MBIST
-                    trona_dpd_route_21           (3,232 cycles) pass at both levels; final
-                                                 checks pass at the partition and fail at
-                                                 the top on 2,093 hold buffers (goal 2,000)
-Flat timing         trona_dpd_flat_17            FLAT FAIL: setup +71.3 ps (SS) and hold
-                                                 +2.4 ps (FF) close, but the views read SS
-                                                 setup at one pin 1.5 ps better than flat
-                                                 timing (tolerance 1 ps)
-Partition           dpd_phase_release_17         SIGNOFF PASS with ``--release``, 29 checks
-Top                 trona_dpd_release_23         SIGNOFF PASS with ``--release``, 30 checks,
+Partition           dpd_phase_release_18         SIGNOFF PASS with ``--release``, 29 checks
+Top                 trona_dpd_signoff_26         SIGNOFF PASS, figures recorded; setup
+                                                 +52.8 ps (SS), hold +2.0 ps (FF), port
+                                                 skew 35.1 ps, 221.7 mW, IR 1.75%
+Top                 trona_dpd_release_27         SIGNOFF PASS with ``--release``, 30 checks,
                                                  ``levels`` included
-Hand-off            make handoff on              HANDOFF PASS, 28 files, 234 s; every
-                    trona_dpd_route_22           mode's written SDC read alone gives the
+Own scripts         make_signoff_8,              final checks, scan shift, four-state reset
+                    trona_dpd_route_24           and MBIST (3,232 cycles) pass at both
+                                                 levels; 1,910 hold buffers at the top
+                                                 (goal 2,000); partition lags -10.9 to
+                                                 +11.4 ps (aim 12 ps)
+Flat timing         trona_dpd_flat_19            FLAT PASS: setup +49.7 ps (SS), hold
+                                                 +2.0 ps (FF), no judged boundary check
+                                                 better on the views than flat
+Hand-off            make handoff on              HANDOFF PASS, 28 files, 180 s; every
+                    trona_dpd_route_24           mode's written SDC read alone gives the
                                                  source's slack within 0.01 ps
 =================== ============================ ==========================================
 
 The table compares the respin with release 1.3 on the same workload.
 
 ================================ ======================== ====================
-Figure                           Release 1.3              trona_dpd_route_21
+Figure                           Release 1.3              trona_dpd_route_24
 ================================ ======================== ====================
-Hold buffers at the top          4,386 (1.2)              2,093
-Top's cell area                  1,849.4 um2              1,682.6 um2
-Block power                      221.7 mW                 221.6 mW
-Setup at SS, top                 +21.8 ps                 +71.3 ps
+Hold buffers at the top          4,386 (1.2)              1,910
+Top's cell area                  1,849.4 um2              1,671.0 um2
+Block power                      221.7 mW                 221.7 mW
+Setup at SS, top                 +21.8 ps                 +52.8 ps
 Hold at FF, top, sign-off        +7.1 ps                  +2.0 ps
-Port skew, worst corner          41.2 ps                  42.6 ps
-Routed wire length, top          253,747 um (1.2)         261,132 um
-Partition lag at SS              -0.1 to +19.5 ps (1.2)   -11.6 to +13.3 ps
+Port skew, worst corner          41.2 ps                  35.1 ps
+Routed wire length, top          253,747 um (1.2)         253,705 um
+Partition lag at SS              -0.1 to +19.5 ps (1.2)   -10.1 to +11.4 ps
 ================================ ======================== ====================
 
-trona_dpd_route_22 rebuilt the top from synthesis at af75ef7 and wrote a ``6_final.odb``
-byte-identical to trona_dpd_route_21's, and ``make handoff`` ran on it and on the partition of
-dpd_phase_route_10 at 2acf703, and so did ``signoff run --release`` at both levels. ``v1.4`` is
-not tagged, because three of our own checks miss: the top's hold buffers, the views against flat
-timing at one pin and the partitions' lag. The misses stand in ``signoff/pending``, and the
-README lists them with the weaknesses found.
+Tag ``v1.4`` is on the commit that records these runs. ``signoff run --release`` ran at
+51ad2b8 on both levels (dpd_phase_release_18 and trona_dpd_release_27), and the commits after
+it change only these notes, the README and the run records, which are inputs of no stage.
 
 Release 1.3
 -----------

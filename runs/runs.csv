@@ -170,3 +170,5 @@ trona_dpd_route_24,2026-12-26,4173890 (final stage of trona_dpd_route_23 again),
 trona_dpd_signoff_25,2026-12-26,4173890 (database of trona_dpd_route_24),trona_dpd,signoff,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF FAIL on record alone: setup 52.8 ps against the recorded 71.3 ps (band 17.4 ps) and 253,705 um of wire against 261,130 (band 5,220); port skew 35.1 ps, clock slew 25.2 ps, 221.7 mW, IR 1.75%"
 trona_dpd_flat_19,2026-12-26,4173890 (databases of dpd_phase_route_10 and trona_dpd_route_24),trona_dpd,flat timing,49.7,0,2.0,0,not judged,not measured,58236 die,71.5,"FLAT PASS: setup +49.7 ps at SS and hold +2.0 ps at FF in every mode; boundary setup +57.0 ps and hold +4.7 ps at worst; the views read no judged check better than flat timing, the closest being SS setup into u_phase0/tap_sample_cur[17], 0.1 ps worse on the views"
 trona_dpd_signoff_26,2026-12-26,4173890 (database of trona_dpd_route_24),trona_dpd,signoff --record,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF PASS: 29 checks, 17 figures written to runs/signoff.csv; port skew 35.1 ps, clock slew 25.2 ps, 221.7 mW, IR 1.75%, coverage 98.0% and 99.2%, mutants 30 of 30 and 19 of 20 (survivor 103); 1,010 s at 8 cores"
+dpd_phase_release_18,2026-12-26,51ad2b8 (database of dpd_phase_route_10),dpd_phase,signoff --release,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS with the release bars: 29 checks; 723 s at 6 cores"
+trona_dpd_release_27,2026-12-26,51ad2b8 (database of trona_dpd_route_24),trona_dpd,signoff --release,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF PASS with the release bars: 30 checks, levels against dpd_phase_release_17, record within its band; 1,018 s at 8 cores"

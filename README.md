@@ -16,16 +16,17 @@ The top of trona_dpd_route_24: the four partitions (red) in a 2 x 2 block flush 
 edge, the spine between their pin edges with the top's own cells and the thermal keep-out
 (black), the capture and staging macros (green) in the west region, and the clock wires.
 
-**State.** Release 1.3 (tag `v1.3`, rebuilt and signed off at 237f91d by `make_signoff_5`) is
-the signed-off release. This branch holds release 1.4: capture on commit in the RTL, the
-asynchronous inputs mended (`test_mbist` reaches only its synchronizer and every BIST mux
+**State.** Release 1.4 (tag `v1.4`) is the signed-off release, after release 1.3 (tag
+`v1.3`, rebuilt and signed off at 237f91d by `make_signoff_5`). It has capture on commit in
+the RTL, the asynchronous inputs mended (`test_mbist` reaches only its synchronizer and every BIST mux
 follows a registered select, and the APB slave takes the core reset through a plain
 synchronizer), the hold margins derived again, partition views that read boundary checks as
 flat timing does, two ECOs of the finishing stage, and a repeater right at each partition's
 `clk` pin. Both levels were built again for the mended RTL. Both levels give SIGNOFF PASS
-with the release bars (`dpd_phase_release_17`, `trona_dpd_release_27`), flat timing passes,
-our own final checks, scan shift, four-state reset and MBIST pass, and `make handoff` passes
-on the final databases. *Trona-DPD releases* give the history of each release.
+with the release bars (`dpd_phase_release_18`, `trona_dpd_release_27`, at 51ad2b8), flat
+timing passes, our own final checks, scan shift, four-state reset and MBIST pass, and `make
+handoff` passes on the final databases. *Trona-DPD releases* give the history of each
+release.
 
 ## Targets
 
