@@ -134,7 +134,14 @@ figures of release 1.4. Weaknesses that stand:
   `out_data[30]`, whose path holds three buffers that the repair at global route put in for
   hold.
 - The repair at global route stopped with 62 hold misses at FF (RSZ-0064) in
-  trona_dpd_route_23 and 24, which the hold ECO then fixed.
+  trona_dpd_route_23, whose global route trona_dpd_route_24 keeps; the hold ECO then fixed
+  them.
+- No clean `make signoff` has run since 4173890. The release's top, trona_dpd_route_24, was
+  built from its tree stage on a copy of trona_dpd_route_22's build (synthesis, floorplan
+  and placement at af75ef7, whose stage inputs are those of 4173890), and its final stage ran
+  twice. It rests on the stage hashes and on runs repeating at a fixed thread count.
+- The comment on the repeated hold ECO in `flow/trona_dpd/rules.mk` still tells run history
+  (-9.6 ps); `rules.mk` is an input of the top's final stage, so editing it reruns that stage.
 - Global routing keeps clock nets on M4 and above only where they drive clock buffers. The
   nets into the partitions' `clk` pins are routed as signals, so the trunks end in a repeater
   right at each pin (*Trona-DPD specification*, section *Clocking*); without it
