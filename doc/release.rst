@@ -60,9 +60,10 @@ Routed wire length, top          253,747 um (1.2)         253,705 um
 Partition lag at SS              -0.1 to +19.5 ps (1.2)   -10.1 to +11.4 ps
 ================================ ======================== ====================
 
-Tag ``v1.4`` is on the commit that records these runs. ``signoff run --release`` ran at
-51ad2b8 on both levels (dpd_phase_release_18 and trona_dpd_release_27), and the commits after
-it change only these notes, the README and the run records, which are inputs of no stage.
+Tag ``v1.4`` is on ecfb034, the commit that records these runs. ``signoff run --release`` ran
+at 51ad2b8 on both levels (dpd_phase_release_18 and trona_dpd_release_27), and the commits
+after it change only these notes, the README and the run records, which are inputs of no
+stage.
 No clean ``make signoff`` of 4173890 or later has run: the top of trona_dpd_route_24 was built
 from its tree stage on a copy of trona_dpd_route_22's build, whose earlier stages have the same
 inputs.
