@@ -4,6 +4,10 @@ Trona-DPD releases
 Release 1.4
 -----------
 
+Release 1.4 is not signed off: no clean ``make signoff`` has built and passed its top since
+the top's flow changed at 4173890 (``signoff/pending``). The runs below judged a top built
+from its tree stage on a copy of an earlier build.
+
 Release 1.4 is a respin of the top with capture on commit in ``rtl/`` and ``tb/``, the RTL
 and bench of release 1.3 (*Trona-DPD integration notes*, section *Late changes*). It also
 derives the top's hold margins again (*Trona-DPD budgets*, section *Hold margins*), writes the

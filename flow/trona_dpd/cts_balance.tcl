@@ -76,14 +76,8 @@ foreach phase $phases {
   # The run along the spine keeps 1.5 um off the partition's edge, inside the spine's rows.
   set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
   set spine_y [expr {$pin_y < $die_middle ? $pin_y + 1500 : $pin_y - 1500}]
-  $pin disconnect
-  set pin_buffer [odb::dbInst_create $block $repeater_master clktrunk_[$phase getName]_pin]
-  $pin_buffer setLocation $pin_x $spine_y
-  $pin_buffer setPlacementStatus PLACED
-  set stub [odb::dbNet_create $block clktrunk_[$phase getName]_net_pin]
-  $stub setSigType CLOCK
-  [$pin_buffer findITerm Y] connect $stub
-  $pin connect $stub
+  set pin_buffer [insert_clock_buffer $pin $repeater_master clktrunk_[$phase getName]_pin \
+    clktrunk_[$phase getName]_net_pin $pin_x $spine_y]
   set waypoints [list $x $port_y $channel_x $port_y $channel_x $spine_y $pin_x $spine_y]
   set repeaters [clock_trunk $driver [$pin_buffer findITerm A] $waypoints $span $repeater_master \
     clktrunk_[$phase getName]]

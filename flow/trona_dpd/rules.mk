@@ -113,7 +113,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 # while the partitions trail its registers by more than TOP_LAG_LIMIT, and hold buffers.
 # Each is followed by repair rounds and a new final report when it changed anything. The hold
 # ECO runs again on each new report's extraction, because its own reroutes move the hold of
-# endpoints that it left alone (a tap bus input of u_phase0 went from over 2 ps to -9.6 ps).
+# endpoints that it left alone.
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/trona_dpd/base
 define top_eco_rounds
 	if ! grep -qx "new_cells 0" $(TOP_REPORTS)/6_0_eco_figures.txt; then \

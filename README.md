@@ -16,17 +16,19 @@ The top of trona_dpd_route_24: the four partitions (red) in a 2 x 2 block flush 
 edge, the spine between their pin edges with the top's own cells and the thermal keep-out
 (black), the capture and staging macros (green) in the west region, and the clock wires.
 
-**State.** Release 1.4 (tag `v1.4`) is the signed-off release, after release 1.3 (tag
-`v1.3`, rebuilt and signed off at 237f91d by `make_signoff_5`). It has capture on commit in
-the RTL, the asynchronous inputs mended (`test_mbist` reaches only its synchronizer and every BIST mux
-follows a registered select, and the APB slave takes the core reset through a plain
-synchronizer), the hold margins derived again, partition views that read boundary checks as
-flat timing does, two ECOs of the finishing stage, and a repeater right at each partition's
-`clk` pin. Both levels were built again for the mended RTL. Both levels give SIGNOFF PASS
-with the release bars (`dpd_phase_release_18`, `trona_dpd_release_27`, at 51ad2b8), flat
-timing passes, our own final checks, scan shift, four-state reset and MBIST pass, and `make
-handoff` passes on the final databases. *Trona-DPD releases* give the history of each
-release.
+**State.** Release 1.4 (tag `v1.4`) is not signed off yet; release 1.3 (tag `v1.3`, rebuilt
+and signed off at 237f91d by `make_signoff_5`) is the signed-off release. Release 1.4 has
+capture on commit in the RTL, the asynchronous inputs mended (`test_mbist` reaches only its
+synchronizer and every BIST mux follows a registered select, and the APB slave takes the core
+reset through a plain synchronizer), the hold margins derived again, partition views that read
+boundary checks as flat timing does, two ECOs of the finishing stage, and a repeater right at
+each partition's `clk` pin. Both levels give SIGNOFF PASS with the release bars
+(`dpd_phase_release_18`, `trona_dpd_release_27`, at 51ad2b8), flat timing passes, our own
+final checks, scan shift, four-state reset and MBIST pass, and `make handoff` passes on the
+final databases. But the top that these runs judged, trona_dpd_route_24, was built from its
+tree stage on a copy of an earlier build, and no clean `make signoff` has built and passed it
+since the top's flow changed at 4173890. Sign-off needs one such run, so the release stays
+open in `signoff/pending`. *Trona-DPD releases* give the history of each release.
 
 ## Targets
 
@@ -115,7 +117,7 @@ something in `runs/`.
 
 ## Open items
 
-`signoff/pending` is empty. Run records `make_signoff_8` and `trona_dpd_route_24` give the
+`signoff/pending` lists the missing clean `make signoff` of release 1.4. Run records `make_signoff_8` and `trona_dpd_route_24` give the
 figures of release 1.4. Weaknesses that stand:
 
 - The hold ECO does not check slew and may stack eight buffers on one endpoint. Its own
@@ -141,8 +143,6 @@ figures of release 1.4. Weaknesses that stand:
   built from its tree stage on a copy of trona_dpd_route_22's build (synthesis, floorplan
   and placement at af75ef7, whose stage inputs are those of 4173890), and its final stage ran
   twice. It rests on the stage hashes and on runs repeating at a fixed thread count.
-- The comment on the repeated hold ECO in `flow/trona_dpd/rules.mk` still tells run history
-  (-9.6 ps); `rules.mk` is an input of the top's final stage, so editing it reruns that stage.
 - Global routing keeps clock nets on M4 and above only where they drive clock buffers. The
   nets into the partitions' `clk` pins are routed as signals, so the trunks end in a repeater
   right at each pin (*Trona-DPD specification*, section *Clocking*); without it
