@@ -4,10 +4,6 @@ Trona-DPD releases
 Release 1.4
 -----------
 
-Release 1.4 is not signed off: no clean ``make signoff`` has built and passed its top since
-the top's flow changed at 4173890 (``signoff/pending``). The runs below judged a top built
-from its tree stage on a copy of an earlier build.
-
 Release 1.4 is a respin of the top with capture on commit in ``rtl/`` and ``tb/``, the RTL
 and bench of release 1.3 (*Trona-DPD integration notes*, section *Late changes*). It also
 derives the top's hold margins again (*Trona-DPD budgets*, section *Hold margins*), writes the
@@ -20,39 +16,35 @@ reaches only its synchronizer, every BIST mux follows a register of the synchron
 (``mbist_select`` at the partitions), and the output gate stays closed until every sample
 whose table reads the BIST leg took has left (*Trona-DPD interface*, section *Sample
 stream*). The APB slave takes the core reset through a plain two-flop synchronizer on
-``pclk``. Both levels were built again: the partition in ``make_signoff_8`` at 8985bfd, and
-the top in that build and again from its tree stage at 4173890, where each partition trunk ends
-in a repeater right at the ``clk`` pin and the hold ECO reads the extraction before the SDC
-(run record trona_dpd_route_24).
+``pclk``. At 4173890 each partition trunk of the top ends in a repeater right at the ``clk``
+pin, and the hold ECO reads the extraction before the SDC (run record trona_dpd_route_24).
+Release 1.4 is signed off by one ``make signoff`` from a clean clone of e54b1b2
+(``make_signoff_9``), which built both levels to GDS; its final DEFs are the same files as
+those of dpd_phase_route_10 and trona_dpd_route_24.
 
 =================== ============================ ==========================================
 Level               Run                          Result
 =================== ============================ ==========================================
-Partition           dpd_phase_signoff_16         SIGNOFF PASS, 29 checks, lock compared;
+Partition           dpd_phase_signoff_19         SIGNOFF PASS, 29 checks, lock compared;
                                                  final DEF 1380ffea3f9b
-Partition           dpd_phase_release_18         SIGNOFF PASS with ``--release``, 29 checks
-Top                 trona_dpd_signoff_26         SIGNOFF PASS, figures recorded; setup
-                                                 +52.8 ps (SS), hold +2.0 ps (FF), port
-                                                 skew 35.1 ps, 221.7 mW, IR 1.75%
-Top                 trona_dpd_release_27         SIGNOFF PASS with ``--release``, 30 checks,
-                                                 ``levels`` included
-Own scripts         make_signoff_8,              final checks, scan shift, four-state reset
-                    trona_dpd_route_24           and MBIST (3,232 cycles) pass at both
+Top                 trona_dpd_signoff_28         SIGNOFF PASS, 30 checks, ``levels``
+                                                 included; setup +52.8 ps (SS), hold
+                                                 +2.0 ps (FF), port skew 35.1 ps,
+                                                 221.7 mW, IR 1.75%; final DEF 3faf28d8583d
+Own scripts         make_signoff_9               final checks, scan shift, four-state reset
+                                                 and MBIST (3,232 cycles) pass at both
                                                  levels; 1,910 hold buffers at the top
                                                  (goal 2,000); partition lags -10.9 to
                                                  +11.4 ps (aim 12 ps)
-Flat timing         trona_dpd_flat_19            FLAT PASS: setup +49.7 ps (SS), hold
+Flat timing         trona_dpd_flat_20            FLAT PASS: setup +49.7 ps (SS), hold
                                                  +2.0 ps (FF), no judged boundary check
                                                  better on the views than flat
-Hand-off            make handoff on              HANDOFF PASS, 28 files, 180 s; every
-                    trona_dpd_route_24           mode's written SDC read alone gives the
-                                                 source's slack within 0.01 ps
 =================== ============================ ==========================================
 
 The table compares the respin with release 1.3 on the same workload.
 
 ================================ ======================== ====================
-Figure                           Release 1.3              trona_dpd_route_24
+Figure                           Release 1.3              trona_dpd_route_25
 ================================ ======================== ====================
 Hold buffers at the top          4,386 (1.2)              1,910
 Top's cell area                  1,849.4 um2              1,671.0 um2
@@ -64,13 +56,7 @@ Routed wire length, top          253,747 um (1.2)         253,705 um
 Partition lag at SS              -0.1 to +19.5 ps (1.2)   -10.1 to +11.4 ps
 ================================ ======================== ====================
 
-Tag ``v1.4`` is on ecfb034, the commit that records these runs. ``signoff run --release`` ran
-at 51ad2b8 on both levels (dpd_phase_release_18 and trona_dpd_release_27), and the commits
-after it change only these notes, the README and the run records, which are inputs of no
-stage.
-No clean ``make signoff`` of 4173890 or later has run: the top of trona_dpd_route_24 was built
-from its tree stage on a copy of trona_dpd_route_22's build, whose earlier stages have the same
-inputs.
+Tag ``v1.4`` marks e54b1b2, the commit that ``make_signoff_9`` built.
 
 Release 1.3
 -----------

@@ -16,27 +16,24 @@ The top of trona_dpd_route_24: the four partitions (red) in a 2 x 2 block flush 
 edge, the spine between their pin edges with the top's own cells and the thermal keep-out
 (black), the capture and staging macros (green) in the west region, and the clock wires.
 
-**State.** Release 1.4 (tag `v1.4`) is not signed off yet; release 1.3 (tag `v1.3`, rebuilt
-and signed off at 237f91d by `make_signoff_5`) is the signed-off release. Release 1.4 has
-capture on commit in the RTL, the asynchronous inputs mended (`test_mbist` reaches only its
-synchronizer and every BIST mux follows a registered select, and the APB slave takes the core
-reset through a plain synchronizer), the hold margins derived again, partition views that read
-boundary checks as flat timing does, two ECOs of the finishing stage, and a repeater right at
-each partition's `clk` pin. Both levels give SIGNOFF PASS with the release bars
-(`dpd_phase_release_18`, `trona_dpd_release_27`, at 51ad2b8), flat timing passes, our own
-final checks, scan shift, four-state reset and MBIST pass, and `make handoff` passes on the
-final databases. But the top that these runs judged, trona_dpd_route_24, was built from its
-tree stage on a copy of an earlier build, and no clean `make signoff` has built and passed it
-since the top's flow changed at 4173890. Sign-off needs one such run, so the release stays
-open in `signoff/pending`. *Trona-DPD releases* give the history of each release.
+**State.** Release 1.4 (tag `v1.4`) is the signed-off release, after release 1.3 (tag
+`v1.3`, rebuilt and signed off at 237f91d by `make_signoff_5`). It has capture on commit in
+the RTL, the asynchronous inputs mended (`test_mbist` reaches only its synchronizer and every
+BIST mux follows a registered select, and the APB slave takes the core reset through a plain
+synchronizer), the hold margins derived again, partition views that read boundary checks as
+flat timing does, two ECOs of the finishing stage, and a repeater right at each partition's
+`clk` pin. One `make signoff` from a clean clone of e54b1b2 (`make_signoff_9`) built both
+levels to GDS and gave SIGNOFF PASS at both, and our own final checks, scan shift, four-state
+reset, MBIST and flat timing passed on what it built. *Trona-DPD releases* give the history of
+each release.
 
 ## Targets
 
-Figures of the partition of `make_signoff_8` (commit 8985bfd, `dpd_phase_signoff_16`) and of
-the top of trona_dpd_route_24 (commit 4173890: the top of trona_dpd_route_22 built again from
-its tree stage with a repeater at each partition `clk` pin, and the hold ECO reading the
-extraction before the SDC), signed off with `--record` as `trona_dpd_signoff_26`. Release
-1.3's figures are in *Trona-DPD releases*.
+Figures of `make_signoff_9`: one `make signoff` from a clean clone of e54b1b2, which built
+the partition (dpd_phase_route_11) and the top (trona_dpd_route_25) to GDS and signed both off
+(`dpd_phase_signoff_19`, `trona_dpd_signoff_28`). Both final DEFs are the same files as those
+of dpd_phase_route_10 and trona_dpd_route_24, so the documents' figures for those runs hold
+for it. Release 1.3's figures are in *Trona-DPD releases*.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -45,32 +42,32 @@ extraction before the SDC), signed off with `--record` as `trona_dpd_signoff_26`
 | Commit into all 24 tables | at most 256 cycles | 216 (from the APB select of the write) | same | met on RTL |
 | Capture on commit | first stored cycle is the first output under the new set | exact in every case of *Requests that meet* | bench `+test=capture_commit`, gate simulation in sign-off | met |
 | Output gate at `test_mbist` | every output gated, zero or the loaded set's value | gated from the third edge after the rise through the eleventh after the fall, for pulses of 1 to 8 cycles | bench `+test=mbist_abort` | met on RTL |
-| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists, with the per-macro status read over APB; 3,242 by the bench's own count on RTL | `make top-mbist-gatesim` on trona_dpd_route_24 | met |
-| Setup at SS, partition | WNS >= 0 | +71.3 ps | `dpd_phase_signoff_16` | met, signed off |
-| Hold at FF, partition | WNS >= 0 | +9.3 ps | `dpd_phase_signoff_16` | met, signed off |
-| Setup at SS, top | WNS >= 0 | +52.8 ps | `trona_dpd_signoff_26` | met, signed off |
-| Hold at FF, top | WNS >= 0 | +2.0 ps | `trona_dpd_signoff_26` | met, signed off |
-| Slew, top | 320 ps | no pin over | `trona_dpd_signoff_26` | met |
-| Port skew, top | 43.4 ps (5% of the period) | 35.1 ps (42.6 ps in trona_dpd_signoff_22) | `trona_dpd_signoff_26` | met |
-| Clock slew, top | 60 ps at TT | 25.2 ps | `trona_dpd_signoff_26` | met |
-| Flat timing across both levels | closes in every mode at SS and FF, views no more than 1 ps optimistic | setup +49.7 ps (SS), hold +2.0 ps (FF), boundary hold +4.7 ps; no judged boundary check reads better on the views | `trona_dpd_flat_19` | met, FLAT PASS |
-| Static IR drop | 1% partition, 2% top | 0.59% partition, 1.75% top | `dpd_phase_signoff_16`, `trona_dpd_signoff_26` | met |
+| MBIST of 27 macros | at most 40,000 cycles, also on the gate netlist | 3,232 core cycles on the final netlists, with the per-macro status read over APB; 3,242 by the bench's own count on RTL | `make top-mbist-gatesim` on trona_dpd_route_25 | met |
+| Setup at SS, partition | WNS >= 0 | +71.3 ps | `dpd_phase_signoff_19` | met, signed off |
+| Hold at FF, partition | WNS >= 0 | +9.3 ps | `dpd_phase_signoff_19` | met, signed off |
+| Setup at SS, top | WNS >= 0 | +52.8 ps | `trona_dpd_signoff_28` | met, signed off |
+| Hold at FF, top | WNS >= 0 | +2.0 ps | `trona_dpd_signoff_28` | met, signed off |
+| Slew, top | 320 ps | no pin over | `trona_dpd_signoff_28` | met |
+| Port skew, top | 43.4 ps (5% of the period) | 35.1 ps (42.6 ps in trona_dpd_signoff_22) | `trona_dpd_signoff_28` | met |
+| Clock slew, top | 60 ps at TT | 25.2 ps | `trona_dpd_signoff_28` | met |
+| Flat timing across both levels | closes in every mode at SS and FF, views no more than 1 ps optimistic | setup +49.7 ps (SS), hold +2.0 ps (FF), boundary hold +4.7 ps; no judged boundary check reads better on the views | `trona_dpd_flat_20` | met, FLAT PASS |
+| Static IR drop | 1% partition, 2% top | 0.59% partition, 1.75% top | `dpd_phase_signoff_19`, `trona_dpd_signoff_28` | met |
 | DRC, LVS, routing | clean | clean at both levels | same runs | met |
 | Power | reported | 49.8 mW a partition; 221.7 mW for the block (221.7 mW in release 1.3) | same runs | reported |
-| Top's cell area (project goal) | at most 1,700 um2 | 1,671.0 um2 (1,849.4 in release 1.3) | `trona_dpd_signoff_26` | met |
-| Hold buffers at the top (project goal) | at most 2,000 | 1,910 (139.2 um2): 1,690 before the finishing stage and 220 from two passes of the hold ECO | `make top-final-checks` on trona_dpd_route_24 | met |
-| Partition lag behind the top's registers | within 12 ps at SS and FF (*Trona-DPD budgets*) | -10.1 to +11.4 ps at SS, -10.9 to +3.7 ps at FF | `make top-clock-arrival` on trona_dpd_route_24 | met |
-| Partition cells | 24,000 planned | 24,110 synthesized, 23,200 on the final database | `dpd_phase_signoff_16` | near the plan |
-| Top's own cells | 8,700 planned | 8,658 synthesized, 12,199 on the final database | `trona_dpd_signoff_26` | as planned |
+| Top's cell area (project goal) | at most 1,700 um2 | 1,671.0 um2 (1,849.4 in release 1.3) | `trona_dpd_signoff_28` | met |
+| Hold buffers at the top (project goal) | at most 2,000 | 1,910 (139.2 um2): 1,690 before the finishing stage and 220 from two passes of the hold ECO | `make top-final-checks` on trona_dpd_route_25 | met |
+| Partition lag behind the top's registers | within 12 ps at SS and FF (*Trona-DPD budgets*) | -10.1 to +11.4 ps at SS, -10.9 to +3.7 ps at FF | `make top-clock-arrival` on trona_dpd_route_25 | met |
+| Partition cells | 24,000 planned | 24,110 synthesized, 23,200 on the final database | `dpd_phase_signoff_19` | near the plan |
+| Top's own cells | 8,700 planned | 8,658 synthesized, 12,199 on the final database | `trona_dpd_signoff_28` | as planned |
 | SRAM macros | 27 | 24 `fakeregfile_64x64`, 1 `fakeram_256x64`, 2 `fakeram_256x128` | RTL | met |
-| Partition utilization | 53% | 52.89% | `make phase-final-checks` in `make_signoff_8` | met |
+| Partition utilization | 53% | 52.89% | `make phase-final-checks` in `make_signoff_9` | met |
 | SLVT share | at most 28% | 0.3% partition, 12.8% top | final checks | met |
-| Scan chains | at most 600 flops, within 10%, at most 40 at the top | 7 x 244 to 245 per partition, 3 x 236 and 5 x 235 at the top; 36 chains, 4.3% apart | final checks; scan shift of every chain on trona_dpd_route_24 | met |
+| Scan chains | at most 600 flops, within 10%, at most 40 at the top | 7 x 244 to 245 per partition, 3 x 236 and 5 x 235 at the top; 36 chains, 4.3% apart | final checks; scan shift of every chain on trona_dpd_route_25 | met |
 | Read data to first flop | at most 8 gates | 3 in the partition, 6 at the top | final checks | met |
-| Reset to known outputs | no control output unknown after reset (Icarus) | none unknown on the final netlists of both levels | `tests/gatesim/reset_x.sh` on trona_dpd_route_24 | met |
+| Reset to known outputs | no control output unknown after reset (Icarus) | none unknown on the final netlists of both levels | `tests/gatesim/reset_x.sh` on trona_dpd_route_25 | met |
 | Reset-domain crossings | no flop reads another domain's asynchronously cleared reset | 4 asynchronously cleared flops, 75 readers, all in their own domain | `make reset-crossing`, in CI | met on RTL |
-| Coverage | 90% of lines and branches | 98.0% of lines, 99.2% of branches | `trona_dpd_signoff_26` | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (survivor `u_phase2.tap_valid_q` stuck at 1) | `trona_dpd_signoff_26` | met |
+| Coverage | 90% of lines and branches | 98.0% of lines, 99.2% of branches | `trona_dpd_signoff_28` | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (survivor `u_phase2.tap_valid_q` stuck at 1) | `trona_dpd_signoff_28` | met |
 
 Every figure that touches a memory rests on the kit's typical-only SRAM views and is an
 estimate.
@@ -117,7 +114,7 @@ something in `runs/`.
 
 ## Open items
 
-`signoff/pending` lists the missing clean `make signoff` of release 1.4. Run records `make_signoff_8` and `trona_dpd_route_24` give the
+`signoff/pending` is empty. Run records `make_signoff_9` and `trona_dpd_route_24` give the
 figures of release 1.4. Weaknesses that stand:
 
 - The hold ECO does not check slew and may stack eight buffers on one endpoint. Its own
@@ -136,13 +133,8 @@ figures of release 1.4. Weaknesses that stand:
 - Setup at SS fell from +71.3 ps (trona_dpd_route_21) to +52.8 ps, on the output port
   `out_data[30]`, whose path holds three buffers that the repair at global route put in for
   hold.
-- The repair at global route stopped with 62 hold misses at FF (RSZ-0064) in
-  trona_dpd_route_23, whose global route trona_dpd_route_24 keeps; the hold ECO then fixed
-  them.
-- No clean `make signoff` has run since 4173890. The release's top, trona_dpd_route_24, was
-  built from its tree stage on a copy of trona_dpd_route_22's build (synthesis, floorplan
-  and placement at af75ef7, whose stage inputs are those of 4173890), and its final stage ran
-  twice. It rests on the stage hashes and on runs repeating at a fixed thread count.
+- The repair at global route stops with 62 hold misses at FF (RSZ-0064) in the top's build
+  (trona_dpd_route_23, and again in trona_dpd_route_25); the hold ECO then fixes them.
 - Global routing keeps clock nets on M4 and above only where they drive clock buffers. The
   nets into the partitions' `clk` pins are routed as signals, so the trunks end in a repeater
   right at each pin (*Trona-DPD specification*, section *Clocking*); without it
