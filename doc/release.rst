@@ -39,6 +39,10 @@ Own scripts         make_signoff_9               final checks, scan shift, four-
 Flat timing         trona_dpd_flat_20            FLAT PASS: setup +49.7 ps (SS), hold
                                                  +2.0 ps (FF), no judged boundary check
                                                  better on the views than flat
+Release bars        dpd_phase_release_20,        SIGNOFF PASS with ``--release`` at both
+                    trona_dpd_release_29         levels, on the same build at d6466cb
+Hand-off            make handoff on the same     HANDOFF PASS, 28 files; the GDS files equal
+                    build                        those written from trona_dpd_route_24
 =================== ============================ ==========================================
 
 The table compares the respin with release 1.3 on the same workload.

@@ -30,6 +30,12 @@ own scripts          final checks of both levels, scan shift and four-state rese
 flat timing          trona_dpd_flat_20: FLAT PASS
 partition lag        ``make top-clock-arrival`` on the same build, after the run: -6.8 to
                      +11.4 ps at SS and -10.9 to +3.7 ps at FF (aim 12 ps)
+release bars         after the run, on the same build at d6466cb (records only):
+                     dpd_phase_release_20 and trona_dpd_release_29, SIGNOFF PASS with
+                     ``--release``
+hand-off             after the run, ``make handoff``: HANDOFF PASS, 28 files; the GDS files
+                     equal those written from trona_dpd_route_24 (``strmcmp``), and the SPEF
+                     and chain files differ from them only in one date or path header line
 ===================  =========================================================================
 
 Figures of the top (trona_dpd_signoff_28) and of flat timing (trona_dpd_flat_20):

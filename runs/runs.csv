@@ -178,3 +178,5 @@ dpd_phase_signoff_19,2026-12-26,e54b1b2 (make_signoff_9; database of dpd_phase_r
 trona_dpd_signoff_28,2026-12-26,e54b1b2 (make_signoff_9; database of trona_dpd_route_25),trona_dpd,signoff,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF PASS: 30 checks, levels against dpd_phase_signoff_19, record within its band; port skew 35.1 ps, clock slew 25.2 ps, 221.7 mW, IR 1.75%, coverage 98.0% and 99.2%, mutants 30 of 30 and 19 of 20 (survivor 103); 1,119 s at 8 cores"
 trona_dpd_flat_20,2026-12-26,e54b1b2 (make_signoff_9; databases of dpd_phase_route_11 and trona_dpd_route_25),trona_dpd,flat timing,49.7,0,2.0,0,not judged,not measured,58236 die,71.5,"FLAT PASS: setup +49.7 ps at SS and hold +2.0 ps at FF in every mode; boundary setup +57.0 ps and hold +4.7 ps at worst; 492 s"
 make_signoff_9,2026-12-26,e54b1b2,both,make signoff,52.8,0,2.0,0,0,not measured,58236 die,71.5,"SIGNOFF PASS at both levels; final checks, SCAN, RESET-X, MBIST (3,232 cycles) and FLAT pass; exit 0 after 141 min; both final DEFs equal those of release 1.4's earlier runs"
+dpd_phase_release_20,2026-12-26,d6466cb (make_signoff_9's build; stage inputs of e54b1b2),dpd_phase,signoff --release,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS with the release bars: 29 checks, lock compared, record within its band; 1,144 s at 4 cores"
+trona_dpd_release_29,2026-12-26,d6466cb (make_signoff_9's build; stage inputs of e54b1b2),trona_dpd,signoff --release,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF PASS with the release bars: 30 checks, levels against dpd_phase_signoff_19, record within its band; 1,131 s at 8 cores; make handoff on the same build gave HANDOFF PASS with 28 files"

@@ -24,8 +24,9 @@ synchronizer), the hold margins derived again, partition views that read boundar
 flat timing does, two ECOs of the finishing stage, and a repeater right at each partition's
 `clk` pin. One `make signoff` from a clean clone of e54b1b2 (`make_signoff_9`) built both
 levels to GDS and gave SIGNOFF PASS at both, and our own final checks, scan shift, four-state
-reset, MBIST and flat timing passed on what it built. *Trona-DPD releases* give the history of
-each release.
+reset, MBIST and flat timing passed on what it built. On the same build, both levels also
+give SIGNOFF PASS with the release bars (`dpd_phase_release_20`, `trona_dpd_release_29`), and
+`make handoff` passes. *Trona-DPD releases* give the history of each release.
 
 ## Targets
 
@@ -90,9 +91,9 @@ lock,design,bench,coverage,mutants` at both levels, the partition through placem
 checks, the bad inputs of our checks, the partition's placed views, the top's synthesis and
 floorplan with its checks, and `signoff run --early` at both levels. Its last line counts the
 steps that passed and failed. From a clean clone with an empty HOME it passed 21 of 21 steps on
-c9eddac in 1,678 s, on bb949cb in 1,276 s and on f8d8d34 in 1,209 s, each beside other runs of
-8 threads, and on ecfb034 in 1,231 s with nothing else running, which is over the 20 minutes
-that CI aims at.
+c9eddac in 1,678 s, on bb949cb in 1,276 s, on f8d8d34 in 1,209 s and on e54b1b2 in 1,216 s,
+each beside other runs of 8 threads, and on ecfb034 in 1,231 s with nothing else running,
+which is over the 20 minutes that CI aims at.
 
 The whole build and sign-off is:
 
@@ -103,12 +104,14 @@ It builds the partition to GDS and its views, and the top to GDS against them, t
 scan shift and four-state reset on the final netlists, MBIST of all 27 macros on them, and
 flat timing of both netlists, which also compares the top's timing on the views with it.
 `make handoff` collects the GDS, netlists, abstracts, Liberty, SPEF and resolved SDC of both
-levels in `build/handoff`. On the final databases of dpd_phase_route_10 and trona_dpd_route_24
-it gave HANDOFF PASS with 28 files. `eco/capture_on_commit` keeps the patches and scripts of the
+levels in `build/handoff`. On the build of `make_signoff_9` it gave HANDOFF PASS with 28 files;
+the GDS files equal those that it wrote from trona_dpd_route_24 (KLayout's `strmcmp`), and the
+SPEF and chain files differ from them only in their date and path header lines. `eco/capture_on_commit` keeps the patches and scripts of the
 release 1.3 ECO, which the flow no longer runs since the change is in `rtl/`; they run at
 237f91d. Every stage reruns when the hash of its inputs changes, and runs repeat exactly at a
-fixed thread count (trona_dpd_route_18 and `make_signoff_7` wrote the same top DEF, and
-trona_dpd_route_22 the same as trona_dpd_route_21). The flow is described in *Trona-DPD
+fixed thread count (trona_dpd_route_18 and `make_signoff_7` wrote the same top DEF,
+trona_dpd_route_22 the same as trona_dpd_route_21, and `make_signoff_9` the same DEFs as
+dpd_phase_route_10 and trona_dpd_route_24). The flow is described in *Trona-DPD
 integration notes*, the budgets and margins in *Trona-DPD budgets*, and each run that decided
 something in `runs/`.
 
