@@ -92,8 +92,8 @@ checks, the bad inputs of our checks, the partition's placed views, the top's sy
 floorplan with its checks, and `signoff run --early` at both levels. Its last line counts the
 steps that passed and failed. From a clean clone with an empty HOME it passed 21 of 21 steps on
 c9eddac in 1,678 s, on bb949cb in 1,276 s, on f8d8d34 in 1,209 s and on e54b1b2 in 1,216 s,
-each beside other runs of 8 threads, and on ecfb034 in 1,231 s with nothing else running,
-which is over the 20 minutes that CI aims at.
+each beside other runs of 8 threads, and on ecfb034 in 1,231 s and on 2ed0f5d in 1,300 s with
+nothing else running, which is over the 20 minutes that CI aims at.
 
 The whole build and sign-off is:
 
