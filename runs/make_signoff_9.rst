@@ -5,10 +5,10 @@ One uninterrupted ``make signoff PHASE_NUM_CORES=8 TOP_NUM_CORES=8`` on a fresh 
 e54b1b2, with an empty ``build/``, started at 13:08 and ended at 15:29 with exit 0 (141
 minutes): the partition took 28 minutes to its views, the top 63 minutes to GDS, and the two
 sign-off runs and our own scripts 50 minutes. A CI run of the same commit (21 of 21 steps)
-ran beside it at low priority for its first 20 minutes. e54b1b2 is the first commit whose
-stage inputs are those of the release's top after 4173890: it builds the repeater at each
-partition ``clk`` pin with the shared ``insert_clock_buffer`` procedure, which gave the same
-database as the eight lines that it replaced, and changes a comment of ``rules.mk``.
+ran beside it at low priority for its first 20 minutes. Against 4173890, e54b1b2
+changes two inputs of the top's stages: it builds the repeater at each partition ``clk`` pin
+with the shared ``insert_clock_buffer`` procedure in place of eight lines that repeated it, and
+changes a comment of ``rules.mk``. The tree database and final DEF came out the same.
 
 Results
 -------
@@ -28,7 +28,7 @@ top sign-off         trona_dpd_signoff_28: SIGNOFF PASS, 30 checks, ``levels`` a
 own scripts          final checks of both levels, scan shift and four-state reset on both
                      final netlists, and MBIST of all 27 macros (3,232 core cycles) pass
 flat timing          trona_dpd_flat_20: FLAT PASS
-partition lag        ``make top-clock-arrival`` on the same build, after the run: -6.8 to
+partition lag        ``make top-clock-arrival`` on the same build, after the run: -10.1 to
                      +11.4 ps at SS and -10.9 to +3.7 ps at FF (aim 12 ps)
 release bars         after the run, on the same build at d6466cb (records only):
                      dpd_phase_release_20 and trona_dpd_release_29, SIGNOFF PASS with

@@ -173,7 +173,7 @@ trona_dpd_signoff_26,2026-12-26,4173890 (database of trona_dpd_route_24),trona_d
 dpd_phase_release_18,2026-12-26,51ad2b8 (database of dpd_phase_route_10),dpd_phase,signoff --release,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS with the release bars: 29 checks; 723 s at 6 cores"
 trona_dpd_release_27,2026-12-26,51ad2b8 (database of trona_dpd_route_24),trona_dpd,signoff --release,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF PASS with the release bars: 30 checks, levels against dpd_phase_release_17, record within its band; 1,018 s at 8 cores"
 dpd_phase_route_11,2026-12-26,e54b1b2 (make_signoff_9; make signoff from a clean clone),dpd_phase,6_final,71.3,0,9.3,0,0,23200,3221.6,52.89,"final DEF 1380ffea3f9b, the same file as dpd_phase_route_10; 28 min to the views at 8 threads"
-trona_dpd_route_25,2026-12-26,e54b1b2 (make_signoff_9; make signoff from a clean clone),trona_dpd,6_final,52.8,0,2.0,0,0,12199,1671.0,71.5,"final DEF 3faf28d8583d, the same file as trona_dpd_route_24, and the same tree database; hold ECO 156, 3 and 0 endpoints under 2 ps, 1,910 hold buffers; lags -6.8 to +11.4 ps at SS and -10.9 to +3.7 ps at FF; 63 min to GDS at 8 threads"
+trona_dpd_route_25,2026-12-26,e54b1b2 (make_signoff_9; make signoff from a clean clone),trona_dpd,6_final,52.8,0,2.0,0,0,12199,1671.0,71.5,"final DEF 3faf28d8583d, the same file as trona_dpd_route_24, and the same tree database; hold ECO 156, 3 and 0 endpoints under 2 ps, 1,910 hold buffers; lags -10.1 to +11.4 ps at SS and -10.9 to +3.7 ps at FF; 63 min to GDS at 8 threads"
 dpd_phase_signoff_19,2026-12-26,e54b1b2 (make_signoff_9; database of dpd_phase_route_11),dpd_phase,signoff,71.3,0,9.3,0,0,23200,3221.6,52.89,"SIGNOFF PASS: 29 checks, lock compared, record within its band; IR 0.59%, 49.8 mW"
 trona_dpd_signoff_28,2026-12-26,e54b1b2 (make_signoff_9; database of trona_dpd_route_25),trona_dpd,signoff,52.8,0,2.0,0,0,12199,1671.0,71.5,"SIGNOFF PASS: 30 checks, levels against dpd_phase_signoff_19, record within its band; port skew 35.1 ps, clock slew 25.2 ps, 221.7 mW, IR 1.75%, coverage 98.0% and 99.2%, mutants 30 of 30 and 19 of 20 (survivor 103); 1,119 s at 8 cores"
 trona_dpd_flat_20,2026-12-26,e54b1b2 (make_signoff_9; databases of dpd_phase_route_11 and trona_dpd_route_25),trona_dpd,flat timing,49.7,0,2.0,0,not judged,not measured,58236 die,71.5,"FLAT PASS: setup +49.7 ps at SS and hold +2.0 ps at FF in every mode; boundary setup +57.0 ps and hold +4.7 ps at worst; 492 s"

@@ -104,11 +104,11 @@ It builds the partition to GDS and its views, and the top to GDS against them, t
 scan shift and four-state reset on the final netlists, MBIST of all 27 macros on them, and
 flat timing of both netlists, which also compares the top's timing on the views with it.
 `make handoff` collects the GDS, netlists, abstracts, Liberty, SPEF and resolved SDC of both
-levels in `build/handoff`. On the build of `make_signoff_9` it gave HANDOFF PASS with 28 files;
-the GDS files equal those that it wrote from trona_dpd_route_24 (KLayout's `strmcmp`), and the
-SPEF and chain files differ from them only in their date and path header lines. `eco/capture_on_commit` keeps the patches and scripts of the
-release 1.3 ECO, which the flow no longer runs since the change is in `rtl/`; they run at
-237f91d. Every stage reruns when the hash of its inputs changes, and runs repeat exactly at a
+levels in `build/handoff`. On the build of `make_signoff_9` it gave HANDOFF PASS with 28
+files; the GDS files equal those that it wrote from trona_dpd_route_24 (KLayout's `strmcmp`),
+and the SPEF and chain files differ from them only in their date and path header lines.
+`eco/capture_on_commit` keeps the patches and scripts of the release 1.3 ECO, which the flow
+no longer runs since the change is in `rtl/`; they run at 237f91d. Every stage reruns when the hash of its inputs changes, and runs repeat exactly at a
 fixed thread count (trona_dpd_route_18 and `make_signoff_7` wrote the same top DEF,
 trona_dpd_route_22 the same as trona_dpd_route_21, and `make_signoff_9` the same DEFs as
 dpd_phase_route_10 and trona_dpd_route_24). The flow is described in *Trona-DPD
